@@ -1,0 +1,409 @@
+====================
+teco specification
+====================
+
+teco repairs the timing of a routed and extracted ASAP7 block in place. It clears max slew and
+max capacitance, then most of the slow-corner setup failures, then every hold failure it can, and
+each fix is legalized as it is made. It hands back a change list, an ECO DEF and a report. The
+tool knows no block by name. Each block's settings live with the block under ``tests/cases/``.
+
+Inputs and options
+==================
+
+teco is run as ``python3 -m teco run CONFIG.toml [--out DIR] [--minutes N] [--jobs N]``. The
+configuration names every input. A relative path counts from the configuration file's folder.
+
+.. list-table::
+   :header-rows: 1
+
+   * - key
+     - meaning
+   * - ``odb``
+     - routed start database (read only)
+   * - ``verilog``
+     - netlist written from that database (read only, used by the input checks)
+   * - ``liberty.<corner>``
+     - list of Liberty files of one corner, every Vt flavor and every macro
+   * - ``lef``
+     - technology and cell LEF files, used for pin-shape identity
+   * - ``spef.<corner>``
+     - SPEF of the start at that corner
+   * - ``sdc.<mode>``
+     - SDC of one mode
+   * - ``scenes``
+     - list of ``mode:corner`` pairs, one worker each
+   * - ``setup_corner``, ``hold_corners``
+     - corner whose setup TNS is the setup goal, corners where hold is fixed (all by default)
+   * - ``fillers``
+     - glob list of physical-only masters that count as free space (fill, decap)
+   * - ``physical_only``
+     - glob list of masters without Liberty that are allowed (taps, end caps, fill)
+   * - ``dont_touch_nets``
+     - net names the tool must leave alone, besides those marked in the database
+   * - ``masters``
+     - the cells the engine may choose: ``delay`` (hold cells), ``buffer``, and the sizing families
+   * - ``limits``
+     - ``cap_sites``, ``window_rows``, ``area_growth`` (0.03), ``minutes`` (30)
+   * - ``margins``
+     - ``hold_ps``, ``setup_guard_ps``, ``worsen_ps``, each 5 ps until measured (see Margins)
+
+Options on the command line override the file. An unknown key or option is an input error.
+
+Other commands: ``python3 -m teco check CONFIG.toml`` runs the input checks alone, and
+``python3 -m teco replay CONFIG.toml CHANGES.tcl OUT.odb`` applies a change list to a fresh copy
+of the start database.
+
+Process model
+=============
+
+The master is one Python 3.11 process. It owns the placement model, the legalizer, the parasitic
+estimator and the fix engine, and it makes every decision. Each scene (one mode at one corner)
+gets one worker, an ``openroad`` process that runs ``teco/tcl/worker.tcl`` with one Liberty
+corner, one mode's SDC and one corner's SPEF loaded. The workers time in parallel. One session
+per scene keeps each scene's clock latencies as the sign-off timer sees them, because a session
+with several corners gives a divided clock the slow corner's latency up to its divider.
+
+At load, each worker reads the start database, removes every filler and decap instance, reads
+its Liberty, the SDC and the SPEF, marks the clock tree as built and propagates clocks. It then
+reports its scene's worst and total slack and its violation counts, which must equal those of a
+fresh OpenSTA session on the same inputs within 1 ps (``tests/unit/test_workers.py``).
+
+A worker that dies, answers with an error during a commit, or does not answer within its
+time-out stops the run. The master then ends every worker, removes its temporary folder and
+exits with status 3. No output is left behind.
+
+Worker protocol
+---------------
+
+The master writes one Tcl command per line to a worker's standard input. The worker evaluates it
+and writes exactly one reply line to standard output::
+
+    @@teco ok {"...": ...}
+    @@teco err {"message": "..."}
+
+The payload is one JSON object on the same line. Any other output line is tool chatter and is
+written to the worker's log only. Requests to all workers are sent before any reply is read, so
+the scenes time in parallel.
+
+The ``eco::`` commands
+----------------------
+
+``teco/tcl/eco.tcl`` defines these commands. The workers and the replay source the same file.
+
+.. list-table::
+   :header-rows: 1
+
+   * - command
+     - effect
+   * - ``eco::begin ID``
+     - open a transaction; the journal starts empty
+   * - ``eco::swap INST MASTER``
+     - change the master of INST in place (Vt swap or resize)
+   * - ``eco::move INST X Y ORIENT``
+     - place INST at absolute DBU coordinates, status PLACED
+   * - ``eco::insert_buffer NAME MASTER NET NEW_NET LOADS X Y ORIENT``
+     - create instance NAME, drive the load pins LOADS (a Tcl list of ``inst/pin``) from it on
+       the new net NEW_NET, and connect its input to NET
+   * - ``eco::parasitics NET PI ELMORE``
+     - annotate NET with ``PI = {c_near r c_far}`` (fF, kohm, fF) and ``ELMORE = {pin delay_ps
+       ...}``; workers only
+   * - ``eco::commit``
+     - close the transaction and drop its journal
+   * - ``eco::undo``
+     - undo the open transaction: masters, places, connections, created instances and nets, and
+       the annotations in force before it began
+
+Queries (workers only) are ``q::summary``, ``q::endpoints KIND LIMIT``, ``q::pins PINS``,
+``q::paths PIN KIND N``, ``q::drv``, ``q::cone PINS`` and ``q::netcap NETS``. Each answers with
+JSON, and ``KIND`` is ``setup`` or ``hold``. ``q::cone`` gives the endpoints in the fan-out of the
+given pins with their setup and hold slack, which is how a trial is measured without a full
+report.
+
+Change list
+-----------
+
+``changes.tcl`` is a Tcl file that holds only these lines, in this grammar::
+
+    changes   := header group*
+    header    := "# teco change list" NL
+    group     := "eco::begin " ID NL edit+ "eco::commit" NL
+    edit      := swap | move | insert
+    swap      := "eco::swap " INST " " MASTER NL
+    move      := "eco::move " INST " " X " " Y " " ORIENT NL
+    insert    := "eco::insert_buffer " NAME " " MASTER " " NET " " NEW_NET " {" PIN+ "} " X " " Y " " ORIENT NL
+
+One group is one committed fix with its neighbor moves, in commit order. Names are written with
+Tcl braces where they hold characters that Tcl treats specially. Annotations are not part of the
+change list, since the replay does not time. Two runs on the same inputs give byte-identical
+change lists.
+
+New instance and net names are ``teco_<kind>_<n>`` and ``teco_net_<n>``, with ``n`` counting
+commits, so they never collide with a synthesized name.
+
+Design dump
+-----------
+
+At start-up one ``openroad -python`` session writes the design dump, a JSON file read by the
+master. It holds the DBU, site width and row height, every row (origin, site count,
+orientation), every instance (name, master, place, orientation, status, width, height, and the
+flags ``fixed``, ``macro``, ``physical``, ``clock``, ``sink``, ``dont_touch``), every placement
+blockage and halo, every region, every net (name, ``clock``, ``dont_touch``, special, routed
+length in um, and its pins with their places), and every master (size, pin shapes per pin).
+
+Dump format
+-----------
+
+The dump is one JSON object. Places and sizes are in DBU, lengths in um, capacitance in fF.
+
+.. code-block:: none
+
+    {"dbu": 1000, "site": {"name": S, "width": W, "height": H},
+     "die": [x0, y0, x1, y1], "core": [x0, y0, x1, y1],
+     "rows": [{"name": R, "x": X, "y": Y, "sites": N, "orient": "R0"}],
+     "blockages": [{"box": [x0, y0, x1, y1], "soft": false}],
+     "regions": [{"name": G, "boxes": [[x0, y0, x1, y1]]}],
+     "masters": {M: {"width": W, "height": H, "area_um2": A, "physical": false,
+                     "pins": {P: {"dir": "INPUT", "shapes": [[layer, x0, y0, x1, y1]]}}}},
+     "insts": [{"name": I, "master": M, "x": X, "y": Y, "orient": "R0", "status": "PLACED",
+                "halo": [l, b, r, t] or null, "flags": ["macro", "clock", "sink",
+                "dont_touch", "physical", "filler"], "pins": {P: NET}}],
+     "nets": [{"name": N, "flags": ["clock", "dont_touch", "special"], "length_um": L,
+               "pins": [{"inst": I, "pin": P, "x": X, "y": Y, "dir": "OUTPUT"}]}],
+     "ports": [{"name": P, "dir": "INPUT", "x": X, "y": Y}]}
+
+A port appears in a net's pins with ``"inst": null`` and the port name as ``pin``. A pin's place
+is the centre of its first shape's box. ``halo`` is the macro's placement halo, and the flow's
+halo when the database has none.
+
+Outputs
+=======
+
+Outputs are written to a temporary folder beside ``--out`` and renamed at the end, so a failed
+run leaves nothing half written. The inputs are never written.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - content
+   * - ``changes.tcl``
+     - the change list
+   * - ``eco.def``
+     - a complete DEF of the edited block, fillers removed, touched nets without wires, written by
+       the worker of the typical corner at the end
+   * - ``report.json``
+     - the figures below, machine readable
+   * - ``report.txt``
+     - the same, for people
+   * - ``workers/*.log``
+     - each worker's log
+
+``report.json`` has these fields.
+
+.. list-table::
+   :header-rows: 1
+
+   * - field
+     - content
+   * - ``version``
+     - report schema version, 1
+   * - ``seconds``
+     - wall time of the run, and per pass (``load``, ``drv``, ``setup``, ``hold``, ``check``,
+       ``write``)
+   * - ``scenes``
+     - per scene: ``before`` and ``after`` with ``wns_ps``, ``tns_ps``, ``setup_violations``,
+       ``hold_violations``, ``slew_violations``, ``cap_violations``, ``fanout_violations``
+       (the tool's own estimate)
+   * - ``area``
+     - standard-cell area at start and end (um2), its growth and the budget
+   * - ``edits``
+     - counts per kind (``swap``, ``resize``, ``insert``, ``move``) and per pass
+   * - ``estimator``
+     - the per-corner fit (r, c per um, and the median error)
+   * - ``left``
+     - one entry per violation left: ``scene``, ``kind``, ``endpoint``, ``slack_ps``,
+       ``reason``, ``figures`` and, for hold, ``unfixable`` (true or false)
+   * - ``predicted``
+     - predicted setup and hold slack per scene for every endpoint within two stages of an edit
+
+Reason codes
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - code
+     - meaning
+   * - ``setup_headroom``
+     - the insertion point lacks setup slack in some scene for the delay hold needs
+   * - ``no_room``
+     - no legal place within the window and the displacement cap
+   * - ``dont_touch``
+     - the point is a dont-touch net or cell
+   * - ``clock_gating``, ``clock_net``, ``port_path``, ``macro_pin``
+     - the point is a clock-gating cell, a clock net, a port or a macro pin
+   * - ``no_gain``
+     - every candidate was tried and none improved the violation by the minimum step
+   * - ``area_budget``, ``time_budget``
+     - the budget ran out (setup leftovers only)
+   * - ``setup_goal``
+     - setup was not pursued further because the setup goal was met
+   * - ``not_run``
+     - the pass that would fix it did not run
+
+A hold endpoint counts as shown unfixable only when every insertion point on every one of its
+short paths, from the endpoint pin back to the first register or port, is ruled out with one of
+``setup_headroom``, ``no_room``, ``dont_touch``, ``clock_gating``, ``clock_net``, ``port_path`` or
+``macro_pin``, each with its own figures. ``figures`` then lists every point. A hold endpoint left
+for ``no_gain``, ``area_budget``, ``time_budget`` or ``not_run`` is a failure of the run.
+
+Placement model and legalizer
+=============================
+
+The master builds the placement model from the dump. A cell is immovable when it is FIXED (taps,
+end caps), a macro, a clock-network cell (clock buffers and inverters, clock-gating cells), a
+register or other clock sink, a dont-touch instance, a cell on a dont-touch net, or a multi-row
+cell. Fill and decap instances are removed at load and count as free space.
+
+Each row is cut into segments at macros with their halos, hard placement blockages, region edges
+and immovable cells. A segment keeps its movable cells in a list sorted by x, searched by
+bisection. This is the one-row case of the per-sub-row R-tree of the master's thesis on R-tree
+incremental legalization (section 4.3, Algorithm 5), with the segment list as the sub-row's tree,
+and it keeps that algorithm's rule that every move is computed first and applied only if all
+succeed.
+
+Making room for width W at a target x in a segment pushes the overlapped neighbors left and
+right, chaining through touching cells until free space absorbs the push. Of every split of W
+between the left and the right side, the one with the least total displacement is taken, and
+the one nearer the target on a tie. A solution fails if a cell would leave its segment or end
+more than the cap (20 sites to start with) from its place in the start database. The cap is
+counted from the start place, so repeated pushes cannot add up beyond it. An inserted cell tries
+segments in rows near its ideal point, nearest first, within ``window_rows`` rows and a window
+of 20 um along the row. An upsize first tries its own segment, growing about its own place.
+
+Every place is on the site grid, and every cell keeps its row's orientation. A legalization is a
+list of moves that goes into the transaction with the edit, and the whole is committed or undone
+together. ``placement.check()`` reports any overlap, off-site place, wrong orientation or cell
+outside a segment, and runs after every commit in the tests.
+
+Parasitic model
+===============
+
+Untouched nets keep the SPEF. A net is touched when its connections change, one of its pins
+moves, or a cell on it is resized to a master whose pin shapes differ in the LEF. A resize thus
+touches every net of the cell, since the old wires would land on the new pins, and a Vt swap
+between flavors with identical pin shapes touches none.
+
+The master reads the SPEF network of every touched net and reduces it to a pi model (near
+capacitance, resistance, far capacitance, by the first three moments of the driving-point
+admittance) and an Elmore delay to each load pin. Pin capacitances are kept apart from wire
+capacitance, so that a load moving to another net takes its pin with it.
+
+The estimator builds a rectilinear Steiner tree on the pin places of a net and gives its wire
+length, wire capacitance and the Elmore delay to each load. Its resistance and capacitance per
+micron are fitted for each corner at start-up against the SPEF of every net with up to 8 pins,
+and the fit and its median error are logged and reported.
+
+A touched net's annotation is the SPEF reduction scaled by the estimator's ratio of now to
+start, for wire capacitance, resistance and each load's Elmore delay separately, with pin
+capacitances added at their present values. The ratio is never taken from a start estimate
+below 0.5 um of wire. When a buffer splits a net, both the remaining net and the new net take
+the start net's own correction ratio (SPEF over estimate at the start), clamped to 0.5 to 2, so
+removed wire is never kept and no value is ever negative. A net with no SPEF and no start net
+gets the estimate alone.
+
+OpenSTA drops an annotation when a cell on the net is replaced. After every edit the master
+therefore re-sends the annotation of each tool-owned net on the edited cells' pins, and the undo
+journal restores the annotation that was in force before the trial. After each commit the
+workers report the total capacitance of every net the commit touched, and it must equal the
+master's within 0.01 fF.
+
+Fix engine
+==========
+
+The engine works in rounds of four passes, DRV, setup, hold and check, and stops when a whole
+round commits nothing or the time budget ends. Each pass takes its violations from the workers,
+worst first, makes a few candidates for each, tries them as transactions, and commits the best
+one that the acceptance rule allows. A trial is timed in every scene before the next choice.
+
+.. list-table::
+   :header-rows: 1
+
+   * - violation
+     - candidates
+   * - max slew, capacitance, fanout
+     - upsize the driver, buffer the far loads
+   * - setup at the setup corner
+     - Vt swap toward SLVT on the worst path, upsize, isolate non-critical loads behind a buffer
+   * - hold at any corner
+     - delay cell on the endpoint pin, delay cell on a branch that carries only short paths, Vt
+       swap toward RVT or downsize on cells that only short paths use
+
+Hold has a zero bar, so before the setup pass the engine estimates from the hold slacks how many
+delay cells hold will need, and sets their area and a third of the time budget aside. The setup
+pass stops once its predicted setup-corner TNS is at most 20% of the start's in every mode.
+
+Acceptance rule
+---------------
+
+A trial is accepted when all of these hold in every scene:
+
+* its target improves by at least 0.5 ps;
+* no endpoint gains a violation (setup slack below the setup guard, or hold slack below the hold
+  margin, where it was above before);
+* no violating endpoint gets worse than at the start of the run by more than the worsening
+  tolerance, counted cumulatively from its start slack;
+* for a setup edit, no scene's setup or hold TNS grows;
+* for a hold or DRV edit, no scene's hold TNS grows, and setup TNS may grow only within a
+  per-scene allowance of 5% of that scene's start setup TNS, spent cumulatively over the run;
+* no DRV violation appears or grows;
+* the area stays within the budget left to the pass.
+
+The allowance comes from the gap between the 20% stop of the setup pass and the 30% bar. Without
+it, a delay cell whose input capacitance slows a failing setup path by 0.1 ps is rejected, and a
+fixable hold failure stays against a bar of zero.
+
+Cost
+----
+
+The cost of a candidate is its added area in um2 (never below zero), plus 0.05 per um of total
+displacement of its moves, plus 0.01, so a Vt swap is cheap but not free. The accepted candidate
+with the largest gain per cost wins. Ties go to the larger gain, then to the lower name, so a run
+is deterministic.
+
+Margins
+=======
+
+The hold margin, the setup guard and the worsening tolerance start at 5 ps each. They are to be
+derived from two measured distributions, the per-endpoint slack noise between the start and the
+no-edit rerun, and the error of the predicted slack against the judged slack after reroute, over
+endpoints within two stages of an edit. Until those runs exist at full size the 5 ps values
+stand, and the README lists that as open.
+
+Input checks and exit codes
+===========================
+
+The tool checks its inputs before any edit and stops on the first failure with a message that
+names the input and the fault.
+
+* Every option and configuration key is known.
+* Every input file exists.
+* Every net with a driver and a load has a SPEF net, each SPEF net's pins match the database's
+  connections, and no net's capacitance is outside the bounds set by its routed length (a stale
+  SPEF).
+* Every placed master and every master the engine may choose has Liberty at every corner, apart
+  from physical-only masters.
+* The SDC of each mode reads without error or warning of an unknown object.
+* No cell is unplaced or overlapping, and the database is routed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - status
+     - meaning
+   * - 0
+     - the run ended and wrote its outputs
+   * - 2
+     - an input failed a check; nothing was written
+   * - 3
+     - a worker failed during the run; nothing was written
