@@ -277,11 +277,19 @@ right, chaining through touching cells until free space absorbs the push. Of eve
 between the left and the right side, the one with the least total displacement is taken, and
 the one nearer the target on a tie. A solution fails if a cell would leave its segment or end
 more than the cap (20 sites to start with) from its place in the start database. The cap is
-counted from the start place, so repeated pushes cannot add up beyond it. An inserted cell tries
-segments in rows near its ideal point, nearest first, within ``window_rows`` rows and a window
-of 20 um along the row. An upsize first tries its own segment, growing about its own place.
+counted from the start place, so repeated pushes cannot add up beyond it.
 
-Every place is on the site grid, and every cell keeps its row's orientation. A legalization is a
+An inserted cell may go in any segment within ``window_rows`` rows of its ideal point and with
+its left edge within 20 um of it along the row. Of every legal place there, the one with the
+least cost wins, where the cost is the new cell's distance from its ideal point plus the total
+displacement of the neighbors it pushes. Ties go to the lower neighbor displacement, then the
+lower row, then the lower x. Free space a few sites away thus beats a push at the ideal point,
+because every pushed cell makes its nets touched, and touched nets are rerouted. An upsize first
+tries to grow in its own segment over its old footprint, and otherwise is placed like a new cell
+within the cap of its start place. A shrink keeps its place.
+
+Every place is on the site grid. Every cell keeps its row's orientation or that orientation
+mirrored about the y axis, which the ASAP7 site allows and the flow's mirroring step uses. A legalization is a
 list of moves that goes into the transaction with the edit, and the whole is committed or undone
 together. ``placement.check()`` reports any overlap, off-site place, wrong orientation or cell
 outside a segment, and runs after every commit in the tests.

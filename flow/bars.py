@@ -1,0 +1,139 @@
+"""The bars table of an ECO run against its start and its no-edit reference."""
+
+import argparse
+import json
+import sys
+from pathlib import Path
+
+
+def load(path):
+    return json.loads(Path(path).read_text())
+
+
+def check_status(report, name):
+    check = report.get("checks", {}).get(name)
+    return None if check is None else check.get("status")
+
+
+def hold_failures(folder):
+    failing = set()
+    for path in sorted(Path(folder).glob("endpoints_*.tsv")):
+        scene = path.stem.removeprefix("endpoints_").replace("_", "/", 1)
+        for line in path.read_text().splitlines():
+            pin, _, hold = line.split("\t")
+            if float(hold) < 0 and abs(float(hold)) < 1e20:
+                failing.add((scene, pin))
+    return failing
+
+
+def bars(start, reference, eco, eco_folder, start_signoff, eco_signoff, teco, setup_corner, limits):
+    rows = []
+
+    def row(bar, target, measured, met):
+        rows.append({"bar": bar, "target": target, "measured": measured, "met": bool(met)})
+
+    # HOLD
+    unfixable = {(item["scene"].replace(":", "/"), item["endpoint"]) for item in teco.get("left", [])
+                 if item.get("kind") == "hold" and item.get("unfixable")}
+    failing = hold_failures(eco_folder)
+    waived = failing & unfixable
+    left = failing - unfixable
+    count = sum(scene["hold_violations"] for scene in eco.values())
+    row("hold", "0 in every scene, bar listed unfixable endpoints",
+        f"{count} violations, {len(waived)} listed unfixable, {len(left)} others",
+        len(left) == 0 and len(waived) <= limits["unfixable"] and count == len(failing))
+
+    # ELECTRICAL
+    slew = sum(scene["slew_violations"] for scene in eco.values())
+    cap = sum(scene["cap_violations"] for scene in eco.values())
+    row("max slew", "0", str(slew), slew == 0)
+    row("max capacitance", "0", str(cap), cap == 0)
+
+    # SETUP
+    for scene in sorted(start):
+        mode, corner = scene.split("/")
+        if corner != setup_corner:
+            continue
+        before, after = start[scene]["tns"], eco[scene]["tns"]
+        share = after / before if before < 0 else (0.0 if after >= 0 else float("inf"))
+        row(f"setup TNS {scene}", "at most 30% of the start's",
+            f"{before:.1f} -> {after:.1f} ps ({100 * share:.0f}% left)", share <= 0.30)
+
+    # LEGALITY
+    placement = check_status(eco_signoff, "placement")
+    row("legality", "no overlap or off-site cell", f"signoff placement {placement}", placement == "pass")
+
+    # REGRESSION
+    worse = []
+    for scene in sorted(reference):
+        for key in ("setup_violations", "fanout_violations"):
+            corner = scene.split("/")[1]
+            if key == "setup_violations" and corner == setup_corner:
+                continue
+            if eco[scene][key] > reference[scene][key]:
+                worse.append(f"{scene} {key} {reference[scene][key]} -> {eco[scene][key]}")
+    row("other counts", "no worse than the no-edit reference", "; ".join(worse) or "none worse", not worse)
+    markers_start = start_signoff["figures"].get("router_violations")
+    markers_eco = eco_signoff["figures"].get("router_violations")
+    row("DRC", "no marker that the start lacks", f"{markers_start} -> {markers_eco}",
+        markers_eco is not None and markers_start is not None and markers_eco <= markers_start
+        and check_status(eco_signoff, "routing") in ("pass", check_status(start_signoff, "routing")))
+
+    # AREA
+    area_start = start_signoff["figures"].get("cell_area_um2")
+    area_eco = eco_signoff["figures"].get("cell_area_um2")
+    growth = (area_eco / area_start - 1) if area_start and area_eco else None
+    row("cell area", "at most +3%",
+        "missing" if growth is None else f"{area_start:.1f} -> {area_eco:.1f} um2 ({100 * growth:+.2f}%)",
+        growth is not None and growth <= 0.03 + 1e-9)
+
+    # LOGIC
+    equiv = check_status(eco_signoff, "equiv")
+    row("logic", "proved equal", f"signoff equiv {equiv}", equiv == "pass")
+
+    # TOOL TIME
+    seconds = teco.get("seconds", {}).get("total")
+    row("tool run time", f"under {limits['minutes']} minutes",
+        "missing" if seconds is None else f"{seconds / 60:.1f} min", seconds is not None and seconds < limits["minutes"] * 60)
+    return rows
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--start", required=True, help="sta_table.py folder of the start")
+    parser.add_argument("--reference", required=True, help="sta_table.py folder of the no-edit reference")
+    parser.add_argument("--eco", required=True, help="sta_table.py folder of the ECO result")
+    parser.add_argument("--start-signoff", required=True)
+    parser.add_argument("--eco-signoff", required=True)
+    parser.add_argument("--teco", required=True, help="teco report.json")
+    parser.add_argument("--setup-corner", default="SS")
+    parser.add_argument("--unfixable", type=int, default=5)
+    parser.add_argument("--minutes", type=float, default=30)
+    parser.add_argument("--binding", default="", help="comma-separated bars that set the exit status")
+    parser.add_argument("--out", required=True, help="bars.md and bars.json are written here")
+    args = parser.parse_args()
+
+    rows = bars(load(Path(args.start) / "table.json"), load(Path(args.reference) / "table.json"),
+                load(Path(args.eco) / "table.json"), args.eco, load(args.start_signoff), load(args.eco_signoff),
+                load(args.teco), args.setup_corner, {"unfixable": args.unfixable, "minutes": args.minutes})
+    out = Path(args.out)
+    out.mkdir(parents=True, exist_ok=True)
+    (out / "bars.json").write_text(json.dumps(rows, indent=1) + "\n")
+    lines = ["| bar | target | measured | met |", "|---|---|---|---|"]
+    lines += [f"| {r['bar']} | {r['target']} | {r['measured']} | {'yes' if r['met'] else 'no'} |" for r in rows]
+    (out / "bars.md").write_text("\n".join(lines) + "\n")
+    print("\n".join(lines))
+
+    binding = [name.strip() for name in args.binding.split(",") if name.strip()]
+    known = {r["bar"].split(" ")[0] for r in rows} | {r["bar"] for r in rows}
+    unknown = [name for name in binding if name not in known]
+    if unknown:
+        print(f"bars: unknown binding bar {unknown}")
+        return 1
+    missed = [r["bar"] for r in rows if not r["met"] and (r["bar"] in binding or r["bar"].split(" ")[0] in binding)]
+    print(f"bars: {sum(r['met'] for r in rows)} of {len(rows)} met; binding missed: {', '.join(missed) or 'none'}")
+    return 1 if missed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

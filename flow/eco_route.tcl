@@ -1,0 +1,136 @@
+# ECO route of a start database: replay a change list, destroy the wires of the touched nets,
+# route incrementally, fill and connect the supplies.
+# Env: ECO_START, ECO_OUT, and one of ECO_CHANGES (change list), ECO_DESTROY (file of net names,
+# one per line) or ECO_ALL_SIGNAL=1 (every signal net, guides kept). ECO_NETS_OUT lists the nets
+# whose wires were destroyed.
+
+source [file join [file dirname [info script]] .. teco tcl eco.tcl]
+
+proc env_or {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} { return $::env($name) }
+  return $default
+}
+
+# LOAD
+read_db $::env(ECO_START)
+set block [ord::get_db_block]
+set platform [env_or PLATFORM_DIR $::env(FLOW_HOME)/platforms/asap7]
+source $platform/setRC.tcl
+set_global_routing_layer_adjustment M2-M7 0.25
+set_routing_layers -clock M4-M7
+set_routing_layers -signal M2-M7
+
+# FILLERS OUT
+set fill_patterns {FILLER* DECAP* FILLERxp5*}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  foreach pattern $fill_patterns {
+    if {[string match $pattern $master]} {
+      odb::dbInst_destroy $inst
+      break
+    }
+  }
+}
+
+# EDITS
+set touched [dict create]
+global_route -start_incremental
+if {[env_or ECO_CHANGES ""] ne ""} {
+  set before [dict create]
+  foreach inst [$block getInsts] {
+    set pins {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL"} { lappend pins [[$iterm getMTerm] getName] [$net getName] }
+    }
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] $pins]
+  }
+  source $::env(ECO_CHANGES)
+  # every net on a new, moved, resized or rewired instance
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set pins {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL"} { lappend pins [[$iterm getMTerm] getName] [$net getName] }
+    }
+    set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] $pins]
+    if {![dict exists $before $name] || [dict get $before $name] ne $now} {
+      foreach {pin net_name} $pins { dict set touched $net_name 1 }
+      if {[dict exists $before $name]} {
+        foreach {pin net_name} [lindex [dict get $before $name] 3] { dict set touched $net_name 1 }
+      }
+    }
+  }
+} elseif {[env_or ECO_DESTROY ""] ne ""} {
+  set handle [open $::env(ECO_DESTROY)]
+  foreach line [split [read $handle] "\n"] {
+    set line [string trim $line]
+    if {$line ne ""} { dict set touched $line 1 }
+  }
+  close $handle
+} elseif {[env_or ECO_ALL_SIGNAL 0]} {
+  foreach net [$block getNets] {
+    if {[$net getSigType] eq "SIGNAL" && ![$net isSpecial]} { dict set touched [$net getName] 1 }
+  }
+} else {
+  error "eco_route: set ECO_CHANGES, ECO_DESTROY or ECO_ALL_SIGNAL"
+}
+
+# Non-default-rule nets keep their rule only when rerouted whole, so their wires go too.
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL" && [dict exists $touched [$net getName]] == 0} {
+    if {[env_or ECO_ALL_SIGNAL 0] || [env_or ECO_CHANGES ""] ne ""} { dict set touched [$net getName] 1 }
+  }
+}
+
+set destroyed 0
+foreach name [lsort [dict keys $touched]] {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [$net isSpecial]} { continue }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr destroyed
+  }
+}
+puts "eco_route: [dict size $touched] nets touched, $destroyed wires destroyed"
+if {[env_or ECO_NETS_OUT ""] ne ""} {
+  set handle [open $::env(ECO_NETS_OUT) w]
+  foreach name [lsort [dict keys $touched]] { puts $handle $name }
+  close $handle
+}
+global_route -end_incremental
+check_placement -verbose
+
+# DETAILED ROUTE
+# An ECO route can stop with DRT-1231 on a pin without an access point, on nets nobody
+# touched. Their wires are destroyed too and the route is run once more.
+set route_args {-bottom_routing_layer M2 -top_routing_layer M7 -save_guide_updates -verbose 0}
+set threads [env_or NUM_CORES 4]
+set_thread_count $threads
+if {[catch {detailed_route {*}$route_args} message]} {
+  puts "eco_route: detailed_route stopped: $message"
+  if {![string match "*DRT-1231*" $message]} { error $message }
+  set retry {}
+  foreach word [regexp -all -inline {\S+/\S+} $message] {
+    set iterm [$block findITerm [string trim $word ".,"]]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} { lappend retry [$iterm getNet] }
+  }
+  if {[llength $retry] == 0} { error "eco_route: DRT-1231 without a named pin: $message" }
+  foreach net [lsort -unique $retry] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    puts "eco_route: retry destroys [$net getName]"
+  }
+  detailed_route {*}$route_args
+}
+
+# FILL AND SUPPLIES
+set fill_cells {}
+foreach master_name {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R DECAPx1_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx10_ASAP7_75t_R} {
+  if {[[ord::get_db] findMaster $master_name] ne "NULL"} { lappend fill_cells $master_name }
+}
+filler_placement $fill_cells
+global_connect
+write_db $::env(ECO_OUT)

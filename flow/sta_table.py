@@ -1,0 +1,118 @@
+"""Time a routed netlist with its SPEF in fresh OpenSTA sessions, one per mode and corner."""
+
+import argparse
+import concurrent.futures
+import json
+import subprocess
+import sys
+import tempfile
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+import asap7_libs  # noqa: E402
+
+SCRIPT = r"""
+foreach lib {LIBS} { read_liberty $lib }
+read_verilog {NETLIST}
+link_design {TOP}
+set ::env(SIGNOFF_MODE) {MODE}
+set ::env(SIGNOFF_CORNER) {CORNER}
+set ::clock_tree_built 1
+read_sdc {SDC}
+# signoff writes '|' as the divider where a flat name holds a slash
+set divider [lindex [exec grep -m1 {^\*DIVIDER} {SPEF}] 1]
+if {$divider ne ""} { sta::set_path_divider $divider }
+read_spef {SPEF}
+set_propagated_clock [all_clocks]
+puts "@@ wns [worst_slack -max]"
+puts "@@ tns [total_negative_slack -max]"
+puts "@@ whs [worst_slack -min]"
+puts "@@ ths [total_negative_slack -min]"
+puts "@@ setup_violations [sta::endpoint_violation_count max]"
+puts "@@ hold_violations [sta::endpoint_violation_count min]"
+puts "@@ slew_violations [sta::max_slew_violation_count]"
+puts "@@ cap_violations [sta::max_capacitance_violation_count]"
+puts "@@ fanout_violations [sta::max_fanout_violation_count]"
+puts "@@ endpoints [llength [sta::endpoints]]"
+if {"{ENDPOINTS}" ne ""} {
+  set out [open {ENDPOINTS} w]
+  foreach pin [sta::endpoints] {
+    puts $out "[get_full_name $pin]\t[sta::endpoint_slack $pin {} max]\t[sta::endpoint_slack $pin {} min]"
+  }
+  close $out
+}
+puts "@@ done"
+"""
+KEYS = ["wns", "tns", "whs", "ths", "setup_violations", "hold_violations", "slew_violations",
+        "cap_violations", "fanout_violations", "endpoints"]
+
+
+def run_scene(netlist, top, mode, sdc, corner, spef, endpoints, log_dir):
+    script = SCRIPT
+    replace = {"{LIBS}": "{" + " ".join(asap7_libs.libs(corner)) + "}", "{NETLIST}": netlist, "{TOP}": top,
+               "{MODE}": mode, "{CORNER}": corner, "{SDC}": sdc, "{SPEF}": spef,
+               "{ENDPOINTS}": endpoints or ""}
+    for key, value in replace.items():
+        script = script.replace(key, str(value))
+    with tempfile.NamedTemporaryFile("w", suffix=".tcl", delete=False) as handle:
+        handle.write(script)
+    result = subprocess.run(["sta", "-no_init", "-no_splash", "-exit", handle.name],
+                            capture_output=True, text=True, timeout=3600)
+    Path(log_dir, f"{mode}_{corner}.log").write_text(result.stdout + result.stderr)
+    figures = {}
+    for line in result.stdout.splitlines():
+        if line.startswith("@@ "):
+            _, key, *value = line.split()
+            figures[key] = value[0] if value else ""
+    if "done" not in figures:
+        raise RuntimeError(f"sta failed for {mode} {corner}, see {log_dir}/{mode}_{corner}.log")
+    errors = [line for line in (result.stdout + result.stderr).splitlines() if line.startswith("Error")]
+    if errors:
+        raise RuntimeError(f"sta errors for {mode} {corner}: {errors[:3]}")
+    table = {}
+    for key in KEYS:
+        text = figures[key]
+        if key in ("wns", "tns", "whs", "ths"):
+            # report in ps; the ASAP7 Liberty time unit is 1 ps
+            value = float(text) if text not in ("", "INF", "inf") else 0.0
+            table[key] = min(value, 0.0) if key in ("tns", "ths") else value
+        else:
+            table[key] = int(text)
+    return table
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--netlist", required=True)
+    parser.add_argument("--top", required=True)
+    parser.add_argument("--mode", action="append", required=True, help="NAME=SDC")
+    parser.add_argument("--spef", action="append", required=True, help="CORNER=SPEF")
+    parser.add_argument("--out", required=True, help="folder for table.json, logs and endpoint slacks")
+    parser.add_argument("--jobs", type=int, default=6)
+    args = parser.parse_args()
+
+    out = Path(args.out)
+    out.mkdir(parents=True, exist_ok=True)
+    modes = dict(item.split("=", 1) for item in args.mode)
+    spefs = dict(item.split("=", 1) for item in args.spef)
+    jobs = {}
+    with concurrent.futures.ThreadPoolExecutor(args.jobs) as pool:
+        for mode, sdc in modes.items():
+            for corner, spef in spefs.items():
+                endpoints = out / f"endpoints_{mode}_{corner}.tsv"
+                jobs[(mode, corner)] = pool.submit(run_scene, args.netlist, args.top, mode, sdc, corner, spef,
+                                                   endpoints, out)
+    table = {f"{mode}/{corner}": job.result() for (mode, corner), job in sorted(jobs.items())}
+    (out / "table.json").write_text(json.dumps(table, indent=1, sort_keys=True) + "\n")
+
+    print(f"{'scene':16s} {'WNS ps':>9s} {'TNS ps':>11s} {'setup':>6s} {'WHS ps':>8s} {'THS ps':>9s} {'hold':>5s} "
+          f"{'slew':>5s} {'cap':>5s} {'fanout':>6s}")
+    for scene, row in table.items():
+        print(f"{scene:16s} {row['wns']:9.1f} {row['tns']:11.1f} {row['setup_violations']:6d} {row['whs']:8.1f} "
+              f"{row['ths']:9.1f} {row['hold_violations']:5d} {row['slew_violations']:5d} {row['cap_violations']:5d} "
+              f"{row['fanout_violations']:6d}")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,108 @@
+"""Check that the frozen block sources and flow settings are unchanged."""
+
+import argparse
+import hashlib
+import shutil
+import subprocess
+import sys
+import tempfile
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parent.parent
+LISTS = sorted((ROOT / "freeze").glob("*.sha256"))
+FROZEN = {
+    "pktbuf": ["tests/cases/pktbuf/rtl", "tests/cases/pktbuf/flow"],
+}
+
+
+def digest(path):
+    return hashlib.sha256(path.read_bytes()).hexdigest()
+
+
+def frozen_files(root, block):
+    files = []
+    for entry in FROZEN[block]:
+        path = root / entry
+        if path.is_dir():
+            files += sorted(p for p in path.rglob("*") if p.is_file())
+        elif path.exists():
+            files.append(path)
+    return files
+
+
+def write(root, block):
+    lines = [f"# written by freeze/check.py --write {block}"]
+    for path in frozen_files(root, block):
+        lines.append(f"{digest(path)}  {path.relative_to(root).as_posix()}")
+    (root / "freeze" / f"{block}.sha256").write_text("\n".join(lines) + "\n")
+
+
+def check(root, listing):
+    faults = []
+    block = listing.stem
+    listed = {}
+    for line in listing.read_text().splitlines():
+        if not line.strip() or line.startswith("#"):
+            continue
+        value, name = line.split(None, 1)
+        listed[name.strip()] = value
+    if not listed:
+        faults.append(f"{listing.name}: empty list")
+    for name, value in sorted(listed.items()):
+        path = root / name
+        if not path.is_file():
+            faults.append(f"{name}: missing")
+        elif digest(path) != value:
+            faults.append(f"{name}: changed")
+    for path in frozen_files(root, block):
+        name = path.relative_to(root).as_posix()
+        if name not in listed:
+            faults.append(f"{name}: not in {listing.name}")
+    return faults
+
+
+def self_test():
+    # A copy with one frozen file changed must fail.
+    with tempfile.TemporaryDirectory() as scratch:
+        copy = Path(scratch) / "tree"
+        for block, entries in FROZEN.items():
+            for entry in entries + ["freeze"]:
+                source = ROOT / entry
+                if source.is_dir():
+                    shutil.copytree(source, copy / entry, dirs_exist_ok=True)
+        clean = [fault for listing in sorted((copy / "freeze").glob("*.sha256")) for fault in check(copy, listing)]
+        if clean:
+            print("freeze self-test: the unchanged copy fails:", *clean, sep="\n  ")
+            return 1
+        victim = frozen_files(copy, "pktbuf")[0]
+        victim.write_bytes(victim.read_bytes() + b"\n")
+        faults = check(copy, copy / "freeze" / "pktbuf.sha256")
+        if not faults:
+            print(f"freeze self-test: a change to {victim.name} was not caught")
+            return 1
+        print(f"freeze self-test: caught {faults[0]}")
+        return 0
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--write", metavar="BLOCK")
+    parser.add_argument("--self-test", action="store_true")
+    args = parser.parse_args()
+    if args.write:
+        write(ROOT, args.write)
+        return 0
+    if args.self_test:
+        return self_test()
+    if not LISTS:
+        print("freeze: no hash list")
+        return 1
+    faults = [fault for listing in LISTS for fault in check(ROOT, listing)]
+    for fault in faults:
+        print(f"freeze: {fault}")
+    print(f"freeze: {len(faults)} faults in {len(LISTS)} lists")
+    return 1 if faults else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,113 @@
+"""CI steps, run side by side where their inputs allow."""
+
+import concurrent.futures
+import os
+import subprocess
+import sys
+import threading
+import time
+from dataclasses import dataclass, field
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parent.parent
+LOGS = ROOT / "build" / "ci"
+MISSES = ROOT / "tests" / "ci_known_misses.txt"
+
+
+@dataclass
+class Step:
+    name: str
+    command: list[str]
+    after: list[str] = field(default_factory=list)
+    minutes: int = 60
+
+
+STEPS = [
+    Step("unit", [sys.executable, "-m", "pytest", "-q", "-p", "no:cacheprovider", "tests/unit"], minutes=40),
+    Step("freeze", [sys.executable, "freeze/check.py"], minutes=2),
+    Step("freeze_fails_on_change", [sys.executable, "freeze/check.py", "--self-test"], minutes=2),
+    Step("bench_small", ["tests/cases/pktbuf/tb/run.sh", "small"], minutes=20),
+    Step("bench_full", ["tests/cases/pktbuf/tb/run.sh", "full"], minutes=30),
+    Step("flow_small", ["make", "pktbuf_small-judge-start"], minutes=120),
+    Step("eco_small", ["make", "TECO_MINUTES=8", "pktbuf_small-bars"], after=["flow_small"], minutes=90),
+    Step("faults", [sys.executable, "tests/faults/run.py"], after=["flow_small"], minutes=120),
+]
+
+
+def listed_misses():
+    misses = {}
+    if MISSES.exists():
+        for line in MISSES.read_text().splitlines():
+            line = line.strip()
+            if line and not line.startswith("#"):
+                name, _, reason = line.partition(" ")
+                misses[name] = reason.strip()
+    return misses
+
+
+def run_step(step, done, lock):
+    for name in step.after:
+        done[name].wait()
+    with lock:
+        blocked = [name for name in step.after if results.get(name, (1,))[0] != 0]
+    log = LOGS / f"{step.name}.log"
+    if blocked:
+        log.write_text(f"not run: {', '.join(blocked)} failed\n")
+        return step.name, 1, 0.0, f"not run, {', '.join(blocked)} failed"
+    start = time.monotonic()
+    with open(log, "w") as handle:
+        try:
+            status = subprocess.run(step.command, cwd=ROOT, stdout=handle, stderr=subprocess.STDOUT,
+                                    timeout=step.minutes * 60).returncode
+            note = ""
+        except subprocess.TimeoutExpired:
+            status, note = 1, f"timed out after {step.minutes} min"
+    return step.name, status, time.monotonic() - start, note
+
+
+results = {}
+
+
+def main():
+    LOGS.mkdir(parents=True, exist_ok=True)
+    only = set(sys.argv[1:])
+    steps = [step for step in STEPS if not only or step.name in only]
+    misses = listed_misses()
+    done = {step.name: threading.Event() for step in STEPS}
+    for step in STEPS:
+        if step not in steps:
+            results[step.name] = (0, 0.0, "not selected")
+            done[step.name].set()
+    lock = threading.Lock()
+    wall = time.monotonic()
+    failed = passed = listed = 0
+
+    with concurrent.futures.ThreadPoolExecutor(max_workers=len(steps)) as pool:
+        futures = {pool.submit(run_step, step, done, lock): step for step in steps}
+        for future in concurrent.futures.as_completed(futures):
+            name, status, seconds, note = future.result()
+            with lock:
+                results[name] = (status, seconds, note)
+            done[name].set()
+            if status == 0:
+                verdict = "pass"
+                passed += 1
+            elif name in misses:
+                verdict = f"listed miss ({misses[name]})"
+                listed += 1
+            else:
+                verdict = "FAIL"
+                failed += 1
+            print(f"ci: {name:24s} {verdict:8s} {seconds / 60:6.1f} min {note}", flush=True)
+            if status != 0:
+                tail = (LOGS / f"{name}.log").read_text(errors="replace").splitlines()[-25:]
+                for line in tail:
+                    print(f"    {line}")
+
+    print(f"ci: {passed} passed, {failed} failed, {listed} listed misses, "
+          f"wall time {(time.monotonic() - wall) / 60:.1f} min, {os.cpu_count()} cores")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
