@@ -125,12 +125,12 @@ def main():
     print("\n".join(lines))
 
     binding = [name.strip() for name in args.binding.split(",") if name.strip()]
-    known = {r["bar"].split(" ")[0] for r in rows} | {r["bar"] for r in rows}
-    unknown = [name for name in binding if name not in known]
+    matches = lambda name, bar: bar == name or bar.startswith(name + " ")
+    unknown = [name for name in binding if not any(matches(name, r["bar"]) for r in rows)]
     if unknown:
         print(f"bars: unknown binding bar {unknown}")
         return 1
-    missed = [r["bar"] for r in rows if not r["met"] and (r["bar"] in binding or r["bar"].split(" ")[0] in binding)]
+    missed = [r["bar"] for r in rows if not r["met"] and any(matches(name, r["bar"]) for name in binding)]
     print(f"bars: {sum(r['met'] for r in rows)} of {len(rows)} met; binding missed: {', '.join(missed) or 'none'}")
     return 1 if missed else 0
 
