@@ -369,6 +369,14 @@ proc ::eco::driver_pin {net_name} {
         if {[$pin is_driver]} { lappend drivers $pin }
     }
     $pins finish
+    # A net driven by an input port has no driving instance pin; the port's own pin drives it
+    if {[llength $drivers] == 0} {
+        foreach port [get_ports -quiet -of_objects [get_nets $net_name]] {
+            if {[get_property $port direction] in {input inout}} {
+                lappend drivers [sta::find_pin [get_full_name $port]]
+            }
+        }
+    }
     if {[llength $drivers] != 1} { error "net $net_name has [llength $drivers] drivers" }
     return [lindex $drivers 0]
 }

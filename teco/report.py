@@ -1,0 +1,125 @@
+import json
+
+VERSION = 1
+SUMMARY_FIELDS = ("wns_ps", "tns_ps", "setup_violations", "hold_violations", "slew_violations", "cap_violations",
+                  "fanout_violations")
+# Worker summary keys for each report field
+SUMMARY_KEYS = {"wns_ps": ("wns_ps", "wns"), "tns_ps": ("tns_ps", "tns"),
+                "setup_violations": ("setup_violations",), "hold_violations": ("hold_violations",),
+                "slew_violations": ("slew_violations",), "cap_violations": ("cap_violations",),
+                "fanout_violations": ("fanout_violations",)}
+PASS_NAMES = ("load", "drv", "setup", "hold", "check", "write")
+
+
+def scene_summary(reply):
+    row = {}
+    for field, keys in SUMMARY_KEYS.items():
+        value = next((reply[key] for key in keys if key in reply), None)
+        if value is None:
+            raise ValueError(f"worker summary has no {field}: {sorted(reply)}")
+        row[field] = round(float(value), 3) if field.endswith("_ps") else int(value)
+    return row
+
+
+def build(engine, seconds, estimator):
+    scenes = {}
+    for scene in engine.scenes:
+        scenes[scene] = {"before": scene_summary(engine.start_summary[scene]),
+                         "after": scene_summary(engine.final[scene])}
+    area_end = engine.netlist.std_area()
+    predicted = {}
+    for scene in sorted(engine.predicted):
+        state = engine.current[scene]
+        predicted[scene] = {endpoint: {"setup_ps": rounded(state.setup.get(endpoint)),
+                                       "hold_ps": rounded(state.hold.get(endpoint))}
+                            for endpoint in sorted(engine.predicted[scene])}
+    edits = dict(engine.edit_counts)
+    edits["commits"] = engine.commits
+    edits["trials"] = engine.trials
+    edits["rounds"] = engine.rounds
+    edits["by_pass"] = {name: dict(counts) for name, counts in engine.pass_counts.items()}
+    return {
+        "version": VERSION,
+        "seconds": {"total": round(seconds.get("total", 0.0), 2),
+                    **{name: round(seconds.get(name, 0.0), 2) for name in PASS_NAMES}},
+        "scenes": scenes,
+        "area": {"start_um2": round(engine.area_start, 4), "end_um2": round(area_end, 4),
+                 "growth_um2": round(area_end - engine.area_start, 4),
+                 "growth_fraction": round((area_end - engine.area_start) / engine.area_start, 6)
+                 if engine.area_start else 0.0,
+                 "budget_um2": round(engine.area_budget, 4)},
+        "edits": edits,
+        "estimator": estimator,
+        "left": engine.left,
+        "predicted": predicted,
+    }
+
+
+def rounded(value):
+    return None if value is None else round(value, 3)
+
+
+def write_json(report, path):
+    with open(path, "w") as handle:
+        json.dump(report, handle, indent=1, sort_keys=True)
+        handle.write("\n")
+
+
+def text(report):
+    lines = ["teco report", ""]
+
+    # SCENES
+    lines.append(f"{'scene':20s} {'':6s} {'WNS ps':>9s} {'TNS ps':>11s} {'setup':>6s} {'hold':>6s} "
+                 f"{'slew':>5s} {'cap':>5s} {'fanout':>6s}")
+    for scene, row in sorted(report["scenes"].items()):
+        for when in ("before", "after"):
+            figures = row[when]
+            lines.append(f"{scene if when == 'before' else '':20s} {when:6s} {figures['wns_ps']:9.1f} "
+                         f"{figures['tns_ps']:11.1f} {figures['setup_violations']:6d} {figures['hold_violations']:6d} "
+                         f"{figures['slew_violations']:5d} {figures['cap_violations']:5d} "
+                         f"{figures['fanout_violations']:6d}")
+    lines.append("")
+
+    # AREA AND EDITS
+    area = report["area"]
+    lines.append(f"area {area['start_um2']:.2f} um2 to {area['end_um2']:.2f} um2, growth "
+                 f"{100.0 * area['growth_fraction']:.2f}% against a budget of {area['budget_um2']:.2f} um2")
+    edits = report["edits"]
+    lines.append(f"edits: {edits['swap']} swaps, {edits['resize']} resizes, {edits['insert']} inserts, "
+                 f"{edits['move']} moves in {edits['commits']} commits of {edits['trials']} trials, "
+                 f"{edits['rounds']} rounds")
+    for name, counts in sorted(edits["by_pass"].items()):
+        if counts.get("commits"):
+            lines.append(f"  {name}: {counts['commits']} commits, {counts['swap']} swaps, {counts['resize']} "
+                         f"resizes, {counts['insert']} inserts, {counts['move']} moves")
+    seconds = report["seconds"]
+    lines.append("seconds: " + ", ".join(f"{name} {seconds[name]:.1f}" for name in ("total",) + PASS_NAMES))
+    lines.append("")
+
+    # ESTIMATOR
+    for corner, fit in sorted(report["estimator"].items()):
+        lines.append(f"estimator {corner}: r {fit.get('r_kohm_per_um')} kohm/um, c {fit.get('c_ff_per_um')} fF/um, "
+                     f"median error {fit.get('median_cap_error')} cap, {fit.get('median_elmore_error')} Elmore")
+    lines.append("")
+
+    # LEFT
+    left = report["left"]
+    lines.append(f"violations left: {len(left)}")
+    counts = {}
+    for item in left:
+        key = (item["kind"], item["reason"])
+        counts[key] = counts.get(key, 0) + 1
+    for (kind, reason), count in sorted(counts.items()):
+        lines.append(f"  {kind:6s} {reason:16s} {count}")
+    for item in left:
+        mark = ""
+        if item["kind"] == "hold":
+            mark = " unfixable" if item.get("unfixable") else ""
+        lines.append(f"{item['scene']:20s} {item['kind']:6s} {item['endpoint']} {item['slack_ps']:.2f} "
+                     f"{item['reason']}{mark} {json.dumps(item['figures'], sort_keys=True)}")
+    return "\n".join(lines) + "\n"
+
+
+def write_text(report, path):
+    with open(path, "w") as handle:
+        handle.write(text(report))
