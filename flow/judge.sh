@@ -15,7 +15,9 @@ mkdir -p "$out"
 odb=$(realpath "$odb")
 
 status=0
-signoff run "$config" --only "$checks" -D odb="$odb" -j "$cores" --out "$out/signoff" >"$out/signoff.txt" 2>&1 || status=$?
+vars=(-D odb="$odb")
+if [ -n "${JUDGE_START_RUN:-}" ]; then vars+=(-D start_run="$JUDGE_START_RUN"); fi
+signoff run "$config" --only "$checks" "${vars[@]}" -j "$cores" --out "$out/signoff" >"$out/signoff.txt" 2>&1 || status=$?
 tail -3 "$out/signoff.txt"
 report="$out/signoff/report.json"
 [ -f "$report" ] || { echo "judge: signoff wrote no report.json" >&2; exit 1; }

@@ -12,32 +12,53 @@ sys.path.insert(0, str(Path(__file__).resolve().parent))
 import asap7_libs  # noqa: E402
 
 SCRIPT = r"""
+catch {suppress_message STA 1212}
 foreach lib {LIBS} { read_liberty $lib }
 read_verilog {NETLIST}
 link_design {TOP}
+
+# SPEF first, as the sign-off session loads it; signoff writes '|' as the divider where a flat
+# name holds a slash
+proc read_parasitics {} {
+  set divider [lindex [exec grep -m1 {^\*DIVIDER} {SPEF}] 1]
+  if {$divider ne ""} { sta::set_path_divider $divider }
+  read_spef {SPEF}
+  sta::set_path_divider /
+}
+read_parasitics
+source /opt/signoff/sdc.tcl
+set ::clock_tree_built 1
 set ::env(SIGNOFF_MODE) {MODE}
 set ::env(SIGNOFF_CORNER) {CORNER}
-set ::clock_tree_built 1
-read_sdc {SDC}
-# signoff writes '|' as the divider where a flat name holds a slash
-set divider [lindex [exec grep -m1 {^\*DIVIDER} {SPEF}] 1]
-if {$divider ne ""} { sta::set_path_divider $divider }
-read_spef {SPEF}
-set_propagated_clock [all_clocks]
+set ::SIGNOFF_MODE {MODE}
+set ::SIGNOFF_CORNER {CORNER}
+cd {ROOT}
+source {SDC}
+foreach clock [all_clocks] { if {![$clock is_virtual]} { set_propagated_clock $clock } }
+sta::set_analysis_type_cmd on_chip_variation
+sta::set_recovery_removal_checks_enabled 1
+sta::set_gated_clk_checks_enabled 1
+
+# A load set after the SPEF is timed wrongly until the SPEF is read again
+read_parasitics
 puts "@@ wns [worst_slack -max]"
 puts "@@ tns [total_negative_slack -max]"
 puts "@@ whs [worst_slack -min]"
 puts "@@ ths [total_negative_slack -min]"
 puts "@@ setup_violations [sta::endpoint_violation_count max]"
 puts "@@ hold_violations [sta::endpoint_violation_count min]"
-puts "@@ slew_violations [sta::max_slew_violation_count]"
-puts "@@ cap_violations [sta::max_capacitance_violation_count]"
-puts "@@ fanout_violations [sta::max_fanout_violation_count]"
+# sta::max_fanout_violation_count crashes in this OpenSTA, so every limit is counted from the report
+foreach {key check} {slew_violations max_slew cap_violations max_capacitance fanout_violations max_fanout} {
+  sta::redirect_string_begin
+  report_check_types -$check -violators -max_count 1000000 -no_line_splits
+  set text [sta::redirect_string_end]
+  puts "@@ $key [regexp -all -line {\(VIOLATED\)\s*$} $text]"
+}
 puts "@@ endpoints [llength [sta::endpoints]]"
 if {"{ENDPOINTS}" ne ""} {
   set out [open {ENDPOINTS} w]
   foreach pin [sta::endpoints] {
-    puts $out "[get_full_name $pin]\t[sta::endpoint_slack $pin {} max]\t[sta::endpoint_slack $pin {} min]"
+    puts $out "[get_full_name $pin]\t[get_property $pin slack_max]\t[get_property $pin slack_min]"
   }
   close $out
 }
@@ -49,9 +70,9 @@ KEYS = ["wns", "tns", "whs", "ths", "setup_violations", "hold_violations", "slew
 
 def run_scene(netlist, top, mode, sdc, corner, spef, endpoints, log_dir):
     script = SCRIPT
-    replace = {"{LIBS}": "{" + " ".join(asap7_libs.libs(corner)) + "}", "{NETLIST}": netlist, "{TOP}": top,
-               "{MODE}": mode, "{CORNER}": corner, "{SDC}": sdc, "{SPEF}": spef,
-               "{ENDPOINTS}": endpoints or ""}
+    replace = {"{LIBS}": "{" + " ".join(asap7_libs.libs(corner)) + "}", "{NETLIST}": str(Path(netlist).resolve()), "{TOP}": top,
+               "{MODE}": mode, "{CORNER}": corner, "{SDC}": str(Path(sdc).resolve()), "{SPEF}": str(Path(spef).resolve()),
+               "{ENDPOINTS}": endpoints or "", "{ROOT}": str(Path(__file__).resolve().parent.parent)}
     for key, value in replace.items():
         script = script.replace(key, str(value))
     with tempfile.NamedTemporaryFile("w", suffix=".tcl", delete=False) as handle:

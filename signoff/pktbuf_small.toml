@@ -1,0 +1,31 @@
+include = "signoff/pktbuf_small.limits.toml"
+design = "tests/cases/pktbuf/design_small.json"
+
+[vars]
+start_run = "start-p810"
+odb = "build/pktbuf_small/start-p810/results/asap7/pktbuf_small/base/6_final.odb"
+
+[files]
+synth = "build/pktbuf_small/$start_run/results/asap7/pktbuf_small/base/1_2_yosys.v"
+odb = "$odb"
+gds = "build/pktbuf_small/$start_run/results/asap7/pktbuf_small/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["tests/cases/pktbuf/flow/func.sdc"]
+
+[[mode]]
+name = "derived"
+sdc = ["tests/cases/pktbuf/flow/derived.sdc"]
+
+[frozen]
+start = "build/pktbuf_small/$start_run/results/asap7/pktbuf_small/base/6_final.odb"
+keep = ["clock_tree", "logic", "pins", "outline"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["tests/cases/pktbuf/sim/fakeram7_256x32.v"]
+
+[[macro]]
+name = "fakeram7_64x21"
+model = ["tests/cases/pktbuf/sim/fakeram7_64x21.v"]
