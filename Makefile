@@ -1,0 +1,57 @@
+CORES ?= $(shell nproc)
+PYTHON ?= python3
+
+FLOW_DIR := tests/cases/pktbuf/flow
+RTL_LIST := tests/cases/pktbuf/rtl/files.f
+FLOW_INPUTS := $(sort $(wildcard $(FLOW_DIR)/*)) flow/orfs.sh
+ORFS_TARGETS := synth floorplan place cts route finish
+
+# Ingress periods in ps; PERIOD overrides either block for a trial
+period_in_sdc = $(shell sed -n 's/.*$(1) \([0-9][0-9]*\).*/\1/p' $(FLOW_DIR)/flow.sdc | head -1)
+PERIOD_pktbuf_full ?= $(call period_in_sdc,pktbuf_full)
+PERIOD_pktbuf_small ?= $(call period_in_sdc,pktbuf_small)
+period = $(if $(PERIOD),$(PERIOD),$(PERIOD_$(1)))
+
+export CORES
+
+.PHONY: all pktbuf-start pktbuf_small-start pktbuf-spef pktbuf_small-spef
+
+all: pktbuf_small-spef
+
+# STOCK FLOW TO THE START DATABASE
+# $(1) design, $(2) build folder
+define start_rule
+$(2)-start:
+	$(PYTHON) flow/stage.py --block $(2) --stage start-p$(call period,$(1)) \
+	  $(addprefix --input ,$(FLOW_INPUTS)) --input-list $(RTL_LIST) \
+	  --env BLOCK=$(1) --env INGRESS_PERIOD_PS=$(call period,$(1)) \
+	  --output 'results/asap7/$(1)/base/[1-6]_*.odb' --output 'results/asap7/$(1)/base/6_final.*' \
+	  -- flow/orfs.sh $(1) {out} $(ORFS_TARGETS)
+endef
+
+# EXTRACTION
+define spef_rule
+$(2)-spef: $(2)-start
+	$(PYTHON) flow/stage.py --block $(2) --stage spef-p$(call period,$(1)) \
+	  --input build/$(2)/start-p$(call period,$(1))/results/asap7/$(1)/base/6_final.odb \
+	  --input flow/write_spef.tcl --input $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules \
+	  --env SPEF_ODB=build/$(2)/start-p$(call period,$(1))/results/asap7/$(1)/base/6_final.odb \
+	  --env SPEF_DIR=build/$(2)/spef-p$(call period,$(1)) \
+	  --output SS.spef --output TT.spef --output FF.spef \
+	  -- openroad -exit -no_splash flow/write_spef.tcl
+endef
+
+$(eval $(call start_rule,pktbuf_full,pktbuf))
+$(eval $(call start_rule,pktbuf_small,pktbuf_small))
+$(eval $(call spef_rule,pktbuf_full,pktbuf))
+$(eval $(call spef_rule,pktbuf_small,pktbuf_small))
+
+include flow/eco.mk
+
+# TESTS
+.PHONY: test freeze-check
+test:
+	$(PYTHON) tests/ci.py
+
+freeze-check:
+	$(PYTHON) freeze/check.py
