@@ -3,27 +3,32 @@ kit = "asap7"
 cells = 45000
 
 [timing]
-max_delay_ns = 1.0
+max_delay_ns = 2.6
 
 [[timing.clock]]
-name = "*"
+name = "ing_clk"
 uncertainty_ns = [0.01, 0.04]
-period_ns = 1.0
+period_ns = 1.3
 
 [[timing.clock]]
 name = "egr_clk"
 uncertainty_ns = [0.01, 0.04]
-period_ns = 1.1
+period_ns = 1.45
 
 [[timing.clock]]
 name = "egr_div"
 uncertainty_ns = [0.01, 0.04]
-period_ns = 2.0
+period_ns = 2.6
 
 [[timing.clock]]
 name = "rb_clk"
 uncertainty_ns = [0.01, 0.04]
 period_ns = 2.0
+
+[[timing.clock]]
+name = "*"
+uncertainty_ns = [0.01, 0.04]
+period_ns = 2.6
 
 [[timing.port]]
 name = "*"

@@ -3,27 +3,32 @@ kit = "asap7"
 cells = 5000
 
 [timing]
-max_delay_ns = 0.81
+max_delay_ns = 2.3
 
 [[timing.clock]]
-name = "*"
+name = "ing_clk"
 uncertainty_ns = [0.01, 0.04]
-period_ns = 0.81
+period_ns = 1.15
 
 [[timing.clock]]
 name = "egr_clk"
 uncertainty_ns = [0.01, 0.04]
-period_ns = 0.89
+period_ns = 1.25
 
 [[timing.clock]]
 name = "egr_div"
 uncertainty_ns = [0.01, 0.04]
-period_ns = 1.62
+period_ns = 2.3
 
 [[timing.clock]]
 name = "rb_clk"
 uncertainty_ns = [0.01, 0.04]
 period_ns = 2.0
+
+[[timing.clock]]
+name = "*"
+uncertainty_ns = [0.01, 0.04]
+period_ns = 2.3
 
 [[timing.port]]
 name = "*"

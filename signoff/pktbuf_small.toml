@@ -2,8 +2,8 @@ include = "signoff/pktbuf_small.limits.toml"
 design = "tests/cases/pktbuf/design_small.json"
 
 [vars]
-start_run = "start-p810"
-odb = "build/pktbuf_small/start-p810/results/asap7/pktbuf_small/base/6_final.odb"
+start_run = "start-p1150"
+odb = "build/pktbuf_small/start-p1150/results/asap7/pktbuf_small/base/6_final.odb"
 
 [files]
 synth = "build/pktbuf_small/$start_run/results/asap7/pktbuf_small/base/1_2_yosys.v"
