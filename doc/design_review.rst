@@ -29,7 +29,8 @@ made says so.
        rejected too.
      - A bounded worsening tolerance counted from each endpoint's start slack, no new violation
        under the guard or margin, and no growth of a scene's TNS for setup edits.
-     - ``tests/unit/test_accept.py``
+     - ``tests/unit/test_accept.py`` (``test_hold_cell_moving_a_failing_flop_by_1_3_ps_is_accepted``
+       and the guard cases)
    * - R3
      - high
      - OpenSTA drops a pi and Elmore annotation when a cell on the net is replaced, and an undo
@@ -37,21 +38,24 @@ made says so.
      - Every tool-owned annotation on an edited cell's nets is re-sent, the undo journal restores
        the annotation in force before the trial, and net capacitances are compared after every
        commit.
-     - ``tests/unit/test_parasitics_model.py``, ``tests/unit/test_workers.py``
+     - ``test_parasitics_model.py::test_undo_restores_the_annotation_in_force_before_the_trial``,
+       ``test_engine.py::test_workers_and_master_agree_after_every_commit``, ``tests/unit/test_workers.py``
    * - R4
      - high
      - An in-place upsize with different pin shapes puts a new pin under the old wires, and the
        kept vias short two pins.
      - A resize to a master with different pin shapes touches every net of the cell, so the ECO
        route destroys their wires. A Vt swap with identical pin shapes touches none.
-     - ``tests/unit/test_engine.py``; the reduced block's routing check after the ECO route
+     - ``test_engine.py::test_vt_swap_touches_no_net_and_resize_touches_every_net_of_the_cell``;
+       the reduced block's routing check after the ECO route
    * - R5
      - high
      - Stopping when one pass commits nothing ends a run after an empty DRV pass, and an unlimited
        setup pass spends the area and time that hold needs.
      - Rounds of four passes, stopped when a whole round commits nothing. Hold area and a third of
        the time are set aside before setup, and setup stops at a predicted 20% of its start TNS.
-     - ``tests/unit/test_engine.py``
+     - ``test_engine.py::test_start_without_drv_goes_on_to_hold_and_stops_after_an_empty_round``,
+       ``test_hold_reservation_keeps_area_for_hold``, ``test_setup_pass_stops_at_a_fifth_of_the_start_tns``
    * - R6
      - high
      - Taps and fillers have no Liberty and would stop every block, a 95% annotation threshold lets
@@ -95,25 +99,50 @@ made says so.
        failure stays against a bar of zero.
      - Hold and DRV edits may grow setup TNS within a per-scene allowance of 5% of the start TNS,
        spent cumulatively, and the per-endpoint tolerance counts from the start slack.
-     - ``tests/unit/test_accept.py``
+     - ``test_accept.py::test_allowance_runs_out_over_commits``,
+       ``test_hold_edit_over_a_scenes_allowance_is_rejected``
    * - R13
      - high
      - Adding the estimator's change to the SPEF value keeps removed wire when a buffer splits a
        detoured net (20 + 1 - 12 = 9 fF), or goes negative in the opposite case.
      - The SPEF values are scaled by the estimator's ratio of now to start, a split takes the start
        net's clamped ratio, and pin capacitances are added apart.
-     - ``tests/unit/test_parasitics_model.py``
+     - ``test_parasitics_model.py::test_split_of_a_detoured_net_drops_the_removed_wire``,
+       ``test_split_with_spef_below_the_estimate_is_never_negative``
    * - R14
      - high
      - The no-edit rerun reroutes every net, so an ECO result with two new shorts and fewer setup
        failures than that rerun passes the regression bar.
      - The regression reference is the ECO route of the unedited start with the same nets
        destroyed as the ECO, and a separate bar allows no DRC marker that the start lacks.
-     - ``tests/unit/test_bars.py``; the reduced-block run
+     - ``test_bars.py::test_new_drc_markers_miss_the_bar_although_the_reference_has_more``; the
+       reduced-block run
    * - R15
      - high
      - A hold endpoint behind a dont-touch net is waived as dont_touch, although a delay cell one
        stage upstream would fix it.
      - An endpoint counts as shown unfixable only when every insertion point on every short path
        is ruled out with its own code and figures.
-     - ``tests/unit/test_engine.py``
+     - ``test_engine.py::test_dont_touch_endpoint_net_is_fixed_one_stage_upstream``,
+       ``test_hold_endpoint_is_unfixable_only_when_every_point_is_ruled_out``
+   * - R16
+     - medium
+     - Making room at the ideal point by pushing neighbors, when free space lies a few sites
+       away, moves routed cells whose nets must then be rerouted, for no timing gain.
+     - An inserted cell takes the least-cost legal place in its window, where the cost is its own
+       distance plus the neighbors' displacement.
+     - ``test_placement.py::test_free_space_a_few_sites_away_beats_a_costlier_push``
+   * - R17
+     - high
+     - OpenSTA takes a pi model as wire and pin capacitance together and silently ignores one
+       below the pins' capacitance, so a wire-only pi leaves the driver unloaded.
+     - The annotation's pi holds the pin capacitance at its present value, and ``eco::parasitics``
+       refuses a pi below it.
+     - ``tests/unit/test_workers.py``, ``test_parasitics_model.py::test_pin_caps_go_with_their_pins_on_a_split``
+   * - R18
+     - medium
+     - ``sta::max_fanout_violation_count`` crashes in this OpenSTA, and ``sta::endpoint_slack``
+       returns infinity for every endpoint, so a judge built on them reports nothing.
+     - The judge's table counts every limit from ``report_check_types -violators`` and reads
+       endpoint slack from the pin properties.
+     - ``flow/sta_table.py`` on the tiny block equals the workers' figures
