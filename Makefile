@@ -3,13 +3,14 @@ PYTHON ?= python3
 
 FLOW_DIR := tests/cases/pktbuf/flow
 RTL_LIST := tests/cases/pktbuf/rtl/files.f
-FLOW_INPUTS := $(sort $(wildcard $(FLOW_DIR)/*)) flow/orfs.sh
+# periods.tcl is left out of the key: the flow takes its period from INGRESS_PERIOD_PS alone
+FLOW_INPUTS := $(filter-out $(FLOW_DIR)/periods.tcl,$(sort $(wildcard $(FLOW_DIR)/*))) flow/orfs.sh
 ORFS_TARGETS := synth floorplan place cts route finish
 
 # Ingress periods in ps; PERIOD overrides either block for a trial
-period_in_sdc = $(shell sed -n 's/.*$(1) \([0-9][0-9]*\).*/\1/p' $(FLOW_DIR)/flow.sdc | head -1)
-PERIOD_pktbuf_full ?= $(call period_in_sdc,pktbuf_full)
-PERIOD_pktbuf_small ?= $(call period_in_sdc,pktbuf_small)
+period_in_list = $(shell sed -n 's/.*$(1) \([0-9][0-9]*\).*/\1/p' $(FLOW_DIR)/periods.tcl)
+PERIOD_pktbuf_full ?= $(call period_in_list,pktbuf_full)
+PERIOD_pktbuf_small ?= $(call period_in_list,pktbuf_small)
 period = $(if $(PERIOD),$(PERIOD),$(PERIOD_$(1)))
 
 export CORES

@@ -13,6 +13,7 @@ shift 2
 root=$(cd "$(dirname "$0")/.." && pwd)
 config=$root/tests/cases/pktbuf/flow/config.mk
 : "${FLOW_HOME:?FLOW_HOME is not set}"
+: "${INGRESS_PERIOD_PS:?INGRESS_PERIOD_PS is not set}"
 export TMPDIR=/tmp
 
 mkdir -p "$work_home"

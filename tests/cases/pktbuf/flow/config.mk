@@ -19,13 +19,10 @@ export SYNTH_HDL_FRONTEND = slang
 export SDC_FILE = $(PKTBUF_FLOW)/flow.sdc
 export PKTBUF_FLOW_SDC = $(SDC_FILE)
 
-# Ingress period in ps; the blocks' own values sit in flow.sdc
-ifneq ($(strip $(INGRESS_PERIOD_PS)),)
+# Ingress period in ps, from the Makefile or periods.tcl
+INGRESS_PERIOD_PS ?= $(shell sed -n 's/.*$(BLOCK) \([0-9][0-9]*\).*/\1/p' $(PKTBUF_FLOW)/periods.tcl)
 export INGRESS_PERIOD_PS
 export ABC_CLOCK_PERIOD_IN_PS = $(INGRESS_PERIOD_PS)
-else
-export ABC_CLOCK_PERIOD_IN_PS := $(shell sed -n 's/.*$(BLOCK) \([0-9][0-9]*\).*/\1/p' $(PKTBUF_FLOW)/flow.sdc | head -1)
-endif
 
 # MACROS
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_256x32.lef $(PLATFORM_DIR)/lef/fakeram7_64x21.lef

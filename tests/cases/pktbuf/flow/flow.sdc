@@ -5,9 +5,13 @@ if {![info exists ::sdc_mode]} { set ::sdc_mode merged }
 set tree_built [expr {[info exists ::clock_tree_built] && $::clock_tree_built}]
 
 # PERIODS
-set ingress_period [dict get {pktbuf_full 1300 pktbuf_small 1150} [current_design]]
+# The flow reads a copy of this file and always passes INGRESS_PERIOD_PS. Sign-off and the ECO
+# tool read it in place and take the block's period from periods.tcl.
 if {[info exists ::env(INGRESS_PERIOD_PS)] && $::env(INGRESS_PERIOD_PS) ne ""} {
   set ingress_period $::env(INGRESS_PERIOD_PS)
+} else {
+  source [file join [file dirname [info script]] periods.tcl]
+  set ingress_period [dict get $ingress_periods [current_design]]
 }
 # Egress 1.1 times slower, on a 50 ps grid so that the two clocks have a common period
 set egress_period [expr {50 * round(1.1 * $ingress_period / 50)}]
