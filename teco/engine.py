@@ -511,6 +511,9 @@ class Left:
 
 class Engine:
     def __init__(self, config, dump, pool, placement, parasitics, log=None, clock=time.monotonic, started=None):
+        self.trial_nets = set()
+        self.annotated = False
+        self.master_restores = False
         self.config = config
         self.margins = config.margins
         self.library = Library(dump["masters"], config.families, config.physical_only)
@@ -570,6 +573,11 @@ class Engine:
         return summary
 
     def start(self):
+        try:
+            self.timer.broadcast("q::master_restores", strict=False)
+            self.master_restores = True
+        except TrialError:
+            self.master_restores = False
         self.start_summary = self.refresh()
         self.start_state = {scene: SceneState(dict(state.setup), dict(state.hold), dict(state.drv))
                             for scene, state in self.current.items()}
@@ -1259,6 +1267,7 @@ class Engine:
         self.timer.broadcast(f"eco::begin {plan.ident}")
         self.open_outcome = Outcome(plan, False, "open")
         self.trial_nets = set()
+        self.annotated = False
         for edit in plan.edits:
             self.apply(edit, plan)
             self.timer.broadcast(changes.command(edit), strict)
@@ -1301,6 +1310,7 @@ class Engine:
             commands[scene] = lines
         if nets:
             self.timer.each(commands, strict)
+        self.annotated = True
         return nets
 
     def measure(self, pins, cached=False, strict=True):
@@ -1343,11 +1353,37 @@ class Engine:
         self.open_outcome = outcome
 
     def undo(self):
+        annotated = set(self.trial_nets) if self.annotated else set()
+        unsure = set(self.trial_nets) - annotated
         self.timer.broadcast("eco::undo")
         self.parasitics.rollback()
         self.netlist.rollback()
         self.placement.rollback()
         self.open_outcome = None
+        self.restore_extracted(annotated)
+        # A trial that stopped inside its annotations may have left some of them in the timer,
+        # so those nets read their extraction again
+        owned = self.parasitics.touched
+        for net in sorted(net for net in unsure if net not in owned and net in self.netlist.nets):
+            self.timer.broadcast(f"q::restore_extracted {changes.tcl_word(net)}")
+
+    def restore_extracted(self, nets):
+        """Nets that the trial annotated and that the tool does not own get their extracted
+        reduction back, in a transaction of its own."""
+        if not self.master_restores:
+            return
+        owned = self.parasitics.touched
+        nets = sorted(net for net in nets if net not in owned and net in self.netlist.nets)
+        if not nets:
+            return
+        commands = {}
+        for scene in self.scenes:
+            lines = ["eco::begin restore"]
+            for net in nets:
+                pi, elmore = self.parasitics.annotation(net, self.corner[scene])
+                lines.append(parasitics_command(net, pi, elmore))
+            commands[scene] = lines + ["eco::commit"]
+        self.timer.each(commands)
 
     def commit(self, outcome, pass_name):
         plan = outcome.plan

@@ -142,6 +142,13 @@ proc q::load {} {
 # OpenSTA has no command to drop a pi model, so an undo that must return a net to its extraction reads
 # that net's section of the SPEF again, with only the name map entries that the section uses.
 
+# The master can send each net's extracted reduction back itself, which spares the timer a full
+# update after every read_spef of an undo.
+proc q::master_restores {} {
+    unset -nocomplain ::eco::restore_command
+    return {}
+}
+
 proc q::restore_extracted {net_name} {
     variable spef
     variable spef_sections

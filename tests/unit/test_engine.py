@@ -400,6 +400,13 @@ class FakeWorker:
         setup, hold = self.required(node)
         return setup - arrival[0], arrival[1] - hold
 
+    def q_master_restores(self):
+        return {}
+
+    def q_restore_extracted(self, net):
+        self.state["annotations"].pop(net, None)
+        return {}
+
     def q_summary(self):
         memo = {}
         setup = []
@@ -945,7 +952,9 @@ def test_workers_and_master_agree_after_every_commit(tmp_path):
         elif line == "eco::undo":
             group = []
         elif line == "eco::commit":
-            committed += group + [line]
+            # a restore transaction carries annotations only, so it has no edit to replay
+            if len(group) > 1:
+                committed += group + [line]
             group = []
         else:
             group.append(line)
