@@ -23,6 +23,7 @@ HOLD_TIME_SHARE = 1.0 / 3.0
 WRITE_SHARE = 0.05
 NETCAP_TOLERANCE_FF = 0.01
 SETUP_CELLS_PER_PATH = 4
+SETUP_SWAP_CELLS_PER_PATH = 10
 SETUP_COMMITS_PER_ENDPOINT = 3
 HOLD_COMMITS_PER_ENDPOINT = 8
 HOLD_BRANCH_POINTS = 4
@@ -887,6 +888,9 @@ class Engine:
         candidates = []
         for stage in cells[:SETUP_CELLS_PER_PATH]:
             candidates += self.size_candidates(stage["inst"], up=2, toward=+1)
+        # A Vt step touches no net and adds no area, so it is tried further down the path too
+        for stage in cells[SETUP_CELLS_PER_PATH:SETUP_SWAP_CELLS_PER_PATH]:
+            candidates += self.size_candidates(stage["inst"], up=0, toward=+1)
         candidates += self.isolation_candidates(stages, scene)
         return self.choose("setup", (scene, endpoint), candidates, "setup")
 
