@@ -14,8 +14,6 @@ proc env_or {name default} {
 # LOAD
 read_db $::env(ECO_START)
 set block [ord::get_db_block]
-set platform [env_or PLATFORM_DIR $::env(FLOW_HOME)/platforms/asap7]
-source $platform/setRC.tcl
 set_global_routing_layer_adjustment M2-M7 0.25
 set_routing_layers -clock M4-M7
 set_routing_layers -signal M2-M7
@@ -106,7 +104,7 @@ check_placement -verbose
 # DETAILED ROUTE
 # An ECO route can stop with DRT-1231 on a pin without an access point, on nets nobody
 # touched. Their wires are destroyed too and the route is run once more.
-set route_args {-bottom_routing_layer M2 -top_routing_layer M7 -save_guide_updates -verbose 0}
+set route_args [list -output_drc [env_or ECO_DRC [file rootname $::env(ECO_OUT)]_drc.rpt] -verbose 1]
 set threads [env_or NUM_CORES 4]
 set_thread_count $threads
 if {[catch {detailed_route {*}$route_args} message]} {
@@ -128,8 +126,12 @@ if {[catch {detailed_route {*}$route_args} message]} {
 
 # FILL AND SUPPLIES
 set fill_cells {}
-foreach master_name {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R DECAPx1_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx10_ASAP7_75t_R} {
-  if {[[ord::get_db] findMaster $master_name] ne "NULL"} { lappend fill_cells $master_name }
+# Each Vt implant needs fill of its own flavor
+foreach flavor {R L SL} {
+  foreach base {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    set master_name ${base}_ASAP7_75t_$flavor
+    if {[[ord::get_db] findMaster $master_name] ne "NULL"} { lappend fill_cells $master_name }
+  }
 }
 filler_placement $fill_cells
 global_connect

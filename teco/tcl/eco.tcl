@@ -139,8 +139,8 @@ proc ::eco::undo {} {
             place {
                 lassign $args name x y orient status
                 set inst [find_inst $name]
-                $inst setLocation $x $y
                 $inst setOrient $orient
+                $inst setLocation $x $y
                 $inst setPlacementStatus $status
             }
             connect {
@@ -271,8 +271,8 @@ proc ::eco::move {name x y orient} {
     if {![string is integer -strict $x] || ![string is integer -strict $y]} { error "move $name: place $x $y is not in DBU" }
     lassign [$inst getLocation] old_x old_y
     lappend journal [list place $name $old_x $old_y [$inst getOrient] [$inst getPlacementStatus]]
-    $inst setLocation $x $y
     $inst setOrient $orient
+    $inst setLocation $x $y
     $inst setPlacementStatus PLACED
     touch [inst_nets $inst]
     return
@@ -311,8 +311,8 @@ proc ::eco::insert_buffer {name master_name net_name new_net_name loads x y orie
     set new_net [odb::dbNet_create $block $new_net_name]
     if {$new_net eq "NULL"} { error "cannot create net $new_net_name" }
     lappend journal [list create_net $new_net_name]
-    $inst setLocation $x $y
     $inst setOrient $orient
+    $inst setLocation $x $y
     $inst setPlacementStatus PLACED
     connect_supplies $inst
 
