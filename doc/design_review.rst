@@ -146,3 +146,11 @@ made says so.
      - The judge's table counts every limit from ``report_check_types -violators`` and reads
        endpoint slack from the pin properties.
      - ``flow/sta_table.py`` on the tiny block equals the workers' figures
+   * - R19
+     - high
+     - odb keeps an instance's origin when its orientation changes, so a cell placed and then
+       given MX drops one row. The master's model stays legal while the database overlaps, and a
+       replay that makes the same error still matches the tool.
+     - The orientation is set before the place in every ``eco::`` command, and legality is
+       checked by OpenROAD's own placement check on a replayed run, not by the master's model.
+     - ``tests/unit/test_legal_in_database.py`` (it fails with the old order)
