@@ -515,6 +515,7 @@ class Engine:
         self.trial_nets = set()
         self.annotated = False
         self.master_restores = False
+        self.restored = set()
         self.config = config
         self.margins = config.margins
         self.library = Library(dump["masters"], config.families, config.physical_only)
@@ -1300,7 +1301,7 @@ class Engine:
     def annotate(self, plan, strict=True):
         """Send every net the trial touched, and every tool-owned net on an edited cell, since the
         timer drops an annotation when a cell on its net is replaced."""
-        owned = self.parasitics.touched
+        owned = set(self.parasitics.touched) | self.restored
         nets = set(self.trial_nets)
         for inst in plan.affected + ([plan.new_inst] if plan.new_inst else []):
             nets.update(net for net in self.parasitics.nets_of(inst) if net in owned)
@@ -1388,6 +1389,8 @@ class Engine:
                 lines.append(parasitics_command(net, pi, elmore))
             commands[scene] = lines + ["eco::commit"]
         self.timer.each(commands)
+        # The timer now holds these as annotations, which must follow later edits of their cells
+        self.restored.update(nets)
 
     def commit(self, outcome, pass_name):
         plan = outcome.plan

@@ -254,13 +254,18 @@ proc ::eco::swap {name master_name} {
 }
 
 # OpenSTA drops the pi model of a net when a load cell on it is replaced, so the tool's own
-# annotation of each net on the cell is put back at once.
+# annotation of each net on the cell is put back at once. An annotation that no longer covers the
+# new cell's pin capacitance is left off; the master sends a fresh one in the same transaction.
 proc ::eco::reannotate {net_names} {
     variable timer
     variable annotations
     if {!$timer} return
     foreach name [lsort -unique $net_names] {
-        if {[dict exists $annotations $name]} { apply_parasitics $name {*}[dict get $annotations $name] }
+        if {[dict exists $annotations $name]} {
+            if {[catch { apply_parasitics $name {*}[dict get $annotations $name] } message]} {
+                if {![string match "*below the pin capacitance*" $message]} { error $message }
+            }
+        }
     }
 }
 
