@@ -421,8 +421,8 @@ class Timer:
                          if value.get("hold") is not None})
                 for scene, reply in replies.items()}
 
-    def pins(self, pins, strict=True):
-        replies = self.broadcast(f"q::pins {changes.tcl_list(pins)}", strict)
+    def pins(self, pins, strict=True, drv_only=False):
+        replies = self.broadcast(f"q::pins {changes.tcl_list(pins)}{' drv_only' if drv_only else ''}", strict)
         return {scene: {self.normalize(name): record for name, record in reply.get("pins", {}).items()}
                 for scene, reply in replies.items()}
 
@@ -1323,7 +1323,7 @@ class Engine:
         if cached and key in self.before_cache:
             return self.before_cache[key]
         cone = self.timer.cone(pins, strict) if pins else {scene: ({}, {}) for scene in self.scenes}
-        records = self.timer.pins(pins, strict) if pins else {}
+        records = self.timer.pins(pins, strict, drv_only=True) if pins else {}
         state = {}
         for scene in self.scenes:
             setup, hold = cone.get(scene, ({}, {}))

@@ -145,6 +145,7 @@ class Worker:
             raise WorkerError(f"{self.name}: worker has ended with status {self.process.returncode}")
         with self.log_lock:
             self.log.write(f"% {command}\n")
+        self.sent_at = time.monotonic()
         try:
             self.process.stdin.write(command + "\n")
             self.process.stdin.flush()
@@ -153,6 +154,9 @@ class Worker:
 
     def receive(self, command="request", strict=True, seconds=None):
         status, payload = self._reply(seconds or self.request_seconds, command[:60])
+        with self.log_lock:
+            if not self.log.closed:
+                self.log.write(f"%% {time.monotonic() - getattr(self, 'sent_at', time.monotonic()):.3f} s\n")
         if status == "err" and strict:
             raise WorkerError(f"{self.name}: {command[:80]}: {payload.get('message')}")
         if status == "err":

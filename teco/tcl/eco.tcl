@@ -1,4 +1,5 @@
 namespace eval ::eco {
+    variable netlist_version 0 ;# counts connection changes, for fan-out caches
     variable open 0
     variable id ""
     variable journal {}
@@ -119,12 +120,14 @@ proc ::eco::commit {} {
 proc ::eco::undo {} {
     variable open
     variable journal
+    variable netlist_version
     variable parasitic_nets
     variable annotations
     variable pending
     require_open
 
     # Netlist and places first, newest edit first
+    incr netlist_version
     set affected {}
     set reconnected {}
     foreach record [lreverse $journal] {
@@ -285,7 +288,9 @@ proc ::eco::move {name x y orient} {
 
 proc ::eco::insert_buffer {name master_name net_name new_net_name loads x y orient} {
     variable journal
+    variable netlist_version
     require_open
+    incr netlist_version
     set block [block]
 
     # Checks ahead of any change

@@ -383,15 +383,17 @@ proc q::net_checks {net check} {
     return $found
 }
 
-proc q::pins {names} {
-    update
+# With drv_only, slack is left out, which spares the timer its required times.
+proc q::pins {names {what all}} {
+    if {$what ne "drv_only"} update
     set scene [sta::cmd_scene]
     set checks [dict create]
     set items {}
     foreach name $names {
         set pin [find_pin $name]
         set net [$pin net]
-        set pairs [list setup [property $pin slack_max] hold [property $pin slack_min] \
+        set slacks [expr {$what eq "drv_only" ? {setup null hold null} : [list setup [property $pin slack_max] hold [property $pin slack_min]]}]
+        set pairs [list {*}$slacks \
             cell [cell_name $pin] net [expr {$net eq "NULL" ? "null" : [str [name $net]]}] \
             dir [str [sta::pin_direction $pin]]]
         foreach {key check} {slew max_slew cap max_capacitance fanout max_fanout} {
@@ -450,11 +452,23 @@ proc q::drv {} {
 }
 
 # Endpoints in the fan-out of the pins, the pins themselves included where they are endpoints.
+# The fan-out of a pin changes only with connections, so it is kept until eco:: changes them.
 proc q::cone {names} {
-    update
-    set pins [lmap name $names { find_pin $name }]
+    variable fanout
+    variable fanout_version
+    if {![info exists fanout_version] || $fanout_version != $::eco::netlist_version} {
+        set fanout [dict create]
+        set fanout_version $::eco::netlist_version
+    }
+    set endpoints {}
+    foreach name $names {
+        if {![dict exists $fanout $name]} {
+            dict set fanout $name [get_fanout -from [find_pin $name] -endpoints_only -flat]
+        }
+        lappend endpoints {*}[dict get $fanout $name]
+    }
     set items {}
-    foreach pin [lsort -unique [get_fanout -from $pins -endpoints_only -flat]] {
+    foreach pin [lsort -unique $endpoints] {
         lappend items [name $pin] [object [list setup [property $pin slack_max] hold [property $pin slack_min]]]
     }
     return [object [list endpoints [object $items]]]

@@ -472,7 +472,7 @@ class FakeWorker:
                           cap_limit=20.0 * drive)
         return record
 
-    def q_pins(self, pins):
+    def q_pins(self, pins, what="all"):
         memo = {}
         back = {}
         return {"pins": {pin: self.pin_record(self.split(pin), memo, back) for pin in tcl_split(pins)}}
