@@ -28,7 +28,7 @@ $(2)-rerun: $(2)-start
 
 $(2)-judge-rerun: $(2)-rerun $(2)-judge-start
 	$(PYTHON) flow/stage.py --block $(2) --stage judge-rerun-p$$($(2)_P) \
-	  --input build/$(2)/rerun-p$$($(2)_P)/rerun.odb $(addprefix --input ,$(JUDGE_INPUTS)) flow/noise.py \
+	  --input build/$(2)/rerun-p$$($(2)_P)/rerun.odb $(addprefix --input ,$(JUDGE_INPUTS)) --input flow/noise.py \
 	  --env JUDGE_START_RUN=start-p$$($(2)_P) --output signoff/report.json --output sta/table.json --output noise.json \
 	  -- sh -c 'flow/judge.sh $$($(2)_SIGNOFF) build/$(2)/rerun-p$$($(2)_P)/rerun.odb {out} && \
 	    $(PYTHON) flow/noise.py build/$(2)/judge-start-p$$($(2)_P)/sta {out}/sta --json {out}/noise.json | tee {out}/noise.txt'
@@ -73,7 +73,7 @@ $(2)-bars: $(2)-judge-start $(2)-judge-eco $(2)-judge-reference
 	  --reference build/$(2)/judge-reference-p$$($(2)_P)/sta --eco build/$(2)/judge-eco-p$$($(2)_P)/sta \
 	  --start-signoff build/$(2)/judge-start-p$$($(2)_P)/signoff/report.json \
 	  --eco-signoff build/$(2)/judge-eco-p$$($(2)_P)/signoff/report.json \
-	  --teco build/$(2)/teco-p$$($(2)_P)/out/report.json --minutes $$(TECO_MINUTES) \
+	  --teco build/$(2)/teco-p$$($(2)_P)/out/report.json --minutes 30 \
 	  --binding '$$(BINDING_$(2))' --out build/$(2)/bars-p$$($(2)_P)
 endef
 

@@ -385,7 +385,8 @@ proc q::net_checks {net check} {
 
 # With drv_only, slack is left out, which spares the timer its required times.
 proc q::pins {names {what all}} {
-    if {$what ne "drv_only"} update
+    # Arrivals must be current before any edit deletes a cell, or the timer crashes later
+    update
     set scene [sta::cmd_scene]
     set checks [dict create]
     set items {}
@@ -456,6 +457,7 @@ proc q::drv {} {
 proc q::cone {names} {
     variable fanout
     variable fanout_version
+    update
     if {![info exists fanout_version] || $fanout_version != $::eco::netlist_version} {
         set fanout [dict create]
         set fanout_version $::eco::netlist_version
