@@ -388,6 +388,13 @@ no-edit rerun, and the error of the predicted slack against the judged slack aft
 endpoints within two stages of an edit. Until those runs exist at full size the 5 ps values
 stand, and the README lists that as open.
 
+The reduced block gives the first measurement (run record of the reduced packet buffer at
+1150 ps). A full reroute moved hold slack at the fast corner by -3.7 ps at the 5th percentile and
+-6.2 ps at the 1st, and setup slack at the slow corner by -7.1 and -9.6 ps. The judged slack of
+endpoints within two stages of an edit lay -3.7 to +1.5 ps from the prediction. A 5 ps hold
+margin thus covers the 5th percentile of the noise but not the 1st, which the full-size
+distribution must settle.
+
 Input checks and exit codes
 ===========================
 

@@ -18,7 +18,7 @@ violation at any corner.
 |---|---|---|---|---|---|
 | func, derived / SS | -75.7 | -134.9 | 3 | 35.6 | 0 |
 | func, derived / TT | 145.1 | 0.0 | 0 | 23.1 | 0 |
-| func, derived / FF | 268.3 | 0.0 | 0 | 10.5 | 0 |
+| func, derived / FF | 267.9 | 0.0 | 0 | 10.5 | 0 |
 
 ## Tool run
 
@@ -50,6 +50,21 @@ Signoff's slack check fails on the three setup endpoints, as expected, and its s
 on the derived mode's divided clock, which has no setup uncertainty (listed in the README's known
 issues). Placement, routing, frozen (clock tree, logic, pins, outline), equivalence, electrical,
 clocks, constrained and exceptions pass.
+
+## No-edit rerun and noise
+
+The no-edit rerun destroys every signal net's wires, keeps the guides and routes again
+(`make pktbuf_small-judge-rerun`, 37 minutes for the route under load). It moves the judged
+slow-corner TNS from -134.9 to -135.9 ps and changes no violation count. Per endpoint, rerun
+minus start, over about 3,700 endpoints in each scene:
+
+| check | p01 ps | p05 ps | p50 ps | p95 ps | p99 ps | min ps | rms ps |
+|---|---|---|---|---|---|---|---|
+| setup, SS | -9.6 | -7.1 | +1.2 | +7.0 | +9.2 | -18.4 | 4.1 |
+| hold, FF | -6.2 | -3.7 | 0.0 | +5.2 | +8.9 | -9.1 | 2.6 |
+
+A full reroute thus costs a hold endpoint up to 3.7 ps at the 5th percentile and 6.2 ps at the
+1st. figures.md has every scene, written by flow/record.py.
 
 ## What failed on the way
 
