@@ -21,7 +21,8 @@ made says so.
        while a real ECO reroute moves an untouched FF endpoint from +3 ps to -4 ps.
      - The no-edit rerun destroys every signal net's wires, keeps the guides and reroutes. Noise
        is taken over every endpoint, and the hold margin applies to every endpoint.
-     - ``flow/eco_route.tcl`` with ``ECO_ALL_SIGNAL=1``; the full-size no-edit rerun (not run yet)
+     - ``flow/eco_route.tcl`` with ``ECO_ALL_SIGNAL=1``; the reduced block's no-edit rerun and
+       noise (run record of the reduced packet buffer at 1150 ps); the full-size one (not run yet)
    * - R2
      - high
      - With zero tolerance, upsizing a gate that shares an INVx1 with a -12 ps path adds 5.6 ps
