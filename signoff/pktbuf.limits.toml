@@ -3,22 +3,22 @@ kit = "asap7"
 cells = 45000
 
 [timing]
-max_delay_ns = 2.6
+max_delay_ns = 3.12
 
 [[timing.clock]]
 name = "ing_clk"
 uncertainty_ns = [0.01, 0.04]
-period_ns = 1.3
+period_ns = 1.56
 
 [[timing.clock]]
 name = "egr_clk"
 uncertainty_ns = [0.01, 0.04]
-period_ns = 1.45
+period_ns = 1.7
 
 [[timing.clock]]
 name = "egr_div"
 uncertainty_ns = [0.01, 0.04]
-period_ns = 2.6
+period_ns = 3.12
 
 [[timing.clock]]
 name = "rb_clk"
@@ -28,7 +28,7 @@ period_ns = 2.0
 [[timing.clock]]
 name = "*"
 uncertainty_ns = [0.01, 0.04]
-period_ns = 2.6
+period_ns = 3.12
 
 [[timing.port]]
 name = "*"
