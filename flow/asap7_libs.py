@@ -1,5 +1,3 @@
-"""Liberty files of one ASAP7 corner, as the platform lists them."""
-
 import os
 from pathlib import Path
 

@@ -1,5 +1,3 @@
-"""The bars table of an ECO run against its start and its no-edit reference."""
-
 import argparse
 import json
 import sys

@@ -1,5 +1,3 @@
-"""Per-endpoint slack noise between two judged runs, as a distribution per scene."""
-
 import argparse
 import json
 import math

@@ -1,5 +1,3 @@
-"""Tables for a run record from the stage folders of one block and period."""
-
 import argparse
 import json
 import sys

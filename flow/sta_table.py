@@ -1,5 +1,3 @@
-"""Time a routed netlist with its SPEF in fresh OpenSTA sessions, one per mode and corner."""
-
 import argparse
 import concurrent.futures
 import json

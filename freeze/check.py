@@ -1,5 +1,3 @@
-"""Check that the frozen block sources and flow settings are unchanged."""
-
 import argparse
 import hashlib
 import shutil

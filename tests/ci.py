@@ -1,5 +1,3 @@
-"""CI steps, run side by side where their inputs allow."""
-
 import concurrent.futures
 import os
 import subprocess

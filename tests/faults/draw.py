@@ -1,5 +1,3 @@
-"""Draw planted faults: a line of a target file and an operator that applies to it."""
-
 import argparse
 import csv
 import random

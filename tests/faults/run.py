@@ -1,5 +1,3 @@
-"""Plant each fault of faults.csv in its own copy of the tree and run its catcher there."""
-
 import concurrent.futures
 import csv
 import os

@@ -1,5 +1,3 @@
-"""The tool's edits, replayed into the database, pass OpenROAD's own placement check."""
-
 import subprocess
 import sys
 from pathlib import Path
