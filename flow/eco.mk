@@ -42,6 +42,10 @@ $(2)-teco: $(2)-spef
 	  --output out/changes.tcl --output out/eco.def --output out/report.json \
 	  -- sh -c '$(PYTHON) -m teco run tests/cases/pktbuf/teco.toml --out {out}/out --minutes $$(TECO_MINUTES) > {out}/teco.log 2>&1'
 
+$(2)-worker-match: $(2)-spef
+	TECO_START=$$(abspath $$($(2)_START)) TECO_NETLIST=$$(abspath $$(patsubst %.odb,%.v,$$($(2)_START))) \
+	  TECO_SPEF=$$(abspath $$($(2)_SPEF)) $(PYTHON) tests/worker_match.py tests/cases/pktbuf/teco.toml
+
 $(2)-eco: $(2)-teco
 	$(PYTHON) flow/stage.py --block $(2) --stage eco-p$$($(2)_P) \
 	  --input $$($(2)_START) --input build/$(2)/teco-p$$($(2)_P)/out/changes.tcl $(addprefix --input ,$(ROUTE_INPUTS)) \

@@ -27,6 +27,7 @@ STEPS = [
     Step("bench_small", ["tests/cases/pktbuf/tb/run.sh", "small"], minutes=20),
     Step("bench_full", ["tests/cases/pktbuf/tb/run.sh", "full"], minutes=30),
     Step("flow_small", ["make", "pktbuf_small-judge-start"], minutes=120),
+    Step("worker_match_small", ["make", "pktbuf_small-worker-match"], after=["flow_small"], minutes=60),
     Step("eco_small", ["make", "-j3", "TECO_MINUTES=8", "pktbuf_small-bars"], after=["flow_small"], minutes=90),
     Step("faults", [sys.executable, "tests/faults/run.py"], after=["flow_small"], minutes=120),
 ]
