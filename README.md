@@ -40,10 +40,13 @@ changes.
 
     make test
 
-runs tests/ci.py, the command CI runs through .ci/run. It runs the unit tests, the freeze check,
-the testbench on both configurations, the reduced block through the stock flow, the tool, the
-ECO route and the judge, and the planted faults, side by side where their inputs allow, and
-prints the wall time.
+runs tests/ci.py, the command CI runs through .ci/run. It runs the unit tests, the freeze check
+and its self-test, the testbench on both configurations, the reduced block through the stock
+flow and the judge, the workers' start-up figures against fresh OpenSTA sessions, the tool, the
+ECO route, the matched reference and the bars, and the planted faults, side by side where their
+inputs allow, and prints its wall time. A rehearsal on a clean clone with an empty HOME took
+about two hours on this machine, with two full-size flows running beside it; the reduced flow
+alone took 79 minutes of that.
 
 ## Status
 
@@ -53,7 +56,7 @@ Figures come from the run records in runs/, each of which names its commit.
 |---|---|
 | teco core (workers, legalizer, parasitics, engine, change list, eco.def, report, replay, input checks) | built; 333 unit tests pass |
 | reduced block end to end (runs/2026-12-22-pktbuf-small-1150ps) | hold, slew, capacitance, legality, DRC, area, logic and tool time met; setup missed, 76% of the start's TNS left |
-| full-size start | stock flow running at 1500 and 1560 ps; not judged yet |
+| full-size start (runs/2026-12-22-pktbuf-period-candidates) | stock flow at 1500 and 1560 ps still in repair after the tree; not judged |
 | full-size no-edit rerun, noise and margins | not run |
 | full-size tool run, bars and prediction error | not run |
 | testbench | 8 of 8 runs pass on both configurations |
