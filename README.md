@@ -45,7 +45,7 @@ and its self-test, the testbench on both configurations, the reduced block throu
 flow and the judge, the workers' start-up figures against fresh OpenSTA sessions, the tool, the
 ECO route, the matched reference and the bars, and the planted faults, side by side where their
 inputs allow, and prints its wall time. A rehearsal on a clean clone with an empty HOME took
-about two hours on this machine, with two full-size flows running beside it; the reduced flow
+115 minutes on this machine, with two full-size flows running beside it; the reduced flow
 alone took 79 minutes of that.
 
 ## Status
