@@ -46,7 +46,9 @@ flow and the judge, the workers' start-up figures against fresh OpenSTA sessions
 ECO route, the matched reference and the bars, and the planted faults, side by side where their
 inputs allow, and prints its wall time. A rehearsal on a clean clone with an empty HOME took
 115 minutes on this machine, with two full-size flows running beside it; the reduced flow
-alone took 79 minutes of that.
+alone took 79 minutes of that. Its unit step ran an earlier commit and failed on a timer crash
+that was fixed next; the unit tests, the freeze check and its self-test then passed on a second
+clean clone in 13 minutes.
 
 ## Status
 
