@@ -56,7 +56,7 @@ Figures come from the run records in runs/, each of which names its commit.
 
 | item | state |
 |---|---|
-| teco core (workers, legalizer, parasitics, engine, change list, eco.def, report, replay, input checks) | built; 333 unit tests pass |
+| teco core (workers, legalizer, parasitics, engine, change list, eco.def, report, replay, input checks) | built; 332 unit tests pass |
 | reduced block end to end (runs/2026-12-22-pktbuf-small-1150ps) | hold, slew, capacitance, legality, DRC, area, logic and tool time met; setup missed, 76% of the start's TNS left |
 | full-size start (runs/2026-12-22-pktbuf-period-candidates) | stock flow at 1500 and 1560 ps still in repair after the tree; not judged |
 | full-size no-edit rerun, noise and margins | not run |
