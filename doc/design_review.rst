@@ -123,9 +123,10 @@ made says so.
      - A hold endpoint behind a dont-touch net is waived as dont_touch, although a delay cell one
        stage upstream would fix it.
      - An endpoint counts as shown unfixable only when every insertion point on every short path
-       is ruled out with its own code and figures.
+       is ruled out with its own code and figures, and the bars check each waiver's proof again.
      - ``test_engine.py::test_dont_touch_endpoint_net_is_fixed_one_stage_upstream``,
-       ``test_hold_endpoint_is_unfixable_only_when_every_point_is_ruled_out``
+       ``test_hold_endpoint_is_unfixable_only_when_every_point_is_ruled_out``,
+       ``test_bars.py::test_unfixable_claim_without_a_whole_proof_misses_the_bar``
    * - R16
      - medium
      - Making room at the ideal point by pushing neighbors, when free space lies a few sites

@@ -256,6 +256,9 @@ short paths, from the endpoint pin back to the first register or port, is ruled 
 ``setup_headroom``, ``no_room``, ``dont_touch``, ``clock_gating``, ``clock_net``, ``port_path`` or
 ``macro_pin``, each with its own figures. ``figures`` then lists every point. A hold endpoint left
 for ``no_gain``, ``area_budget``, ``time_budget`` or ``not_run`` is a failure of the run.
+The judge checks each claim again from the report alone. It waives an endpoint only when
+``paths_complete`` is true, the points list is not empty, every point carries a proof code, and
+every ``setup_headroom`` point shows a setup slack less the guard below the hold need.
 
 Placement model and legalizer
 =============================

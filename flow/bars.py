@@ -24,6 +24,35 @@ def hold_failures(folder):
     return failing
 
 
+# Reason codes that rule a hold insertion point out, as the tool's specification lists them
+PROOF_CODES = {"setup_headroom", "no_room", "dont_touch", "clock_gating", "clock_net", "port_path", "macro_pin"}
+
+
+def proof_problem(item):
+    """Why a waiver's proof does not hold, or an empty string. Every insertion point on every short
+    path must be ruled out by a proof code, and a setup_headroom ruling must show the setup slack
+    short of the hold need plus the guard."""
+    figures = item.get("figures") or {}
+    points = figures.get("points") or []
+    if not figures.get("paths_complete"):
+        return "short paths not all listed"
+    if not points:
+        return "no insertion point listed"
+    for point in points:
+        code = point.get("code")
+        if code not in PROOF_CODES:
+            return f"point {point.get('point')} left open ({code})"
+        if code == "setup_headroom":
+            try:
+                room = float(point["setup_slack_ps"]) - float(point["setup_guard_ps"])
+                need = float(point["hold_need_ps"])
+            except (KeyError, TypeError, ValueError):
+                return f"point {point.get('point')} setup_headroom without its figures"
+            if room >= need:
+                return f"point {point.get('point')} has {room:.3f} ps of setup room for a {need:.3f} ps need"
+    return ""
+
+
 def bars(start, reference, eco, eco_folder, start_signoff, eco_signoff, teco, setup_corner, limits):
     rows = []
 
@@ -31,14 +60,23 @@ def bars(start, reference, eco, eco_folder, start_signoff, eco_signoff, teco, se
         rows.append({"bar": bar, "target": target, "measured": measured, "met": bool(met)})
 
     # HOLD
-    unfixable = {(item["scene"].replace(":", "/"), item["endpoint"]) for item in teco.get("left", [])
-                 if item.get("kind") == "hold" and item.get("unfixable")}
+    claims = [item for item in teco.get("left", []) if item.get("kind") == "hold" and item.get("unfixable")]
+    unproved = {}
+    for item in claims:
+        problem = proof_problem(item)
+        if problem:
+            unproved[(item["scene"].replace(":", "/"), item["endpoint"])] = problem
+    unfixable = {(item["scene"].replace(":", "/"), item["endpoint"]) for item in claims} - set(unproved)
     failing = hold_failures(eco_folder)
     waived = failing & unfixable
     left = failing - unfixable
     count = sum(scene["hold_violations"] for scene in eco.values())
-    row("hold", "0 in every scene, bar listed unfixable endpoints",
-        f"{count} violations, {len(waived)} listed unfixable, {len(left)} others",
+    measured = f"{count} violations, {len(waived)} listed unfixable, {len(left)} others"
+    refused = sorted(key for key in unproved if key in failing)
+    if refused:
+        scene, endpoint = refused[0]
+        measured += f", {len(refused)} unfixable claims without proof ({scene} {endpoint}: {unproved[refused[0]]})"
+    row("hold", "0 in every scene, bar listed unfixable endpoints", measured,
         len(left) == 0 and len(waived) <= limits["unfixable"] and count == len(failing))
 
     # ELECTRICAL

@@ -67,9 +67,14 @@ def teco_report(seconds=1200.0, left=()):
     return {"version": 1, "seconds": {"total": seconds}, "left": list(left)}
 
 
-def left_hold(scene, endpoint, unfixable=True, kind="hold"):
+def left_hold(scene, endpoint, unfixable=True, kind="hold", points=None, complete=True):
+    if points is None:
+        points = [{"point": endpoint, "code": "no_room"},
+                  {"point": "core/u_and/A", "code": "setup_headroom", "hold_need_ps": 8.0,
+                   "setup_slack_ps": 6.0, "setup_guard_ps": 5.0}]
     return {"scene": scene, "kind": kind, "endpoint": endpoint, "slack_ps": -3.0,
-            "reason": "no_room", "figures": {}, "unfixable": unfixable}
+            "reason": "no_room", "unfixable": unfixable,
+            "figures": {"need_ps": 8.0, "paths_complete": complete, "points": points}}
 
 
 class Case:
@@ -214,6 +219,26 @@ def test_waiver_must_name_the_failing_hold_endpoint(tmp_path, entry):
     case.teco = teco_report(left=[entry])
     run, rows = judge(tmp_path, case, "--binding", "hold")
     assert not met(rows, "hold")
+    assert run.returncode == 1
+
+
+@pytest.mark.parametrize("entry", [
+    left_hold("func:FF", "core/q_reg_1/D", points=[]),
+    left_hold("func:FF", "core/q_reg_1/D", complete=False),
+    left_hold("func:FF", "core/q_reg_1/D", points=[{"point": "core/q_reg_1/D", "code": "dont_touch"},
+                                                   {"point": "core/u_buf/A", "code": "no_gain"}]),
+    left_hold("func:FF", "core/q_reg_1/D", points=[
+        {"point": "core/u_buf/A", "code": "setup_headroom", "hold_need_ps": 8.0,
+         "setup_slack_ps": 40.0, "setup_guard_ps": 5.0}]),
+    left_hold("func:FF", "core/q_reg_1/D", points=[{"point": "core/u_buf/A", "code": "setup_headroom"}]),
+], ids=["no_points", "paths_incomplete", "open_point", "headroom_shown_wrong", "headroom_without_figures"])
+def test_unfixable_claim_without_a_whole_proof_misses_the_bar(tmp_path, entry):
+    case = Case()
+    case.fail_hold("func/FF", "core/q_reg_1/D")
+    case.teco = teco_report(left=[entry])
+    run, rows = judge(tmp_path, case, "--binding", "hold")
+    assert not met(rows, "hold")
+    assert "without proof" in rows["hold"]["measured"]
     assert run.returncode == 1
 
 
