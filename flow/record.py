@@ -53,6 +53,12 @@ def main():
             continue
         found += 1
         lines += table(title, scene_rows(sta), STA_COLUMNS)
+        clock_rows = [{"scene": scene, "clock": name, "wns": entry["wns"], "whs": entry["whs"]}
+                      for scene, figures in sorted(sta.items())
+                      for name, entry in sorted(figures.get("clocks", {}).items())]
+        if clock_rows:
+            lines += table(f"{title}: worst slack by capturing clock (ps)", clock_rows,
+                           [("scene", "scene"), ("clock", "clock"), ("setup", "wns"), ("hold", "whs")])
         if signoff:
             figures = signoff.get("figures", {})
             keep = ["cell_area_um2", "macro_area_um2", "utilisation_pct", "placed_cells", "router_violations",

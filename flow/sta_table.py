@@ -53,6 +53,17 @@ foreach {key check} {slew_violations max_slew cap_violations max_capacitance fan
   puts "@@ $key [regexp -all -line {\(VIOLATED\)\s*$} $text]"
 }
 puts "@@ endpoints [llength [sta::endpoints]]"
+
+# Worst setup and hold slack of the paths that each clock captures
+foreach clock [all_clocks] {
+  set slacks {}
+  foreach side {max min} {
+    set paths [find_timing_paths -to $clock -path_delay $side -group_path_count 1 -endpoint_path_count 1]
+    # Path slack is in seconds
+    lappend slacks [expr {[llength $paths] ? [[lindex $paths 0] slack] * 1e12 : "none"}]
+  }
+  puts "@@ clock [get_name $clock] [join $slacks]"
+}
 if {"{ENDPOINTS}" ne ""} {
   set out [open {ENDPOINTS} w]
   foreach pin [sta::endpoints] {
@@ -79,8 +90,13 @@ def run_scene(netlist, top, mode, sdc, corner, spef, endpoints, log_dir):
                             capture_output=True, text=True, timeout=3600)
     Path(log_dir, f"{mode}_{corner}.log").write_text(result.stdout + result.stderr)
     figures = {}
+    clocks = {}
     for line in result.stdout.splitlines():
-        if line.startswith("@@ "):
+        if line.startswith("@@ clock "):
+            _, _, name, setup, hold = line.split()
+            clocks[name] = {"wns": None if setup == "none" else float(setup),
+                            "whs": None if hold == "none" else float(hold)}
+        elif line.startswith("@@ "):
             _, key, *value = line.split()
             figures[key] = value[0] if value else ""
     if "done" not in figures:
@@ -97,6 +113,7 @@ def run_scene(netlist, top, mode, sdc, corner, spef, endpoints, log_dir):
             table[key] = min(value, 0.0) if key in ("tns", "ths") else value
         else:
             table[key] = int(text)
+    table["clocks"] = clocks
     return table
 
 
@@ -130,6 +147,12 @@ def main():
         print(f"{scene:16s} {row['wns']:9.1f} {row['tns']:11.1f} {row['setup_violations']:6d} {row['whs']:8.1f} "
               f"{row['ths']:9.1f} {row['hold_violations']:5d} {row['slew_violations']:5d} {row['cap_violations']:5d} "
               f"{row['fanout_violations']:6d}")
+    print("worst slack by capturing clock, setup / hold (ps)")
+    for scene, row in table.items():
+        shown = lambda value: "-" if value is None else f"{value:.1f}"
+        text = "  ".join(f"{name} {shown(entry['wns'])} / {shown(entry['whs'])}"
+                         for name, entry in sorted(row["clocks"].items()))
+        print(f"{scene:16s} {text}")
     return 0
 
 
