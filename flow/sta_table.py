@@ -58,7 +58,7 @@ puts "@@ endpoints [llength [sta::endpoints]]"
 foreach clock [all_clocks] {
   set slacks {}
   foreach side {max min} {
-    set paths [find_timing_paths -to $clock -path_delay $side -group_path_count 1 -endpoint_path_count 1]
+    set paths [find_timing_paths -to $clock -path_delay $side -group_path_count 1 -endpoint_path_count 1 -sort_by_slack]
     # Path slack is in seconds
     lappend slacks [expr {[llength $paths] ? [[lindex $paths 0] slack] * 1e12 : "none"}]
   }

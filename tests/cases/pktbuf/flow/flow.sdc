@@ -16,6 +16,14 @@ if {[info exists ::env(INGRESS_PERIOD_PS)] && $::env(INGRESS_PERIOD_PS) ne ""} {
 # Egress 1.1 times slower, on a 50 ps grid so that the two clocks have a common period
 set egress_period [expr {50 * round(1.1 * $ingress_period / 50)}]
 set rb_period 2000
+# Each clock's period by name. A generated clock's period is not computed until the timer next
+# updates, so get_property reads 0 for egr_div while this file is read; every figure that depends
+# on a period takes it from here instead.
+set ::pktbuf_clock_periods [dict create ing_clk $ingress_period egr_clk $egress_period \
+  egr_div [expr {2 * $ingress_period}] rb_clk $rb_period]
+proc clock_period {clock} {
+  return [dict get $::pktbuf_clock_periods [get_name $clock]]
+}
 
 # INGRESS CLOCK
 create_clock -name ing_clk -period $ingress_period [get_ports ing_clk]
@@ -56,7 +64,7 @@ if {$::sdc_mode eq "func"} {
 
 # UNCERTAINTY
 foreach clock [all_clocks] {
-  set_clock_uncertainty -setup [expr {0.05 * [get_property $clock period]}] $clock
+  set_clock_uncertainty -setup [expr {0.05 * [clock_period $clock]}] $clock
   set_clock_uncertainty -hold 10 $clock
 }
 
@@ -89,7 +97,7 @@ set egress_out [get_ports {egr_valid egr_sop egr_eop egr_data[*] egr_bytes[*]}]
 set add ""
 foreach clock $egress_clocks {
   set outside [at_mean_arrival $clock]
-  set budget [expr {0.3 * [get_property $clock period]}]
+  set budget [expr {0.3 * [clock_period $clock]}]
   set_input_delay {*}$outside -max $budget {*}$add $egress_in
   set_input_delay {*}$outside -min 20 -add_delay $egress_in
   set_output_delay {*}$outside -max $budget {*}$add $egress_out
@@ -118,7 +126,7 @@ set_false_path -hold -from $reset_pins ;# no hold check under the bound above
 # named there, so the bits of a Gray pointer stay within one source period of each other and held
 # words settle well before the synchronized handshake or pointer uses them.
 foreach clock $egress_clocks {
-  set egress_bound [get_property $clock period]
+  set egress_bound [clock_period $clock]
 
   # FIFO words into the egress flops, qualified by the synchronized write pointer
   set_max_delay -ignore_clock_latency $egress_bound -from [get_clocks ing_clk] -to $clock
