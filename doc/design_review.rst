@@ -156,3 +156,12 @@ made says so.
      - The orientation is set before the place in every ``eco::`` command, and legality is
        checked by OpenROAD's own placement check on a replayed run, not by the master's model.
      - ``tests/unit/test_legal_in_database.py`` (it fails with the old order)
+   * - R20
+     - high
+     - A resize on a cell that about 30 failing setup paths share gains 2.7 ps on each, but moves
+       one passing endpoint from 5.07 to 1.93 ps, under the 5 ps guard, and is rejected for every
+       endpoint in turn (reduced block at 1000 ps).
+     - A setup edit may move an endpoint into the guard band, never below zero, and is judged by
+       a guarded TNS that counts slack below the guard, so the loss is weighed against the gain.
+     - ``test_accept.py::test_setup_edit_may_move_an_endpoint_into_the_guard_band_when_guarded_tns_falls``
+       and the three tests after it

@@ -361,14 +361,22 @@ A trial is accepted when all of these hold in every scene:
 
 * its target improves by at least 0.5 ps;
 * no endpoint gains a violation (setup slack below the setup guard, or hold slack below the hold
-  margin, where it was above before);
-* no violating endpoint gets worse than at the start of the run by more than the worsening
-  tolerance, counted cumulatively from its start slack;
-* for a setup edit, no scene's setup or hold TNS grows;
+  margin, where it was above before), except that a setup edit may move a setup endpoint into
+  the guard band between zero and the guard, never below zero;
+* no violating endpoint, nor one moved into the guard band, gets worse than at the start of the
+  run by more than the worsening tolerance, counted cumulatively from its start slack;
+* for a setup edit, no scene's hold TNS grows, and no scene's guarded setup TNS grows, where the
+  guarded TNS sums each endpoint's slack below the setup guard rather than below zero;
 * for a hold or DRV edit, no scene's hold TNS grows, and setup TNS may grow only within a
   per-scene allowance of 5% of that scene's start setup TNS, spent cumulatively over the run;
 * no DRV violation appears or grows;
 * the area stays within the budget left to the pass.
+
+A setup edit on a cell that many failing paths share often slows a side path that has just
+over the guard. On a reduced block at 1000 ps, such a resize gained 2.7 ps on each of about 30
+failing endpoints while one passing endpoint fell from 5.07 to 1.93 ps, and a hard guard rejected
+it for every endpoint in turn. Counting the guard band in the guarded TNS weighs that loss
+against the gain, and the floor of zero keeps the edit from making a failure of its own.
 
 The allowance comes from the gap between the 20% stop of the setup pass and the 30% bar. Without
 it, a delay cell whose input capacitance slows a failing setup path by 0.1 ps is rejected, and a

@@ -39,12 +39,13 @@ def rank(candidates):
     return sorted(candidates, key=lambda item: (-(item[1] / item[2]), -item[1], item[0]))
 
 
-def tns_growth(before, after):
-    """Growth of a scene's TNS over the measured endpoints, positive when worse."""
+def tns_growth(before, after, floor=0.0):
+    """Growth of a scene's TNS over the measured endpoints, positive when worse. With a floor,
+    slack is counted below that floor instead of below zero (the guarded TNS)."""
     growth = 0.0
     for endpoint in sorted(after):
         if endpoint in before:
-            growth += min(0.0, before[endpoint]) - min(0.0, after[endpoint])
+            growth += min(0.0, before[endpoint] - floor) - min(0.0, after[endpoint] - floor)
     return growth
 
 
@@ -70,7 +71,7 @@ class Acceptor:
             old = before.get(scene, SceneState())
             new = after.get(scene, SceneState())
             for check in ("setup", "hold"):
-                verdict = self.endpoint_rule(scene, check, getattr(old, check), getattr(new, check))
+                verdict = self.endpoint_rule(scene, check, getattr(old, check), getattr(new, check), kind)
                 if verdict:
                     return False, verdict
             verdict = self.tns_rule(kind, scene, old, new)
@@ -81,15 +82,18 @@ class Acceptor:
                 return False, verdict
         return True, f"gain {gain:.2f}"
 
-    def endpoint_rule(self, scene, check, before, after):
+    def endpoint_rule(self, scene, check, before, after, kind="setup"):
         limit = self.margins.setup_guard_ps if check == "setup" else self.margins.hold_ps
+        # A setup edit may move an endpoint into the guard band, where the guarded TNS counts it,
+        # but never below zero
+        floor = 0.0 if kind == "setup" and check == "setup" else limit
         start = getattr(self.start.get(scene, SceneState()), check)
         for endpoint in sorted(after):
             new = after[endpoint]
             if new >= limit:
                 continue
             old = before.get(endpoint, start.get(endpoint))
-            if old is None or old >= limit:
+            if old is None or (old >= limit and new < floor):
                 shown = "unmeasured" if old is None else f"{old:.2f}"
                 return f"new {check} violation {scene} {endpoint} {shown} -> {new:.2f}"
             if new >= old:
@@ -104,11 +108,12 @@ class Acceptor:
         hold_growth = tns_growth(before.hold, after.hold)
         if hold_growth > TNS_EPSILON_PS:
             return f"hold TNS of {scene} grows {hold_growth:.3f}"
-        setup_growth = tns_growth(before.setup, after.setup)
         if kind == "setup":
-            if setup_growth > TNS_EPSILON_PS:
-                return f"setup TNS of {scene} grows {setup_growth:.3f}"
+            guarded = tns_growth(before.setup, after.setup, self.margins.setup_guard_ps)
+            if guarded > TNS_EPSILON_PS:
+                return f"guarded setup TNS of {scene} grows {guarded:.3f}"
             return ""
+        setup_growth = tns_growth(before.setup, after.setup)
         left = self.allowance.get(scene, 0.0)
         if setup_growth > left + TNS_EPSILON_PS:
             return f"setup TNS of {scene} grows {setup_growth:.3f} over the {left:.3f} allowed"

@@ -139,13 +139,35 @@ def test_hold_worsening_over_tolerance_is_rejected():
 
 
 # NEW VIOLATIONS UNDER THE GUARD AND THE MARGIN
-def test_setup_slack_falling_under_the_guard_is_a_new_violation():
+def test_setup_edit_may_move_an_endpoint_into_the_guard_band_when_guarded_tns_falls():
+    acceptor, start = fresh()
+    gain = (SLOW, "setup", "u2", -20.0)
+    # near enters the band by 3 ps of guarded TNS against a 10 ps gain
+    assert judge(acceptor, "setup", (SLOW, "u2"), start,
+                 change(start, gain, (SLOW, "setup", "near", 4.0)))
+    assert judge(acceptor, "setup", (SLOW, "u2"), start,
+                 change(start, gain, (SLOW, "setup", "near", 5.5)))
+
+
+def test_setup_edit_may_not_move_an_endpoint_from_above_the_guard_below_zero():
     acceptor, start = fresh()
     gain = (SLOW, "setup", "u2", -20.0)
     assert not judge(acceptor, "setup", (SLOW, "u2"), start,
-                     change(start, gain, (SLOW, "setup", "near", 4.0)))
-    assert judge(acceptor, "setup", (SLOW, "u2"), start,
-                 change(start, gain, (SLOW, "setup", "near", 5.5)))
+                     change(start, gain, (SLOW, "setup", "near", -0.1)))
+
+
+def test_setup_edit_whose_band_entry_outweighs_its_gain_is_rejected():
+    acceptor, start = fresh()
+    # Target gains 1 ps, near falls from 7 to 2.5 ps: guarded TNS grows by 1.5 ps
+    after = change(start, (SLOW, "setup", "u2", -29.0), (SLOW, "setup", "near", 2.5))
+    assert not judge(acceptor, "setup", (SLOW, "u2"), start, after)
+
+
+def test_setup_edit_band_entry_is_held_to_the_worsening_tolerance():
+    acceptor, start = fresh()
+    gain = (SLOW, "setup", "u2", -10.0)
+    assert not judge(acceptor, "setup", (SLOW, "u2"), start,
+                     change(start, gain, (SLOW, "setup", "near", 1.5)))
 
 
 def test_hold_slack_falling_under_the_margin_is_a_new_violation():
