@@ -217,7 +217,9 @@ run leaves nothing half written. The inputs are never written.
    * - ``area``
      - standard-cell area at start and end (um2), its growth and the budget
    * - ``edits``
-     - counts per kind (``swap``, ``resize``, ``insert``, ``move``) and per pass
+     - counts per kind (``swap``, ``resize``, ``insert``, ``move``) and per pass, with
+       ``commits``, ``trials`` and ``cached_trials`` (candidates judged again from a trial of the
+       same edit since the last commit, without timing it again)
    * - ``estimator``
      - the per-corner fit (r, c per um, and the median error)
    * - ``left``
@@ -266,7 +268,10 @@ Placement model and legalizer
 The master builds the placement model from the dump. A cell is immovable when it is FIXED (taps,
 end caps), a macro, a clock-network cell (clock buffers and inverters, clock-gating cells), a
 register or other clock sink, a dont-touch instance, a cell on a dont-touch net, or a multi-row
-cell. Fill and decap instances are removed at load and count as free space.
+cell. Fill and decap instances are removed at load and count as free space. A register may still
+take a Vt step in place, since the flavors share their width and pin shapes. Its clock pin
+capacitance changes by under 0.03 fF (DFFASRHQNx1, RVT to SLVT), and the other sinks of its
+clock net are not timed again for that.
 
 Each row is cut into segments at macros with their halos, hard placement blockages, region edges
 and immovable cells. A segment keeps its movable cells in a list sorted by x, searched by
@@ -336,6 +341,10 @@ The engine works in rounds of four passes, DRV, setup, hold and check, and stops
 round commits nothing or the time budget ends. Each pass takes its violations from the workers,
 worst first, makes a few candidates for each, tries them as transactions, and commits the best
 one that the acceptance rule allows. A trial is timed in every scene before the next choice.
+Endpoints that share a path share candidates, so a candidate tried since the last commit is
+judged again for the next endpoint from its measured cone rather than timed again. Setup
+candidates rank by the guarded TNS they gain, averaged over the setup scenes, so an edit on a
+cell that many failing paths share comes first.
 
 .. list-table::
    :header-rows: 1
@@ -345,7 +354,8 @@ one that the acceptance rule allows. A trial is timed in every scene before the 
    * - max slew, capacitance, fanout
      - upsize the driver, buffer the far loads
    * - setup at the setup corner
-     - Vt swap toward SLVT on the worst path, upsize, isolate non-critical loads behind a buffer
+     - Vt swap toward SLVT on the worst path, its launching and capturing registers included,
+       upsize, isolate non-critical loads behind a buffer
    * - hold at any corner
      - delay cell on the endpoint pin, delay cell on a branch that carries only short paths, Vt
        swap toward RVT or downsize on cells that only short paths use

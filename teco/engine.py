@@ -145,7 +145,16 @@ def choosable_masters(dump, config):
     seeds = set(chosen)
     for inst in dump["insts"]:
         flags = set(inst.get("flags", []))
-        if flags & {"macro", "physical", "filler", "clock", "sink"}:
+        if flags & {"macro", "physical", "filler", "clock"}:
+            continue
+        if "sink" in flags:
+            # Registers take Vt steps only, so only their own size in the other flavors
+            base, _ = split_master(inst["master"])
+            for flavor in FLAVORS:
+                variant = f"{base}_ASAP7_75t_{flavor}"
+                if variant != inst["master"] and variant in library.masters \
+                        and library.same_shapes(inst["master"], variant):
+                    chosen.add(variant)
             continue
         seeds.add(inst["master"])
     for name in sorted(seeds):
@@ -299,6 +308,16 @@ class Netlist:
             return False
         return any(net and "clock" not in self.nets[net].flags for pin, net in inst.pins.items()
                    if self.direction(name, pin) == "INPUT" and net in self.nets)
+
+    def vt_swappable(self, name):
+        """A cell that may take a Vt step in place. Registers may, though they may not move or
+        resize, since a step with the same pin shapes leaves their clock pin where it was."""
+        inst = self.insts.get(name)
+        if inst is None or inst.flags & {"macro", "clock", "dont_touch", "physical", "filler", "multirow"}:
+            return False
+        if inst.status == "FIXED":
+            return False
+        return not any(net in self.nets and "dont_touch" in self.nets[net].flags for net in inst.pins.values())
 
     def touchable(self, name):
         """A cell the engine may swap, resize or move."""
@@ -534,6 +553,10 @@ class Engine:
         self.changes = changes.ChangeList()
         self.commits = 0
         self.trials = 0
+        # Outcomes of trials since the last commit, by candidate; the same edit on the same netlist
+        # times the same, so a candidate that several endpoints share is tried once
+        self.trial_cache = {}
+        self.cache_hits = 0
         self.area_used = 0.0
         self.hold_reserve_area = 0.0
         self.delay_ps = {}
@@ -630,6 +653,11 @@ class Engine:
                     worst[endpoint] = (slack, scene)
         return sorted(((slack, endpoint, scene) for endpoint, (slack, scene) in worst.items()))
 
+    def any_violation(self, kind, scenes):
+        """Whether violations() would list anything, without sorting every endpoint."""
+        limit = self.margins.setup_guard_ps if kind == "setup" else self.margins.hold_ps
+        return any(slack < limit for scene in scenes for slack in getattr(self.current[scene], kind).values())
+
     def setup_goal_met(self):
         """Predicted setup-corner TNS at most the stop fraction of the start's, in every mode."""
         for scene in self.setup_scenes():
@@ -693,7 +721,7 @@ class Engine:
         return committed
 
     def setup_time_left(self):
-        reserve = self.config.minutes * 60.0 * HOLD_TIME_SHARE if self.violations("hold", self.hold_scenes()) else 0.0
+        reserve = self.config.minutes * 60.0 * HOLD_TIME_SHARE if self.any_violation("hold", self.hold_scenes()) else 0.0
         return self.time_left() > reserve
 
     def pass_hold(self):
@@ -893,7 +921,26 @@ class Engine:
         for stage in cells[SETUP_CELLS_PER_PATH:SETUP_SWAP_CELLS_PER_PATH]:
             candidates += self.size_candidates(stage["inst"], up=0, toward=+1)
         candidates += self.isolation_candidates(stages, scene)
+        candidates += self.register_candidates(paths[0])
         return self.choose("setup", (scene, endpoint), candidates, "setup")
+
+    def register_candidates(self, path):
+        """Vt steps toward SLVT of the launching and capturing registers, which shorten the
+        clock-to-output delay and the setup time."""
+        found = []
+        for pin_name in (path.get("startpoint"), path.get("endpoint")):
+            pin = self.netlist.split(pin_name) if pin_name else None
+            if pin is None or pin[0] is None:
+                continue
+            inst = pin[0]
+            cell = self.netlist.insts[inst]
+            if "sink" not in cell.flags or not self.netlist.vt_swappable(inst):
+                continue
+            other = self.library.flavor_step(cell.master, +1)
+            if other and self.allowed_master(other) and self.library.same_shapes(cell.master, other) \
+                    and self.library.width(other) == self.library.width(cell.master):
+                found.append(Candidate(f"swap {inst} {other}", "swap", inst=inst, master=other))
+        return found
 
     def stages(self, path):
         """Cells of a reported path with the delay of their stage, clock network left out."""
@@ -1245,24 +1292,50 @@ class Engine:
         return f"{name}_{index}"
 
     def trial(self, plan, kind, target, before_all, area_left):
-        self.trials += 1
-        try:
-            touched = self.open(plan, strict=False)
-            after = self.measure(self.timing_pins(plan.nets + ([plan.new_net] if plan.new_net else [])), strict=False)
-        except TrialError as error:
-            self.undo()
-            self.log(f"trial {plan.ident} {kind} {target[0]} {target[1]} | {plan.candidate.name} | reject worker {error}")
-            return Outcome(plan, False, f"worker {error}")
+        key = (self.commits, plan.candidate.name)
+        cached = self.trial_cache.get(key)
+        if cached is not None:
+            self.cache_hits += 1
+            after, touched = cached
+        else:
+            self.trials += 1
+            try:
+                touched = self.open(plan, strict=False)
+                after = self.measure(self.timing_pins(plan.nets + ([plan.new_net] if plan.new_net else [])), strict=False)
+            except TrialError as error:
+                self.undo()
+                self.log(f"trial {plan.ident} {kind} {target[0]} {target[1]} | {plan.candidate.name} | reject worker {error}")
+                return Outcome(plan, False, f"worker {error}")
+            self.trial_cache = {item: value for item, value in self.trial_cache.items() if item[0] == self.commits}
+            self.trial_cache[key] = (after, touched)
         before = restrict(before_all, after)
         accepted, why = self.acceptor.judge(kind, target, before, after, max(0.0, plan.area), area_left)
         gain = target_change(kind, target, before, after)
         need = target_need(kind, target, before, self.margins)
-        outcome = Outcome(plan, accepted, why, gain, min(gain, need) if need > 0 else gain,
+        rank_gain = min(gain, need) if need > 0 else gain
+        if kind == "setup":
+            rank_gain = self.guarded_tns_gain(before, after)
+        outcome = Outcome(plan, accepted, why, gain, rank_gain,
                           cost(plan.area, plan.displacement_um), before, after, touched)
-        self.open_outcome = outcome
+        if cached is None:
+            self.open_outcome = outcome
         self.log(f"trial {plan.ident} {kind} {target[0]} {target[1]} | {plan.candidate.name} | "
-                 f"gain {gain:.2f} cost {outcome.cost:.3f} | {'accept' if accepted else 'reject'} {why}")
+                 f"gain {gain:.2f} rank {rank_gain:.2f} cost {outcome.cost:.3f} | "
+                 f"{'accept' if accepted else 'reject'} {why}{' (cached)' if cached is not None else ''}")
         return outcome
+
+    def guarded_tns_gain(self, before, after):
+        """Guarded setup TNS gained over the measured endpoints, averaged over the setup scenes,
+        so that an edit on a cell that many failing paths share ranks by all of them."""
+        scenes = self.setup_scenes()
+        if not scenes:
+            return 0.0
+        total = 0.0
+        for scene in scenes:
+            old = before.get(scene, SceneState())
+            new = after.get(scene, SceneState())
+            total -= tns_growth(old.setup, new.setup, self.margins.setup_guard_ps)
+        return total / len(scenes)
 
     def open(self, plan, strict=True):
         """Apply a plan in the master's models and in every worker, in one transaction."""

@@ -36,6 +36,7 @@ def build(engine, seconds, estimator):
     edits = dict(engine.edit_counts)
     edits["commits"] = engine.commits
     edits["trials"] = engine.trials
+    edits["cached_trials"] = engine.cache_hits
     edits["rounds"] = engine.rounds
     edits["by_pass"] = {name: dict(counts) for name, counts in engine.pass_counts.items()}
     return {
@@ -86,7 +87,8 @@ def text(report):
                  f"{100.0 * area['growth_fraction']:.2f}% against a budget of {area['budget_um2']:.2f} um2")
     edits = report["edits"]
     lines.append(f"edits: {edits['swap']} swaps, {edits['resize']} resizes, {edits['insert']} inserts, "
-                 f"{edits['move']} moves in {edits['commits']} commits of {edits['trials']} trials, "
+                 f"{edits['move']} moves in {edits['commits']} commits of {edits['trials']} trials "
+                 f"({edits.get('cached_trials', 0)} more judged from earlier trials), "
                  f"{edits['rounds']} rounds")
     for name, counts in sorted(edits["by_pass"].items()):
         if counts.get("commits"):

@@ -657,6 +657,21 @@ def test_choosable_masters_cover_flavors_and_sizes_in_use():
     assert not any(name.startswith("AND2") for name in chosen)
 
 
+def test_registers_add_their_other_flavors_at_their_own_size_only():
+    block = Block()
+    setup_chain(block, "a", 1, 0)
+    block.clock()
+    dump = block.build()
+    register = master_name("DFFHQNx1")
+    for flavor in ("L", "SL"):
+        dump["masters"][master_name("DFFHQNx1", flavor)] = copy.deepcopy(dump["masters"][register])
+    dump["masters"]["DFFHQNx2_ASAP7_75t_SL"] = copy.deepcopy(dump["masters"][register])
+    chosen = choosable_masters(dump, make_config())
+    assert master_name("DFFHQNx1", "L") in chosen
+    assert master_name("DFFHQNx1", "SL") in chosen
+    assert "DFFHQNx2_ASAP7_75t_SL" not in chosen
+
+
 # LOOP
 def test_start_without_drv_goes_on_to_hold_and_stops_after_an_empty_round(tmp_path):
     block = Block()
@@ -1024,4 +1039,6 @@ def test_report_lists_predicted_endpoints_near_edits(tmp_path):
     assert "r2/D" in engine.predicted[FAST]
     assert all(line.startswith(("trial", "commit", "round", "start", "hold reserve", "delay calibration"))
                for line in log.getvalue().splitlines())
-    assert sum(line.startswith("trial") for line in log.getvalue().splitlines()) == engine.trials
+    lines = [line for line in log.getvalue().splitlines() if line.startswith("trial")]
+    assert len(lines) == engine.trials + engine.cache_hits
+    assert sum(line.endswith("(cached)") for line in lines) == engine.cache_hits
