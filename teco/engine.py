@@ -125,7 +125,7 @@ class Library:
         return smaller[-1] if smaller else None
 
     def flavor_step(self, name, toward):
-        """The next flavor toward SLVT (toward=+1) or RVT (toward=-1)."""
+        """The flavor that many steps toward SLVT (positive) or RVT (negative)."""
         base, flavor = split_master(name)
         if flavor is None or not self.sizable(name):
             return None
@@ -818,9 +818,11 @@ class Engine:
         cell = self.netlist.insts[inst]
         found = []
         if toward:
-            other = self.library.flavor_step(cell.master, toward)
-            if other and self.allowed_master(other):
-                found.append(Candidate(f"swap {inst} {other}", "swap", inst=inst, master=other))
+            # Both flavors ahead, so that RVT reaches SLVT in one commit
+            for step in (toward, 2 * toward):
+                other = self.library.flavor_step(cell.master, step)
+                if other and self.allowed_master(other):
+                    found.append(Candidate(f"swap {inst} {other}", "swap", inst=inst, master=other))
         for other in self.library.upsizes(cell.master, up):
             if self.allowed_master(other):
                 found.append(Candidate(f"resize {inst} {other}", "resize", inst=inst, master=other))
@@ -936,10 +938,11 @@ class Engine:
             cell = self.netlist.insts[inst]
             if "sink" not in cell.flags or not self.netlist.vt_swappable(inst):
                 continue
-            other = self.library.flavor_step(cell.master, +1)
-            if other and self.allowed_master(other) and self.library.same_shapes(cell.master, other) \
-                    and self.library.width(other) == self.library.width(cell.master):
-                found.append(Candidate(f"swap {inst} {other}", "swap", inst=inst, master=other))
+            for step in (+1, +2):
+                other = self.library.flavor_step(cell.master, step)
+                if other and self.allowed_master(other) and self.library.same_shapes(cell.master, other) \
+                        and self.library.width(other) == self.library.width(cell.master):
+                    found.append(Candidate(f"swap {inst} {other}", "swap", inst=inst, master=other))
         return found
 
     def stages(self, path):

@@ -742,8 +742,9 @@ def test_vt_swap_touches_no_net_and_resize_touches_every_net_of_the_cell(tmp_pat
     engine.start()
     worker = pool.workers[SLOW]
 
+    # One candidate for each flavor ahead, LVT and SLVT
     swap = engine.size_candidates("a_1", up=0, toward=+1)
-    assert [item.action for item in swap] == ["swap"]
+    assert [item.action for item in swap] == ["swap", "swap"]
     outcomes = engine.evaluate("setup", (SLOW, "a_capture/D"), swap, pass_name="setup")
     assert outcomes[0].touched == []
     assert not any(line.startswith("eco::parasitics") for line in worker.commands)
