@@ -161,7 +161,17 @@ made says so.
      - A resize on a cell that about 30 failing setup paths share gains 2.7 ps on each, but moves
        one passing endpoint from 5.07 to 1.93 ps, under the 5 ps guard, and is rejected for every
        endpoint in turn (reduced block at 1000 ps).
-     - A setup edit may move an endpoint into the guard band, never below zero, and is judged by
-       a guarded TNS that counts slack below the guard, so the loss is weighed against the gain.
+     - A setup edit may move an endpoint into the guard band, never a passing one below zero, and
+       is judged by a guarded TNS that counts slack below the guard, so the loss is weighed against
+       the gain.
      - ``test_accept.py::test_setup_edit_may_move_an_endpoint_into_the_guard_band_when_guarded_tns_falls``
        and the three tests after it
+   * - R21
+     - medium
+     - Two delay cells on one net with different sets of over three loads were both named by the
+       first load and a count, so the trial cache, keyed by name, could judge and commit one on
+       the other's timing.
+     - The cache is keyed by the edits' commands, and such a name carries a digest of its load
+       set.
+     - ``test_engine.py::test_inserts_with_different_load_sets_get_different_names``,
+       ``test_setup_pass.py::test_candidate_tried_since_the_last_commit_is_judged_from_its_trial``

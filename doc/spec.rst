@@ -372,7 +372,7 @@ A trial is accepted when all of these hold in every scene:
 * its target improves by at least 0.5 ps;
 * no endpoint gains a violation (setup slack below the setup guard, or hold slack below the hold
   margin, where it was above before), except that a setup edit may move a setup endpoint into
-  the guard band between zero and the guard, never below zero;
+  the guard band between zero and the guard, and never moves a passing endpoint below zero;
 * no violating endpoint, nor one moved into the guard band, gets worse than at the start of the
   run by more than the worsening tolerance, counted cumulatively from its start slack;
 * for a setup edit, no scene's hold TNS grows, and no scene's guarded setup TNS grows, where the

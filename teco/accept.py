@@ -85,15 +85,16 @@ class Acceptor:
     def endpoint_rule(self, scene, check, before, after, kind="setup"):
         limit = self.margins.setup_guard_ps if check == "setup" else self.margins.hold_ps
         # A setup edit may move an endpoint into the guard band, where the guarded TNS counts it,
-        # but never below zero
-        floor = 0.0 if kind == "setup" and check == "setup" else limit
+        # but never moves a passing endpoint below zero
+        banded = kind == "setup" and check == "setup"
         start = getattr(self.start.get(scene, SceneState()), check)
         for endpoint in sorted(after):
             new = after[endpoint]
             if new >= limit:
                 continue
             old = before.get(endpoint, start.get(endpoint))
-            if old is None or (old >= limit and new < floor):
+            fails = old is None or (old >= 0.0 and new < 0.0 if banded else old >= limit)
+            if fails:
                 shown = "unmeasured" if old is None else f"{old:.2f}"
                 return f"new {check} violation {scene} {endpoint} {shown} -> {new:.2f}"
             if new >= old:

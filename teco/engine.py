@@ -1,4 +1,5 @@
 import fnmatch
+import hashlib
 import math
 import re
 import time
@@ -842,7 +843,11 @@ class Engine:
         places = [self.netlist.pin_place(*pin) for pin in pins]
         x = sum(place[0] for place in places) // len(places)
         y = sum(place[1] for place in places) // len(places)
-        label = " ".join(loads) if len(loads) <= 3 else f"{loads[0]} +{len(loads) - 1}"
+        label = " ".join(loads)
+        if len(loads) > 3:
+            # The first load and a digest of the whole set keep the name short and distinct
+            digest = hashlib.sha1(" ".join(loads).encode()).hexdigest()[:8]
+            label = f"{loads[0]} +{len(loads) - 1} {digest}"
         return Candidate(f"{role} {master} {net} {label}", "insert", master=master, net=net, loads=tuple(loads),
                          x=x, y=y, role=role)
 
@@ -1295,7 +1300,7 @@ class Engine:
         return f"{name}_{index}"
 
     def trial(self, plan, kind, target, before_all, area_left):
-        key = (self.commits, plan.candidate.name)
+        key = (self.commits, tuple(changes.command(edit) for edit in plan.edits))
         cached = self.trial_cache.get(key)
         if cached is not None:
             self.cache_hits += 1

@@ -185,14 +185,14 @@ def test_hold_edit_must_not_push_a_setup_endpoint_under_the_guard():
     assert not judge(acceptor, "hold", (FAST, "f1"), start, after)
 
 
-def test_endpoint_at_plus_one_already_counts_as_violating():
+def test_setup_edit_may_lower_an_endpoint_in_the_band_but_not_below_zero():
     acceptor, start = fresh()
     gain = (SLOW, "setup", "u2", -20.0)
-    # Under the guard at +1 ps, so going to -0.5 ps is no new violation, and TNS still falls
-    assert judge(acceptor, "setup", (SLOW, "u2"), start,
-                 change(start, gain, (SLOW, "setup", "edge", -0.5)))
+    # edge passes at +1 ps, inside the guard band
     assert judge(acceptor, "setup", (SLOW, "u2"), start,
                  change(start, gain, (SLOW, "setup", "edge", 0.2)))
+    assert not judge(acceptor, "setup", (SLOW, "u2"), start,
+                     change(start, gain, (SLOW, "setup", "edge", -0.5)))
 
 
 def test_endpoint_at_plus_one_is_held_to_the_worsening_tolerance():

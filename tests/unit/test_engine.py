@@ -1043,3 +1043,21 @@ def test_report_lists_predicted_endpoints_near_edits(tmp_path):
     lines = [line for line in log.getvalue().splitlines() if line.startswith("trial")]
     assert len(lines) == engine.trials + engine.cache_hits
     assert sum(line.endswith("(cached)") for line in lines) == engine.cache_hits
+
+
+def test_inserts_with_different_load_sets_get_different_names(tmp_path):
+    block = Block(rows=6)
+    block.register("l", 0, 0)
+    block.cell("drv", master_name("BUFx2"), 30, 0)
+    block.net("l_q", ["l/QN", "drv/A"])
+    loads = []
+    for index in range(6):
+        block.register(f"c{index}", 40 * (index % 3), 1 + index // 3)
+        loads.append(f"c{index}/D")
+    block.net("fan", ["drv/Y"] + loads)
+    block.clock()
+    engine, pool, log = make_engine(tmp_path, block, {}, 400.0)
+    first = engine.buffer_candidate(master_name("HB1xp67"), "fan", ["c0/D", "c1/D", "c2/D", "c3/D"], role="delay")
+    second = engine.buffer_candidate(master_name("HB1xp67"), "fan", ["c0/D", "c3/D", "c4/D", "c5/D"], role="delay")
+    assert first.loads != second.loads
+    assert first.name != second.name
