@@ -64,9 +64,18 @@ per scene keeps each scene's clock latencies as the sign-off timer sees them, be
 with several corners gives a divided clock the slow corner's latency up to its divider.
 
 At load, each worker reads the start database, removes every filler and decap instance, reads
-its Liberty, the SDC and the SPEF, marks the clock tree as built and propagates clocks. It then
-reports its scene's worst and total slack and its violation counts, which must equal those of a
-fresh OpenSTA session on the same inputs within 1 ps (``tests/unit/test_workers.py``).
+its Liberty, the SPEF and the SDC, marks the clock tree as built and propagates clocks. A load
+that the SDC sets on a port or net reaches that net's reduction only if its parasitics are read
+after it, so the worker reads the SPEF sections of those nets again (the whole SPEF, should one
+have no section of its own). It then reports its scene's worst and total slack and its violation
+counts, which must equal those of a fresh OpenSTA session on the same inputs within 1 ps
+(``tests/unit/test_workers.py``).
+
+The workers only read the inputs, so they load while the master runs the input checks, builds its
+models and calibrates the estimator. An input that fails a check ends them before they are used,
+and the run exits with status 2 once the checks running beside it have ended. On a full-size
+probe (76,000 instances after the clock tree, estimated parasitics) this brought the start of the
+first pass from 155 s to 89 s on four cores.
 
 A worker that dies, answers with an error during a commit, or does not answer within its
 time-out stops the run. The master then ends every worker, removes its temporary folder and

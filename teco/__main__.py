@@ -142,22 +142,25 @@ def run(config, staging, scratch, jobs, started):
     from teco import engine as engine_io, parasitics, placement as placement_io, workers
 
     seconds = {}
-    dump, liberty = checks.run_all(config, scratch, jobs)
 
     # LOAD
-    log = open(staging / "teco.log", "w")
-    pool = None
+    # The workers only read the inputs, so they load while the checks run, and an input that fails
+    # a check ends them before they are used.
+    pool = workers.Pool(config.scene_names(), config, log_dir=staging / "workers", jobs=jobs, wait=False)
+    log = None
     try:
-        pool = workers.Pool(config.scene_names(), config, log_dir=staging / "workers", jobs=jobs)
+        dump, liberty = checks.run_all(config, scratch, jobs)
+        log = open(staging / "teco.log", "w")
         estimators = {corner: parasitics.Estimator(corner) for corner in sorted(config.spef)}
         model = parasitics.ParasiticModel(dump, {corner: str(path) for corner, path in sorted(config.spef.items())},
                                           estimators, liberty.pin_cap)
-        fits = model.calibrate()
+        fits = model.calibrate(jobs)
         for corner, fit in sorted(fits.items()):
             log.write(f"estimator {corner} {fit}\n")
         placement = placement_io.Placement.from_dump(
             dump, config.cap_sites, config.window_rows, config.window_um,
             extra_immovable=dont_touch_cells(dump, config))
+        pool.wait()
         engine = engine_io.Engine(config, dump, pool, placement, model, log=log, started=started)
         seconds["load"] = time.monotonic() - started
 
@@ -176,11 +179,11 @@ def run(config, staging, scratch, jobs, started):
         report.write_json(document, staging / "report.json")
         report.write_text(document, staging / "report.txt")
     except BaseException:
-        if pool is not None:
-            pool.close(kill=True)
+        pool.close(kill=True)
         raise
     finally:
-        log.close()
+        if log is not None:
+            log.close()
     pool.close()
     return 0
 

@@ -1,4 +1,3 @@
-import bisect
 import concurrent.futures
 import fnmatch
 import gzip
@@ -86,14 +85,28 @@ def find_overlap(insts, masters):
         if width <= 0 or height <= 0:
             continue
         boxes.append((inst["x"], inst["y"], inst["x"] + width, inst["y"] + height, inst["name"]))
+    if not boxes:
+        return None
     boxes.sort()
-    starts = [box[0] for box in boxes]
-    widest = max((box[2] - box[0] for box in boxes), default=0)
+
+    # Bins of one row by a few cells, so a cell meets only its neighbors and the macros over it.
+    # Of the overlaps, the one reported is the first in sorted order, as a scan along x finds it.
+    bin_height = max(1, statistics.median_low(box[3] - box[1] for box in boxes))
+    bin_width = max(1, 8 * statistics.median_low(box[2] - box[0] for box in boxes))
+    bins = {}
     for index, (x0, y0, x1, y1, name) in enumerate(boxes):
-        first = bisect.bisect_left(starts, x0 - widest)
-        for other in boxes[first:index]:
-            if other[2] > x0 and other[1] < y1 and other[3] > y0:
-                return tuple(sorted((other[4], name)))
+        keys = [(column, row) for column in range(x0 // bin_width, (x1 - 1) // bin_width + 1)
+                for row in range(y0 // bin_height, (y1 - 1) // bin_height + 1)]
+        found = None
+        for key in keys:
+            for other_index in bins.get(key, ()):
+                other = boxes[other_index]
+                if other[2] > x0 and other[1] < y1 and other[3] > y0 and (found is None or other_index < found):
+                    found = other_index
+        if found is not None:
+            return tuple(sorted((boxes[found][4], name)))
+        for key in keys:
+            bins.setdefault(key, []).append(index)
     return None
 
 
@@ -347,10 +360,14 @@ def check_sdc(config, jobs=1):
 # ALL
 def run_all(config, folder, jobs=1):
     """Every input check, in order; returns the dump and the Liberty index for the run."""
-    dump = make_dump(config, folder)
-    check_placement(config, dump)
-    liberty = LibertyIndex(config, jobs)
-    check_liberty(config, dump, liberty)
-    check_spef(config, dump)
-    check_sdc(config, jobs)
+    # The SDC check needs nothing the others make, so its timer sessions run beside them. A failure
+    # of an earlier check is still the one reported.
+    with concurrent.futures.ThreadPoolExecutor(1) as aside:
+        sdc = aside.submit(check_sdc, config, jobs)
+        dump = make_dump(config, folder)
+        check_placement(config, dump)
+        liberty = LibertyIndex(config, jobs)
+        check_liberty(config, dump, liberty)
+        check_spef(config, dump)
+        sdc.result()
     return dump, liberty

@@ -1,5 +1,7 @@
+import concurrent.futures
 import json
 import logging
+import multiprocessing
 import statistics
 from collections import OrderedDict
 from collections.abc import Callable
@@ -209,6 +211,7 @@ class ParasiticModel:
         self._pin_caps: dict[tuple[str, str, str], float] = {}
         self._spef_cache: OrderedDict[tuple[str, str], spef_io.SpefNet | None] = OrderedDict()
         self._start_cache: dict[tuple[str, str], dict] = {}
+        self._start_views: dict[str, NetView] = {}
 
     # TRANSACTIONS
 
@@ -390,9 +393,28 @@ class ParasiticModel:
                         corner, skipped)
         return result
 
-    def calibrate(self) -> dict[str, dict]:
-        return {corner: self.estimators[corner].fit(self.samples(corner))
-                for corner in self.spefs}
+    def calibrate(self, jobs: int = 1) -> dict[str, dict]:
+        """Fit every corner's estimator; with jobs, the corners are fitted side by side."""
+        corners = list(self.spefs)
+        if jobs < 2 or len(corners) < 2 or "fork" not in multiprocessing.get_all_start_methods():
+            return {corner: self.estimators[corner].fit(self.samples(corner)) for corner in corners}
+
+        # Forked processes share the model as it stands, so nothing large is pickled. Each sends back
+        # its estimator's figures, which are the same as a fit here would give.
+        global _FORKED
+        _FORKED = self
+        try:
+            context = multiprocessing.get_context("fork")
+            with concurrent.futures.ProcessPoolExecutor(min(jobs, len(corners)), mp_context=context) as pool:
+                fitted = dict(zip(corners, pool.map(_fit_forked, corners)))
+        finally:
+            _FORKED = None
+        fits = {}
+        for corner in corners:
+            report, state = fitted[corner]
+            vars(self.estimators[corner]).update(state)
+            fits[corner] = report
+        return fits
 
     # INTERNALS
 
@@ -463,6 +485,14 @@ class ParasiticModel:
         return self._shape_xy(master, pin, place)
 
     def _view(self, net: str, start: bool = False) -> NetView:
+        if start:
+            view = self._start_views.get(net)
+            if view is None:
+                view = self._start_views[net] = self._make_view(net, True)
+            return view
+        return self._make_view(net, False)
+
+    def _make_view(self, net: str, start: bool) -> NetView:
         keys = self._start_pins[net] if start else self._net_pins[net]
         points = tuple((x / self.dbu, y / self.dbu)
                        for x, y in (self._xy(key, start) for key in keys))
@@ -618,6 +648,17 @@ class ParasiticModel:
         plain = estimator.rc(view.points, view.driver, caps)
         elmore = {view.names[i]: d * delay_fix for i, d in plain.elmore.items()}
         return shaped.pi, elmore
+
+
+_FORKED = None
+_FITTED = ("r_per_um", "c_per_um", "nets", "loads", "cap_error", "elmore_error")
+
+
+def _fit_forked(corner):
+    model = _FORKED
+    estimator = model.estimators[corner]
+    report = estimator.fit(model.samples(corner))
+    return report, {name: getattr(estimator, name) for name in _FITTED}
 
 
 def _path_lengths(tree: Tree, driver: int) -> list[float]:

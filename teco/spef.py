@@ -1,4 +1,5 @@
 import mmap
+import operator
 import os
 import re
 from collections.abc import Mapping, Sequence
@@ -12,13 +13,14 @@ class SpefError(Exception):
 # NAMES
 
 _ESCAPE = re.compile(r"\\(.)")
+_ESCAPED = operator.itemgetter(1)    # a match's escaped character, faster than the template r"\1"
 
 
 def canonical(name: str) -> str:
     """Drop SPEF and Verilog escapes, so ``a\\[3\\]`` and ``a[3]`` meet."""
     if "\\" not in name:
         return name
-    return _ESCAPE.sub(r"\1", name)
+    return _ESCAPE.sub(_ESCAPED, name)
 
 
 def _split_last(token: str, delimiter: str) -> tuple[str, str] | None:

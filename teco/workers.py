@@ -209,13 +209,29 @@ class Worker:
 
 
 class Pool:
-    """One worker per scene, all loading side by side. Scenes are "mode:corner" names."""
+    """One worker per scene, all loading side by side. Scenes are "mode:corner" names.
+
+    With wait=False the workers load on a thread of their own while the caller goes on, and wait()
+    collects them, raising what stopped the load.
+    """
 
     def __init__(self, scenes, config, log_dir=None, jobs=0, request_seconds=REQUEST_SECONDS,
-                 load_seconds=LOAD_SECONDS):
+                 load_seconds=LOAD_SECONDS, wait=True):
         self.workers = {}
         self.order = list(scenes)
         self.loaded = {}
+        self.lock = threading.Lock()
+        self.closing = False
+        self.failure = None
+        self.loader = None
+        settings = (config, log_dir, jobs, request_seconds, load_seconds)
+        if wait:
+            self._load(*settings)
+        else:
+            self.loader = threading.Thread(target=self._load_aside, args=settings, daemon=True)
+            self.loader.start()
+
+    def _load(self, config, log_dir, jobs, request_seconds, load_seconds):
         batch = jobs if jobs and jobs > 0 else len(self.order)
         try:
             for first in range(0, len(self.order), batch):
@@ -223,15 +239,33 @@ class Pool:
                 for scene in group:
                     mode, _, corner = scene.partition(":")
                     log_path = Path(log_dir) / f"{mode}-{corner}.log" if log_dir else None
-                    self.workers[scene] = Worker(
-                        scene, config.odb, config.liberty[corner], config.sdc[mode], config.spef[corner], mode,
-                        corner, fillers=config.fillers, log_path=log_path, load_seconds=load_seconds,
-                        request_seconds=request_seconds)
+                    with self.lock:
+                        if self.closing:
+                            raise WorkerError("the pool was closed while its workers loaded")
+                        self.workers[scene] = Worker(
+                            scene, config.odb, config.liberty[corner], config.sdc[mode], config.spef[corner], mode,
+                            corner, fillers=config.fillers, log_path=log_path, load_seconds=load_seconds,
+                            request_seconds=request_seconds)
                 for scene in group:
                     self.loaded[scene] = self.workers[scene].wait_loaded()
         except BaseException:
             self.close(kill=True)
             raise
+
+    def _load_aside(self, *settings):
+        try:
+            self._load(*settings)
+        except BaseException as error:
+            self.failure = error
+
+    def wait(self):
+        """Every worker loaded, or the error that stopped one."""
+        if self.loader is not None:
+            self.loader.join()
+            self.loader = None
+        if self.failure is not None:
+            raise self.failure
+        return self.loaded
 
     def __enter__(self):
         return self
@@ -274,7 +308,9 @@ class Pool:
 
     def close(self, kill=False):
         """Quits every worker, all asked before any is waited for; kill ends them at once."""
-        workers = list(self.workers.values())
+        with self.lock:
+            self.closing = True
+            workers = list(self.workers.values())
         if kill:
             for worker in workers:
                 worker.kill()

@@ -1,5 +1,9 @@
 namespace eval ::eco {
-    variable netlist_version 0 ;# counts connection changes, for fan-out caches
+    # Names the state of the connections, for fan-out caches. An undo returns to the name the state
+    # had when its transaction began, and every other change takes a fresh one.
+    variable netlist_version 0
+    variable versions 0
+    variable begin_version 0
     variable open 0
     variable id ""
     variable journal {}
@@ -95,6 +99,7 @@ proc ::eco::begin {transaction} {
     variable pending
     if {$open} { error "transaction $id is still open" }
     set open 1
+    set ::eco::begin_version $::eco::netlist_version
     set id $transaction
     set journal {}
     set parasitic_nets {}
@@ -127,7 +132,7 @@ proc ::eco::undo {} {
     require_open
 
     # Netlist and places first, newest edit first
-    incr netlist_version
+    set netlist_version $::eco::begin_version
     set affected {}
     set reconnected {}
     foreach record [lreverse $journal] {
@@ -289,8 +294,9 @@ proc ::eco::move {name x y orient} {
 proc ::eco::insert_buffer {name master_name net_name new_net_name loads x y orient} {
     variable journal
     variable netlist_version
+    variable versions
     require_open
-    incr netlist_version
+    set netlist_version [incr versions]
     set block [block]
 
     # Checks ahead of any change

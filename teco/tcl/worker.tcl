@@ -98,7 +98,8 @@ proc q::load {} {
 
     # PARASITICS AND CONSTRAINTS
     # As the sign-off timer does, parasitics are read ahead of the SDC, so that latencies which it measures
-    # count the wires, and again after it, because a load set there does not reach nets reduced before.
+    # count the wires, and again after it for the nets it loads, because a load set there does not reach
+    # nets reduced before.
     read_parasitics $spef
     set ::clock_tree_built 1
     set role [expr {[regexp -nocase {ss|slow|wc} $corner] ? "slow" : [regexp -nocase {ff|fast|bc} $corner] ? "fast" : "typical"}]
@@ -111,12 +112,28 @@ proc q::load {} {
     proc ::sta::set_clock_latency_cmd {clock pin args} {
         if {$pin eq "NULL"} { ::sta::real_clock_latency_cmd $clock $pin {*}$args }
     }
-    # A load on a supply port crashes the timer, and 'get_ports *' holds them.
+    # A load on a supply port crashes the timer, and 'get_ports *' holds them. Every other load is
+    # noted, for the second read.
+    variable loaded_ports {}
+    variable loaded_nets {}
     foreach command {port_ext_pin_cap port_ext_wire_cap} {
         rename ::sta::set_$command ::sta::real_$command
         proc ::sta::set_$command {port args} [format {
-            if {[sta::port_direction $port] ni {power ground}} { ::sta::real_%s $port {*}$args }
+            if {[sta::port_direction $port] ni {power ground}} {
+                lappend ::q::loaded_ports $port
+                ::sta::real_%s $port {*}$args
+            }
         } $command]
+    }
+    rename ::sta::set_port_ext_fanout_cmd ::sta::real_port_ext_fanout_cmd
+    proc ::sta::set_port_ext_fanout_cmd {port args} {
+        lappend ::q::loaded_ports $port
+        ::sta::real_port_ext_fanout_cmd $port {*}$args
+    }
+    rename ::sta::set_net_wire_cap ::sta::real_net_wire_cap
+    proc ::sta::set_net_wire_cap {net args} {
+        lappend ::q::loaded_nets $net
+        ::sta::real_net_wire_cap $net {*}$args
     }
     set here [pwd]
     foreach file $sdc_files {
@@ -130,7 +147,7 @@ proc q::load {} {
     sta::set_analysis_type_cmd on_chip_variation
     sta::set_recovery_removal_checks_enabled 1
     sta::set_gated_clk_checks_enabled 1
-    read_parasitics $spef
+    read_loaded_parasitics
 
     set_cmd_units -time ps -capacitance fF -resistance kohm
     set ::eco::timer 1
@@ -150,6 +167,31 @@ proc q::master_restores {} {
 }
 
 proc q::restore_extracted {net_name} {
+    read_sections [list $net_name]
+    return
+}
+
+# The SDC's loads reach a net's reduction only when its parasitics are read after them. Only the nets
+# that the SDC loaded read their SPEF sections again, which leaves every other net's delays in place
+# for the update; should one of them have no section of its own, the whole SPEF is read again.
+proc q::read_loaded_parasitics {} {
+    variable spef
+    variable loaded_ports
+    variable loaded_nets
+    set names {}
+    foreach port $loaded_ports {
+        set bterm [[ord::get_db_block] findBTerm [sta::get_full_name $port]]
+        if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} continue
+        lappend names [[$bterm getNet] getName]
+    }
+    foreach net $loaded_nets { lappend names [name $net] }
+    set names [lsort -unique $names]
+    if {![llength $names]} return
+    if {[read_sections $names] != [llength $names]} { read_parasitics $spef }
+}
+
+# Reads the SPEF sections of the named nets, in one file; returns how many were found.
+proc q::read_sections {net_names} {
     variable spef
     variable spef_sections
     variable spef_map
@@ -157,14 +199,20 @@ proc q::restore_extracted {net_name} {
     variable spef_ports
     variable divider
     if {![info exists spef_sections]} { index_parasitics }
-    set key [string map {\\ {}} $net_name]
-    if {![dict exists $spef_sections $key]} return
-    lassign [dict get $spef_sections $key] start end
     set stream [open $spef r]
     fconfigure $stream -translation binary
-    seek $stream $start
-    set body [read $stream [expr {$end - $start}]]
+    set body ""
+    set found 0
+    foreach net_name $net_names {
+        set key [string map {\\ {}} $net_name]
+        if {![dict exists $spef_sections $key]} continue
+        lassign [dict get $spef_sections $key] start end
+        seek $stream $start
+        append body [read $stream [expr {$end - $start}]]
+        incr found
+    }
     close $stream
+    if {!$found} { return 0 }
 
     set used {}
     foreach index [lsort -unique [regexp -all -inline {\*[0-9]+} $body]] {
@@ -181,6 +229,7 @@ proc q::restore_extracted {net_name} {
     sta::set_path_divider $divider
     read_spef $path
     sta::set_path_divider /
+    return $found
 }
 
 proc q::temporary_folder {} {
@@ -453,21 +502,26 @@ proc q::drv {} {
 }
 
 # Endpoints in the fan-out of the pins, the pins themselves included where they are endpoints.
-# The fan-out of a pin changes only with connections, so it is kept until eco:: changes them.
+# The fan-out of a pin changes only with connections, so it is kept by the name of the connection
+# state, both for the state a transaction began in, which an undo returns to, and for the present one.
 proc q::cone {names} {
     variable fanout
-    variable fanout_version
+    variable fanout_versions
     update
-    if {![info exists fanout_version] || $fanout_version != $::eco::netlist_version} {
-        set fanout [dict create]
-        set fanout_version $::eco::netlist_version
+    set version $::eco::netlist_version
+    set keep [list $version]
+    if {$::eco::open} { lappend keep $::eco::begin_version }
+    if {![info exists fanout_versions]} { set fanout_versions {} }
+    foreach old $fanout_versions {
+        if {$old ni $keep} { array unset fanout "$old,*" }
     }
+    set fanout_versions [lsort -unique -integer $keep]
     set endpoints {}
     foreach name $names {
-        if {![dict exists $fanout $name]} {
-            dict set fanout $name [get_fanout -from [find_pin $name] -endpoints_only -flat]
+        if {![info exists fanout($version,$name)]} {
+            set fanout($version,$name) [get_fanout -from [find_pin $name] -endpoints_only -flat]
         }
-        lappend endpoints {*}[dict get $fanout $name]
+        lappend endpoints {*}$fanout($version,$name)
     }
     set items {}
     foreach pin [lsort -unique $endpoints] {
