@@ -175,3 +175,12 @@ made says so.
        set.
      - ``test_engine.py::test_inserts_with_different_load_sets_get_different_names``,
        ``test_setup_pass.py::test_candidate_tried_since_the_last_commit_is_judged_from_its_trial``
+   * - R22
+     - high
+     - The master counted a port as 0 fF, while the SDC sets 4 fF on every output of the packet
+       buffer, so every annotation of a net that reaches an output fell 4 fF short: the timer
+       refused the short ones, and longer ones left the driver under-loaded. A port's pin named
+       as an Elmore load was refused as no pin of the net.
+     - At start the engine reads each port net's pin capacitance back from the timer and gives
+       the excess over its cell pins to the port, and ports are matched by name as Elmore loads.
+     - ``tests/unit/test_port_loads.py``

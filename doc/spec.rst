@@ -337,6 +337,10 @@ the start net's own correction ratio (SPEF over estimate at the start), clamped 
 removed wire is never kept and no value is ever negative. A net with no SPEF and no start net
 gets the estimate alone.
 
+A port counts with the load that the SDC sets on it. The master cannot read the SDC, so at start
+the engine asks the workers for the pin capacitance of every net that reaches a port and gives
+the port what exceeds the net's cell pins, the largest over the modes at each corner.
+
 OpenSTA drops an annotation when a cell on the net is replaced. After every edit the master
 therefore re-sends the annotation of each tool-owned net on the edited cells' pins, and the undo
 journal restores the annotation that was in force before the trial. After each commit the

@@ -455,6 +455,12 @@ class Timer:
         return {scene: {name: float(value) for name, value in reply.get("nets", {}).items()}
                 for scene, reply in replies.items()}
 
+    def pin_caps(self, nets):
+        """Pin capacitance of each net as the timer counts it, port loads included."""
+        replies = self.broadcast(f"q::netcap {changes.tcl_list(nets)}")
+        return {scene: {name: float(detail["pin_ff"]) for name, detail in reply.get("detail", {}).items()}
+                for scene, reply in replies.items()}
+
 
 def errors(replies, command):
     found = [f"{scene}: {reply.get('message')}" for scene, reply in replies if reply.get("error")]
@@ -604,6 +610,7 @@ class Engine:
             self.master_restores = True
         except TrialError:
             self.master_restores = False
+        self.port_loads()
         self.start_summary = self.refresh()
         self.start_state = {scene: SceneState(dict(state.setup), dict(state.hold), dict(state.drv))
                             for scene, state in self.current.items()}
@@ -616,6 +623,26 @@ class Engine:
         for scene in self.scenes:
             self.log(f"start {scene} setup tns {self.tns[scene]['setup']:.2f} hold tns {self.tns[scene]['hold']:.2f} "
                      f"drv {len(self.current[scene].drv)}")
+
+    def port_loads(self):
+        """Port loads from the SDC, read back from the timer as each port net's pin capacitance
+        beyond its cell pins. Modes may differ, so each corner takes the largest."""
+        nets = self.parasitics.port_nets()
+        if not nets:
+            return
+        measured = self.timer.pin_caps(sorted(nets))
+        for corner in sorted(set(self.corner.values())):
+            scenes = [scene for scene in self.scenes if self.corner[scene] == corner]
+            for net, ports in sorted(nets.items()):
+                values = [measured.get(scene, {}).get(net) for scene in scenes]
+                values = [value for value in values if value is not None]
+                if not values:
+                    continue
+                load = max(0.0, max(values) - self.parasitics.cell_pin_cap(net, corner))
+                if load > NETCAP_TOLERANCE_FF:
+                    self.parasitics.set_port_load(corner, ports[0], load)
+                    if max(values) - min(values) > NETCAP_TOLERANCE_FF:
+                        self.log(f"port load {ports[0]} {corner} differs by mode, {min(values):.3f} to {max(values):.3f} fF")
 
     # LOOP
     def run(self):

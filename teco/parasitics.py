@@ -209,6 +209,7 @@ class ParasiticModel:
         self._touched: dict[str, bool] = {}
         self._journal: list | None = None
         self._pin_caps: dict[tuple[str, str, str], float] = {}
+        self._port_loads: dict[tuple[str, str], float] = {}   # (corner, port) -> fF set by the SDC
         self._spef_cache: OrderedDict[tuple[str, str], spef_io.SpefNet | None] = OrderedDict()
         self._start_cache: dict[tuple[str, str], dict] = {}
         self._start_views: dict[str, NetView] = {}
@@ -512,7 +513,7 @@ class ParasiticModel:
         caps = []
         for inst, pin in keys:
             if inst is None:
-                caps.append(0.0)
+                caps.append(self._port_loads.get((corner, pin), 0.0))
                 continue
             lookup = (corner, masters[inst], pin)
             value = self._pin_caps.get(lookup)
@@ -567,6 +568,29 @@ class ParasiticModel:
                            "spef_wire_cap": spef_net.wire_cap(), "spef_net": net}
         self._start_cache[key] = profile
         return profile
+
+    def port_nets(self) -> dict[str, list[str]]:
+        """Nets that reach a port, with their ports."""
+        found = {}
+        for net, keys in sorted(self._net_pins.items()):
+            ports = [pin for inst, pin in keys if inst is None]
+            if ports:
+                found[net] = ports
+        return found
+
+    def cell_pin_cap(self, net: str, corner: str) -> float:
+        """Pin capacitance of a net's cell pins, ports left out."""
+        keys = [key for key in self._view(net).pins if key[0] is not None]
+        return sum(self._caps(keys, corner, start=False))
+
+    def set_port_load(self, corner: str, port: str, value: float):
+        """The load that the SDC sets on a port, as the timer counts it in the net's pin
+        capacitance. Without it a pi model falls short of the pins and the timer refuses it."""
+        if value < 0.0:
+            raise ParasiticError(f"negative load {value} on port {port}")
+        self._port_loads[(corner, port)] = value
+        self._start_cache.clear()
+        self._start_views.clear()
 
     def annotation(self, net: str, corner: str) -> tuple[Pi, dict[str, float]]:
         """Pi model (c_near fF, r kohm, c_far fF, pin caps included) and Elmore ps per load."""

@@ -410,10 +410,14 @@ proc ::eco::apply_parasitics {net_name pi elmore} {
     if {$c_near + $c_far < $pin_cap - 1e-4} {
         error "parasitics $net_name: pi model of [expr {$c_near + $c_far}] fF is below the pin capacitance of $pin_cap fF"
     }
+    # A top-level port's pin reports no net of its own, so ports are matched by name
+    set ports [lmap port [get_ports -quiet -of_objects [get_nets $net_name]] { get_full_name $port }]
     set loads {}
     dict for {path delay} $elmore {
         set load [sta::find_pin $path]
-        if {$load eq "NULL" || [$load net] ne $net} { error "parasitics $net_name: $path is no pin of the net" }
+        if {$load eq "NULL" || ([$load net] ne $net && $path ni $ports)} {
+            error "parasitics $net_name: $path is no pin of the net"
+        }
         lappend loads $load $delay
     }
 
