@@ -184,3 +184,10 @@ made says so.
      - At start the engine reads each port net's pin capacitance back from the timer and gives
        the excess over its cell pins to the port, and ports are matched by name as Elmore loads.
      - ``tests/unit/test_port_loads.py``
+   * - R23
+     - medium
+     - Sizes were ordered by area, and some ASAP7 x1 cells are larger than their x2 twins
+       (XNOR2x1 against XNOR2x2), so an "upsize" of an XNOR2x2 on the worst path of the reduced
+       block at 1000 ps was a weaker XNOR2x1, and a downsize for hold could pick a stronger cell.
+     - Sizes are ordered by the drive strength in the name, then by area.
+     - ``test_engine.py::test_sizes_follow_drive_strength_not_area``

@@ -49,6 +49,19 @@ def split_master(name):
     return match.group("base"), match.group("flavor")
 
 
+def drive_of(name):
+    """Drive strength from the name: x2 is 2, xp5 0.5, x1p5 1.5, x4f 4."""
+    base, _ = split_master(name)
+    match = SIZE.match(base)
+    if not match:
+        return 0.0
+    digits = re.match(r"(\d*)p?(\d*)", match.group("drive"))
+    whole, fraction = digits.group(1), digits.group(2)
+    if "p" in match.group("drive"):
+        return float(f"{whole or 0}.{fraction or 0}")
+    return float(whole or 0)
+
+
 def family_of(name):
     base, flavor = split_master(name)
     match = SIZE.match(base)
@@ -68,8 +81,9 @@ class Library:
             if family is None or self.is_physical(name):
                 continue
             self.groups.setdefault((family, split_master(name)[1]), []).append(name)
+        # By drive strength: some x1 cells are larger than their x2 twins (XNOR2x1 against XNOR2x2)
         for key in self.groups:
-            self.groups[key].sort(key=lambda name: (self.area(name), name))
+            self.groups[key].sort(key=lambda name: (drive_of(name), self.area(name), name))
 
     def is_physical(self, name):
         entry = self.masters.get(name, {})
@@ -116,13 +130,13 @@ class Library:
     def upsizes(self, name, count):
         members = self.members(name)
         index = members.index(name) if name in members else len(members)
-        bigger = [other for other in members[index + 1:] if self.area(other) > self.area(name)]
+        bigger = [other for other in members[index + 1:] if drive_of(other) > drive_of(name)]
         return bigger[:count]
 
     def downsize(self, name):
         members = self.members(name)
         index = members.index(name) if name in members else 0
-        smaller = [other for other in members[:index] if self.area(other) < self.area(name)]
+        smaller = [other for other in members[:index] if drive_of(other) < drive_of(name)]
         return smaller[-1] if smaller else None
 
     def flavor_step(self, name, toward):

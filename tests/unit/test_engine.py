@@ -1061,3 +1061,13 @@ def test_inserts_with_different_load_sets_get_different_names(tmp_path):
     second = engine.buffer_candidate(master_name("HB1xp67"), "fan", ["c0/D", "c3/D", "c4/D", "c5/D"], role="delay")
     assert first.loads != second.loads
     assert first.name != second.name
+
+
+def test_sizes_follow_drive_strength_not_area():
+    masters = {}
+    for base, width, area in (("XNOR2xp5", 6, 0.16), ("XNOR2x1", 12, 0.29), ("XNOR2x2", 9, 0.22)):
+        masters[f"{base}_ASAP7_75t_R"] = {"width": width, "area_um2": area, "pins": {"A": {}, "B": {}, "Y": {}}}
+    library = Library(masters)
+    assert library.upsizes("XNOR2x1_ASAP7_75t_R", 2) == ["XNOR2x2_ASAP7_75t_R"]
+    assert library.upsizes("XNOR2x2_ASAP7_75t_R", 2) == []
+    assert library.downsize("XNOR2x2_ASAP7_75t_R") == "XNOR2x1_ASAP7_75t_R"
