@@ -368,7 +368,7 @@ cell that many failing paths share comes first.
      - upsize the driver, buffer the far loads
    * - setup at the setup corner
      - Vt swap toward SLVT on the worst path, its launching and capturing registers included,
-       upsize, isolate non-critical loads behind a buffer
+       upsize or downsize, isolate non-critical loads behind a buffer
    * - hold at any corner
      - delay cell on the endpoint pin, delay cell on a branch that carries only short paths, Vt
        swap toward RVT or downsize on cells that only short paths use

@@ -963,8 +963,10 @@ class Engine:
         cells = [stage for stage in stages if stage["inst"] is not None and self.netlist.touchable(stage["inst"])]
         cells.sort(key=lambda stage: (-stage["delay"], stage["inst"]))
         candidates = []
+        # A smaller cell can gain too, where its input load slows the stage before more than its
+        # drive helps its own
         for stage in cells[:SETUP_CELLS_PER_PATH]:
-            candidates += self.size_candidates(stage["inst"], up=2, toward=+1)
+            candidates += self.size_candidates(stage["inst"], up=2, down=True, toward=+1)
         # A Vt step touches no net and adds no area, so it is tried further down the path too
         for stage in cells[SETUP_CELLS_PER_PATH:SETUP_SWAP_CELLS_PER_PATH]:
             candidates += self.size_candidates(stage["inst"], up=0, toward=+1)
