@@ -44,47 +44,53 @@ runs tests/ci.py, the command CI runs through .ci/run. It runs the unit tests, t
 and its self-test, the testbench on both configurations, the reduced block through the stock
 flow and the judge, the workers' start-up figures against fresh OpenSTA sessions, the tool, the
 ECO route, the matched reference and the bars, and the planted faults, side by side where their
-inputs allow, and prints its wall time. A rehearsal on a clean clone with an empty HOME took
-115 minutes on this machine, with two full-size flows running beside it; the reduced flow
-alone took 79 minutes of that. Its unit step ran an earlier commit and failed on a timer crash
-that was fixed next; the unit tests, the freeze check and its self-test then passed on a second
-clean clone in 13 minutes.
+inputs allow, and prints its wall time. A rehearsal of commit be081a6 on a clean clone with an
+empty HOME passed every step in 47 minutes on this machine, with `CORES=6` and three full-size
+flows running beside it. The reduced flow took 26 minutes of that and the tool's chain 20
+(runs/2026-12-22-pktbuf-small-1150ps-ci).
 
 ## Status
 
-Figures come from the run records in runs/, each of which names its commit.
+Figures come from the run records in runs/, each of which names its commit. Commit 1a3587f is
+the last whose tool was run on a block; later commits change documents and records only.
 
 | item | state |
 |---|---|
-| teco core (workers, legalizer, parasitics, engine, change list, eco.def, report, replay, input checks) | built; 332 unit tests pass |
-| reduced block end to end (runs/2026-12-22-pktbuf-small-1150ps) | hold, slew, capacitance, legality, DRC, area, logic and tool time met; setup missed, 76% of the start's TNS left |
-| full-size start (runs/2026-12-22-pktbuf-period-candidates) | stock flow at 1500 and 1560 ps still in repair after the tree; not judged |
+| teco core (workers, legalizer, parasitics, engine, change list, eco.def, report, replay, input checks) | built; 362 unit tests pass |
+| reduced block end to end at 1150 ps (runs/2026-12-22-pktbuf-small-1150ps-ci, commit be081a6) | hold, slew, capacitance, legality, DRC, other counts, area, logic and tool time met; setup missed, 63% of the start's TNS left |
+| setup pass on the reduced block at 1000 ps (runs/2026-12-22-pktbuf-small-1000ps-setup-study) | 68% of the start's TNS left, judged; a study start, not frozen |
+| full-size start (runs/2026-12-22-pktbuf-period-candidates) | stock flow at 1420, 1440 and 1480 ps still in repair after the tree; not judged |
 | full-size no-edit rerun, noise and margins | not run |
-| full-size tool run, bars and prediction error | not run |
+| full-size tool run, bars and prediction error | not run; start-up and trials timed on the full-size placement only (known issue 11) |
 | testbench | 8 of 8 runs pass on both configurations |
-| planted faults | 3 drawn (legalizer, acceptance rule, block constraints); run by CI |
+| planted faults | 3 drawn (legalizer, acceptance rule, block constraints); caught in CI |
 
 ## Known issues
 
 1. The margins (hold margin, setup guard, worsening tolerance) are 5 ps each. They are to be
-   derived from the full-size reroute noise and estimator error, which are not measured yet.
-2. The full-size start is not finished. The stock repair after the tree stalls near 1,650 ps on
-   the scheduler's deficit update (34 cells in one cycle), so the candidates at 1300 and 1400 ps
-   were stopped outside the 5% to 10% window, and the ones at 1500 and 1560 ps had spent over
-   90 minutes in that repair at the session's end. Its judgment, the no-edit rerun and its noise,
-   and the full-size tool run are not recorded.
+   derived from the full-size reroute noise and estimator error, which are not measured yet. On
+   the reduced block a full reroute moved fast-corner hold slack by -3.7 ps at the 5th
+   percentile and -6.2 ps at the 1st, and judged slack lay within -3.5 and +3.8 ps of the
+   prediction.
+2. The full-size start is not finished, so its judgment, the no-edit rerun and its noise, and
+   the full-size tool run are not recorded. The stock repair after the tree takes over three
+   hours at 78,000 instances and keeps gaining. At 1480 ps its WNS has stood at -35.8 ps, 2.4% of
+   the period and under the 5% to 10% window, since about 2,900 repair iterations, while it goes
+   on cutting TNS. The runs at 1420 and 1440 ps, which that trend puts near 7% and 5%, were still
+   in that repair when the session ended.
 3. The full block synthesizes to 62,501 cells in the flow (48,359 without buffers and
    inverters) against a planned 45,000, and the floorplan adds about 9,000 tie cells, one per
    set pin of the asynchronous-reset flops. The reduced block is 12,731 cells against a planned
    5,000, because the ingress CRC, buffer manager, FIFO and register bus do not scale with the
    queue count.
-4. Sign-off's sdc check fails on the start. In the derived mode the divided clock gets no
-   setup uncertainty, since the SDC takes a generated clock's period before the timer has
-   computed it. The check is not part of the ECO bars. The fix changes the flow's SDC, and so
-   the start, and waits for the next frozen start.
-5. The setup pass cut the reduced block's judged slow-corner TNS by 24% (from -134.9 to
-   -103.0 ps), against a bar of 70%. Its three failing endpoints sit behind one deep ingress path
-   to the ing_ready port and the free-cell counter, where Vt steps and resizes gain little.
+4. The comment on the flow SDC's table of clock periods gives a cause (the generated clock's
+   period read as 0) that was seen only through signoff's sdc check, which failed before the
+   table and passes with it. A plain OpenSTA session read the period correctly either way. The
+   file is part of the start's key, so its wording waits for the next start.
+5. The setup bar is missed on the reduced block: 63% of the start's TNS is left at 1150 ps and
+   68% on the 1000 ps study start, against 30%. The failing paths are 25 to 45 cells deep, and
+   their cells are SLVT at their largest size after the stock repair. The tool has no logic
+   restructuring or useful skew, which is what these paths need.
 6. The Steiner estimator's fit is poor on short nets (median error 21% in capacitance and 67% in
    Elmore delay on the reduced block), because a fit through the origin ignores pin-access vias.
    Touched nets use only its ratios, so the error matters mostly for split and new nets.
@@ -96,11 +102,15 @@ Figures come from the run records in runs/, each of which names its commit.
 9. The engine proves setup_headroom from the hold need alone. A point whose smallest delay cell
    breaks setup is reported as no_gain, which counts as a failure of the run, not as a proof.
 10. CI takes the reduced block through the stock flow, the tool, the ECO route and the matched
-    reference, so it runs well over the 20 minutes aimed at.
-11. A trial costs about 3.7 s on the reduced block under a machine load of 20, mostly the
-    timer's incremental update in each scene. At full size this limits a 30-minute run to a few
-    hundred trials.
+    reference, so it runs well over the 20 minutes aimed at (47 minutes in the last rehearsal).
+11. At full size the tool was timed only on a probe: the full block's placement with a clock
+    tree and no repair, with estimated parasitics and the routed-database checks bypassed in the
+    probe's own script. Its first pass started after 89 s, and a setup trial took 1.4 s, so a
+    30-minute run can time about 750 setup trials. Whether that reaches a 70% cut on a start
+    with about 1,000 failing endpoints is not known.
 12. The flow's optional repair after global placement is not part of the stock chain as set up,
     and is not run.
-13. The reduced block's setup failures are few and sit on deep paths that the stock repair
-    already moved to SLVT, so its setup bar shows little of the setup pass.
+13. A register's Vt step changes its clock pin capacitance by under 0.03 fF, and the other sinks
+    of its clock net are not timed again for that.
+14. An input that fails an early check waits for the SDC check, which runs beside the others,
+    before the tool exits with status 2 (up to about 50 s at full size).
