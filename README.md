@@ -77,7 +77,7 @@ the last whose tool was run on a block; later commits change documents and recor
    hours at 78,000 instances and keeps gaining. At 1480 ps its WNS has stood at -35.8 ps, 2.4% of
    the period and under the 5% to 10% window, since about 2,900 repair iterations, while it goes
    on cutting TNS. The runs at 1420 and 1440 ps, which that trend puts near 7% and 5%, were still
-   in that repair when the session ended.
+   in that repair when they were stopped.
 3. The full block synthesizes to 62,501 cells in the flow (48,359 without buffers and
    inverters) against a planned 45,000, and the floorplan adds about 9,000 tie cells, one per
    set pin of the asynchronous-reset flops. The reduced block is 12,731 cells against a planned

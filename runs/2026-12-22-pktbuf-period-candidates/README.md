@@ -2,22 +2,22 @@
 
 We ran the full block (pktbuf_full, 32 queues, 12 SRAMs) through the stock flow at several
 ingress periods side by side and read the timing repair after the clock tree, which is where
-the start's slack is decided. Two sessions ran candidates. The first used the flow settings of
-commit 5a95fb0 under a machine load near 20; the second used those of commit 016b37e (the flow
+the start's slack is decided. Two rounds of candidates ran. The first used the flow settings of
+commit 5a95fb0 under a machine load near 20, and the second those of commit 016b37e (the flow
 SDC with its table of clock periods), 4 to 7 cores each.
 
 ## Synthesis and placement
 
 The flow's synthesis gives 62,501 cells (14,142 buffers and inverters, 10,616 flops), and the
 floorplan adds 8,969 tie cells, one per set pin of the asynchronous-reset flops. Placement ends
-with 78,533 instances at 62% utilization with the SRAMs. In the second session synthesis took
+with 78,533 instances at 62% utilization with the SRAMs. In the second round synthesis took
 1.7 minutes, the floorplan 2.3 and placement 7 to 10. The slowest paths are the scheduler's
 deficit update (u_sched.rr to u_sched.deficit, 34 cells, 1,920 ps at the slow corner when
 placed) and the statistics counters.
 
 ## Repair after the tree
 
-The repair log's WNS (ps) after a given number of iterations, second session:
+The repair log's WNS (ps) after a given number of iterations, second round:
 
 | period ps | at the tree | 500 | 1000 | 1500 | 2000 | 2500 | 3000 | last read |
 |---|---|---|---|---|---|---|---|---|
@@ -34,13 +34,13 @@ repair converges to the same path at those periods. We stopped 1510 ps once 1480
 under 5%, and 1360 ps once the same trend put it over 10%. No candidate has reached global
 routing, so no figure here is a signoff figure.
 
-The first session's runs (1300 and 1400 ps stopped near -351 and -261 ps after about 530 moves;
-1500 ps at -99.0 ps and 1560 ps at -57.0 ps after about 1,200 and 1,060 moves when the session
-ended) fit the same trend: the repair keeps gaining for hours, so a period read early in the
+The first round's runs (1300 and 1400 ps stopped near -351 and -261 ps after about 530 moves;
+1500 ps at -99.0 ps and 1560 ps at -57.0 ps after about 1,200 and 1,060 moves when they were
+stopped) fit the same trend: the repair keeps gaining for hours, so a period read early in the
 repair overstates the final WNS.
 
 ## Next
 
 The 1420 ps run is the one to finish. Its repair, global route with its repair, and detailed
-route need about four hours from placement on this machine, so a session that begins with it
-has time for the judgment, the no-edit rerun and the tool run after it.
+route need about four hours from placement on this machine, and the judgment, the no-edit rerun
+and the tool run follow it.
