@@ -30,5 +30,9 @@ Judged minus predicted slack over the 244 endpoints within two stages of an edit
 rehearsal's build folder). figures.md has every scene, written by flow/record.py, and
 placement.png shows the ECO result with the changed cells marked.
 
+The tool's chain was run again in the same clone at commit 3d4cccf, whose engine orders sizes by
+drive strength and adds downsizes. It gave a byte-identical change list (the ECO route's stage
+key was unchanged) and the same bars, in 1.3 minutes.
+
 Not run here: the no-edit rerun and its noise, which CI leaves out; the earlier record of this
 block (commit fb99fd8) has them.
