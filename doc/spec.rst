@@ -357,7 +357,9 @@ one that the acceptance rule allows. A trial is timed in every scene before the 
 Endpoints that share a path share candidates, so a candidate tried since the last commit is
 judged again for the next endpoint from its measured cone rather than timed again. Setup
 candidates rank by the guarded TNS they gain, averaged over the setup scenes, so an edit on a
-cell that many failing paths share comes first.
+cell that many failing paths share comes first. A setup endpoint's Vt steps are tried before its
+resizes and buffers, which are timed only when no step is accepted; on the reduced block at
+1000 ps this left the TNS gain unchanged with 17% fewer trials.
 
 .. list-table::
    :header-rows: 1

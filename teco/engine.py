@@ -972,7 +972,16 @@ class Engine:
             candidates += self.size_candidates(stage["inst"], up=0, toward=+1)
         candidates += self.isolation_candidates(stages, scene)
         candidates += self.register_candidates(paths[0])
-        return self.choose("setup", (scene, endpoint), candidates, "setup")
+        # Vt steps first: they need no room and no new wire, and on deep SLVT paths most of the
+        # gain is in the registers' flavors. Resizes and buffers are timed only when no step is
+        # accepted.
+        swaps = [candidate for candidate in candidates if candidate.action == "swap"]
+        others = [candidate for candidate in candidates if candidate.action != "swap"]
+        if swaps and self.choose("setup", (scene, endpoint), swaps, "setup"):
+            return True
+        if not others:
+            return False
+        return self.choose("setup", (scene, endpoint), others, "setup")
 
     def register_candidates(self, path):
         """Vt steps toward SLVT of the launching and capturing registers, which shorten the
