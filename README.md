@@ -51,7 +51,7 @@ flows running beside it. The reduced flow took 26 minutes of that and the tool's
 
 ## Status
 
-Figures come from the run records in runs/, each of which names its commit. Commit 1a3587f is
+Figures come from the run records in runs/, each of which names its commit. Commit 9cc240f is
 the last whose tool was run on a block; later commits change documents and records only.
 
 | item | state |

@@ -25,6 +25,7 @@ nearly every cell on them SLVT at its largest size. Many capturing registers wer
 | be081a6 | faster start-up and trials, port loads | -1947.9 | 108 | 593 | 281 | 6.1 |
 | d4ddbb8 | sizes in drive order, not area | -2096.1 | 95 | 324 | 30 | 2.3 |
 | 1a3587f | downsizes among the setup candidates | -1939.9 | 109 | 749 | 428 | 7.3 |
+| 9cc240f | Vt steps timed before resizes and buffers | -1939.9 | 110 | 621 | 257 | 5.7 |
 
 Each run stopped when a whole round committed nothing, well inside its 15 minutes. The first run
 spent most of its trials on the same few resizes, tried again for each endpoint that shared them,
@@ -34,7 +35,8 @@ then SLVT. The third reaches SLVT in one step, so it needs 68 fewer commits for 
 The fourth gave a byte-identical change list in less time. The fifth lost 148 ps of the gain:
 with sizes in area order, some "upsizes" had been x2 to x1 steps (XNOR2x1 is the larger cell),
 and these gained where the smaller input load helped the stage before. The sixth makes such a
-downsize a candidate of its own and gains the most.
+downsize a candidate of its own and gains the most. The seventh, run from the working tree of
+that commit, reaches the same TNS with 17% fewer trials.
 
 ## Judged results
 

@@ -32,7 +32,9 @@ placement.png shows the ECO result with the changed cells marked.
 
 The tool's chain was run again in the same clone at commit 3d4cccf, whose engine orders sizes by
 drive strength and adds downsizes. It gave a byte-identical change list (the ECO route's stage
-key was unchanged) and the same bars, in 1.3 minutes.
+key was unchanged) and the same bars, in 1.3 minutes. At commit 9cc240f, which times Vt steps
+before resizes and buffers, the change list differed; the ECO route, the matched reference and
+both judges ran again (16 minutes in all) and gave the same bars, with the tool at 1.1 minutes.
 
 Not run here: the no-edit rerun and its noise, which CI leaves out; the earlier record of this
 block (commit fb99fd8) has them.
