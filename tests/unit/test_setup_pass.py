@@ -4,7 +4,7 @@ import re
 from teco import report
 from teco.accept import Margins
 
-from test_engine import (CLOCK_TO_Q, SETUP_TIME, SITE, SLOW, VT, Block, FakeWorker, final_slack,
+from test_engine import (CLOCK_TO_Q, FAST, SETUP_TIME, SITE, SLOW, VT, Block, FakeWorker, cell_of, final_slack,
                          make_config, make_engine, master_name, setup_chain, tcl_split)
 
 REGISTER = master_name("DFFHQNx1")
@@ -332,3 +332,145 @@ def test_setup_edit_may_move_a_passing_endpoint_into_the_guard_band_but_not_belo
     assert trials and all(re.search(r"reject new setup violation func:slow side/D 5\.50 -> -0\.\d+", line)
                           for line in trials)
     assert abs(final_slack(pool, SLOW, "setup", "side/D") - 5.5) < 1e-6
+
+
+# VT STEPS BEFORE RESIZES AND BUFFERS
+def attempts(worker, since, masters):
+    """Edit transactions the worker saw from the given command on, each as its kind (vt, resize
+    or insert) and how it closed. A swap is a Vt step when it keeps the cell's size."""
+    found = []
+    masters = dict(masters)
+    group = None
+    for line in worker.commands[since:]:
+        words = tcl_split(line)
+        if words[0] == "eco::begin":
+            group = []
+        elif words[0] in ("eco::undo", "eco::commit"):
+            kinds = {kind for kind, _ in group}
+            # Annotation restores come as transactions of their own, with no edit
+            if kinds:
+                found.append(("insert" if "insert" in kinds else "resize" if "resize" in kinds else "vt", words[0]))
+            if words[0] == "eco::commit":
+                masters.update(edit for kind, edit in group if edit)
+            group = None
+        elif words[0] == "eco::swap":
+            inst, master = words[1], words[2]
+            kind = "vt" if cell_of(master)[0] == cell_of(masters[inst])[0] else "resize"
+            group.append((kind, (inst, master)))
+        elif words[0] == "eco::insert_buffer":
+            group.append(("insert", None))
+    return found
+
+
+def masters_of(worker):
+    return {name: inst["master"] for name, inst in worker.state["insts"].items()}
+
+
+def isolated_chain(flavor):
+    """A failing chain whose first net also feeds two registers with room to spare, so the
+    endpoint has Vt steps (unless every cell is SLVT), resizes and a buffer to isolate them."""
+    block = Block(rows=4)
+    block.register("a_launch", 0, 0)
+    for index in range(5):
+        block.cell(f"a_{index}", master_name("BUFx2", flavor), 24 + 12 * index, 0)
+    block.register("a_capture", 130, 0)
+    block.register("side0", 60, 1)
+    block.register("side1", 90, 1)
+    block.net("a_n0", ["a_launch/QN", "a_0/A"])
+    block.net("a_n1", ["a_0/Y", "a_1/A", "side0/D", "side1/D"])
+    for index in range(1, 5):
+        block.net(f"a_n{index + 1}", [f"a_{index}/Y", f"a_{index + 1}/A" if index < 4 else "a_capture/D"])
+    add_register_flavors(block)
+    for inst in block.insts:
+        if "sink" in inst["flags"]:
+            inst["master"] = master_name("DFFHQNx1", flavor)
+    block.clock()
+    return block
+
+
+CHAIN_PERIOD = {"R": 90.0, "SL": 70.0}
+
+
+def test_accepted_vt_step_is_committed_before_any_resize_or_buffer_is_timed(tmp_path):
+    endpoint = "a_capture/D"
+    found = {}
+    for flavor in ("R", "SL"):
+        folder = tmp_path / flavor
+        folder.mkdir()
+        engine, pool, log = vt_engine(folder, isolated_chain(flavor), {}, CHAIN_PERIOD[flavor])
+        assert final_slack(pool, SLOW, "setup", endpoint) < -10.0
+        engine.start()
+        since = {scene: len(worker.commands) for scene, worker in pool.workers.items()}
+        masters = masters_of(pool.workers[SLOW])
+        assert engine.fix_setup(endpoint, SLOW)
+        found[flavor] = {scene: attempts(worker, since[scene], masters) for scene, worker in pool.workers.items()}
+        if flavor == "R":
+            changes = [line for line in engine.changes.text().splitlines()
+                       if line.startswith("eco::") and tcl_split(line)[0] not in ("eco::begin", "eco::commit")]
+            committed = log.getvalue()
+
+    # Every cell SLVT: the same endpoint times resizes and the isolating buffer
+    for trials in found["SL"].values():
+        assert {"resize", "insert"} <= {kind for kind, _ in trials}
+
+    # With Vt steps open, the workers see only Vt steps up to and including the commit
+    for trials in found["R"].values():
+        assert trials and trials[-1] == ("vt", "eco::commit")
+        assert all(kind == "vt" for kind, _ in trials)
+    assert len(changes) == 1 and re.fullmatch(r"eco::swap \S+ (BUFx2|DFFHQNx1)_ASAP7_75t_(L|SL)", changes[0])
+    trials = [line for line in committed.splitlines() if line.startswith("trial")]
+    assert trials and not any(re.search(r"\| (resize|buffer) ", line) for line in trials)
+
+
+def hold_guarded_chain():
+    """A failing chain whose one RVT cell x also drives the hold-critical register h, so a Vt step
+    of x breaks hold at h while a resize further down, on SLVT cells, gains setup freely."""
+    block = Block(rows=4)
+    block.register("launch", 0, 0)
+    block.cell("x", master_name("BUFx8"), 24, 0)
+    block.cell("y", master_name("BUFx2", "SL"), 40, 0)
+    block.cell("z", master_name("BUFx8", "SL"), 52, 0)
+    block.register("capture", 130, 0)
+    block.register("h", 60, 1)
+    block.net("launch_q", ["launch/QN", "x/A"])
+    block.net("x_out", ["x/Y", "y/A", "h/D"])
+    block.net("y_out", ["y/Y", "z/A"])
+    block.net("z_out", ["z/Y", "capture/D"])
+    block.clock()
+    return block
+
+
+def test_resizes_are_timed_and_committed_when_no_vt_step_is_possible_or_accepted(tmp_path):
+    # No Vt step possible: every cell SLVT, registers included
+    engine, pool, log = vt_engine(tmp_path, isolated_chain("SL"), {}, CHAIN_PERIOD["SL"])
+    engine.start()
+    masters = masters_of(pool.workers[SLOW])
+    assert engine.fix_setup("a_capture/D", SLOW)
+    for worker in pool.workers.values():
+        trials = attempts(worker, 0, masters)
+        assert not any(kind == "vt" for kind, _ in trials)
+        assert trials[-1] == ("resize", "eco::commit")
+    assert engine.edit_counts["resize"] == 1 and engine.edit_counts["swap"] == 0
+
+    # Vt steps possible but none accepted: hold at h sits 0.5 ps over the margin
+    (tmp_path / "hold").mkdir()
+    probe, probe_pool, _ = vt_engine(tmp_path / "hold", hold_guarded_chain(), {}, 60.0)
+    latency = {"h": final_slack(probe_pool, FAST, "hold", "h/D") - Margins().hold_ps - 0.5}
+    engine, pool, log = vt_engine(tmp_path / "hold", hold_guarded_chain(), latency, 60.0)
+    assert abs(final_slack(pool, FAST, "hold", "h/D") - Margins().hold_ps - 0.5) < 1e-6
+    assert final_slack(pool, SLOW, "setup", "capture/D") < -10.0
+    engine.start()
+    masters = masters_of(pool.workers[SLOW])
+    assert engine.fix_setup("capture/D", SLOW)
+
+    # Both steps of x timed and rejected first, then a resize timed and committed
+    for worker in pool.workers.values():
+        trials = attempts(worker, 0, masters)
+        kinds = [kind for kind, _ in trials]
+        assert kinds[:2] == ["vt", "vt"] and "vt" not in kinds[2:]
+        assert trials[-1] == ("resize", "eco::commit")
+    steps = [line for line in log.getvalue().splitlines() if line.startswith("trial") and "| swap x " in line]
+    assert len(steps) == 2 and all("reject new hold violation func:fast h/D" in line for line in steps)
+    assert engine.edit_counts["resize"] == 1 and engine.edit_counts["swap"] == 0
+    assert engine.netlist.insts["x"].master == master_name("BUFx8")
+    assert final_slack(pool, FAST, "hold", "h/D") >= Margins().hold_ps
