@@ -56,10 +56,10 @@ the last whose tool was run on a block; later commits change documents and recor
 
 | item | state |
 |---|---|
-| teco core (workers, legalizer, parasitics, engine, change list, eco.def, report, replay, input checks) | built; 362 unit tests pass |
+| teco core (workers, legalizer, parasitics, engine, change list, eco.def, report, replay, input checks) | built; 364 unit tests pass |
 | reduced block end to end at 1150 ps (runs/2026-12-22-pktbuf-small-1150ps-ci, commit be081a6) | hold, slew, capacitance, legality, DRC, other counts, area, logic and tool time met; setup missed, 63% of the start's TNS left |
 | setup pass on the reduced block at 1000 ps (runs/2026-12-22-pktbuf-small-1000ps-setup-study) | 68% of the start's TNS left, judged; a study start, not frozen |
-| full-size start (runs/2026-12-22-pktbuf-period-candidates) | stock flow at 1420, 1440 and 1480 ps still in repair after the tree; not judged |
+| full-size start (runs/2026-12-22-pktbuf-period-candidates) | tree step finished at 1480 ps (2.3%, under the window); 1420 and 1440 ps stopped in it; not judged |
 | full-size no-edit rerun, noise and margins | not run |
 | full-size tool run, bars and prediction error | not run; start-up and trials timed on the full-size placement only (known issue 11) |
 | testbench | 8 of 8 runs pass on both configurations |
@@ -73,11 +73,12 @@ the last whose tool was run on a block; later commits change documents and recor
    percentile and -6.2 ps at the 1st, and judged slack lay within -3.5 and +3.8 ps of the
    prediction.
 2. The full-size start is not finished, so its judgment, the no-edit rerun and its noise, and
-   the full-size tool run are not recorded. The stock repair after the tree takes over three
-   hours at 78,000 instances and keeps gaining. At 1480 ps its WNS has stood at -35.8 ps, 2.4% of
-   the period and under the 5% to 10% window, since about 2,900 repair iterations, while it goes
-   on cutting TNS. The runs at 1420 and 1440 ps, which that trend puts near 7% and 5%, were still
-   in that repair when they were stopped.
+   the full-size tool run are not recorded. The stock repair after the tree takes over four hours
+   at 78,000 instances and keeps gaining. At 1480 ps it ended at -34.3 ps, 2.3% of the period and
+   under the 5% to 10% window, and the hold repair then added 7,955 hold buffers (4.6% of the
+   area). The runs at 1420 and 1440 ps were at -98.8 and -155 ps when they were stopped.
+   periods.tcl still holds 1500 ps, so `make pktbuf-full` would build a start under the window;
+   the period is set once a candidate is judged.
 3. The full block synthesizes to 62,501 cells in the flow (48,359 without buffers and
    inverters) against a planned 45,000, and the floorplan adds about 9,000 tie cells, one per
    set pin of the asynchronous-reset flops. The reduced block is 12,731 cells against a planned
@@ -114,3 +115,6 @@ the last whose tool was run on a block; later commits change documents and recor
     of its clock net are not timed again for that.
 14. An input that fails an early check waits for the SDC check, which runs beside the others,
     before the tool exits with status 2 (up to about 50 s at full size).
+15. ORFS decides by file dates inside a start, so a flow file rewritten during a run, even with
+    the same content, makes its next target begin again from synthesis (seen at 1480 ps). The
+    stage cache above it goes by content and does not see this.

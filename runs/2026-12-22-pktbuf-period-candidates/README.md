@@ -22,16 +22,23 @@ The repair log's WNS (ps) after a given number of iterations, second round:
 | period ps | at the tree | 500 | 1000 | 1500 | 2000 | 2500 | 3000 | last read |
 |---|---|---|---|---|---|---|---|---|
 | 1360 | -669 | -317 | | | | | | -287 at 680, stopped |
-| 1420 | -571 | -247 | -188 | -143 | | | | -135 at 1630, running |
-| 1440 | -579 | -257 | -195 | -145 | | | | -155 at 1590, running |
-| 1480 | -512 | -205 | -140 | -102 | -67 | -41 | -38 | -35.8 at 3080, running |
+| 1420 | -571 | -247 | -188 | -143 | -107 | | | -98.8 at 2474, running |
+| 1440 | -579 | -257 | -195 | -145 | | | | -155 at 2020, running |
+| 1480 | -512 | -205 | -140 | -102 | -67 | -41 | -38 | -34.3 at the end |
 | 1510 | -569 | -193 | -134 | -89 | | | | -97 at 1590, stopped |
 
-At 1480 ps the WNS stopped moving at -35.8 ps, 2.4% of the period, after about 2,900 iterations
-(two and a half hours), and the repair went on cutting TNS. That puts the converged path near
-1,516 ps with the uncertainty, so 1420 ps should end near 7% and 1440 ps near 5%, if the
-repair converges to the same path at those periods. We stopped 1510 ps once 1480 ps had passed
-under 5%, and 1360 ps once the same trend put it over 10%. No candidate has reached global
+The 1480 ps run is the only one to finish this step. Its setup repair ended at -34.3 ps, 2.3% of
+the period and under the 5% to 10% window, with 410 endpoints still failing (TNS -19.3 ns), and
+its WNS had stood near -35.8 ps from about 2,900 iterations on. Hold repair at the flow's 20 ps
+margin then found 3,422 endpoints under the margin and inserted 7,955 hold buffers, 4.6% more
+area, and still ended 11.8 ps short of the margin (RSZ-0064). The step took 4.4 hours in all
+(15,596 s in repair_timing).
+
+That puts the converged path near 1,442 ps plus the 5% uncertainty. If the repair converges to
+the same path at the shorter periods, 1420 ps ends near 6.5% and 1440 ps near 5.1%. At 1420 ps
+it was at -98.8 ps (7.0%) and still gaining, at 1440 ps it had stalled near -155 ps (10.8%),
+so the final figures can differ from the trend either way. We stopped 1510 ps once 1480 ps had
+passed under 5%, and 1360 ps once the trend put it over 10%. No candidate has reached global
 routing, so no figure here is a signoff figure.
 
 The first round's runs (1300 and 1400 ps stopped near -351 and -261 ps after about 530 moves;
@@ -39,8 +46,15 @@ The first round's runs (1300 and 1400 ps stopped near -351 and -261 ps after abo
 stopped) fit the same trend: the repair keeps gaining for hours, so a period read early in the
 repair overstates the final WNS.
 
+After the tree step, the 1480 ps run began again from synthesis instead of going on to global
+routing. ORFS decides by file dates, and the flow SDC had been rewritten with the same content
+while this run was placing, so the SDC looked newer than every result. The run was stopped, and
+the restart overwrote the tree step's log; the figures above were read from it before. The 1420
+and 1440 ps runs began after that rewrite.
+
 ## Next
 
-The 1420 ps run is the one to finish. Its repair, global route with its repair, and detailed
-route need about four hours from placement on this machine, and the judgment, the no-edit rerun
-and the tool run follow it.
+Since the repair can land anywhere from the trend to well under it, the next start should run
+two periods side by side, 1400 and 1420 ps, from a checkout whose flow files are not touched
+while they run. Each needs about five hours from synthesis to the routed database on this
+machine, the tree step four and a half of them.
