@@ -79,6 +79,22 @@ def output_digests(folder, patterns):
     return found
 
 
+# Date given to every input before a stage runs. The stage's content key decides whether its
+# results are current; the tools inside a stage (ORFS's make) decide by file dates, and a
+# checkout laid anew, or a file rewritten with the same content, would look newer than the
+# results of an interrupted run of the same key and send it back to synthesis. Settling the
+# dates leaves the content key as the only judge.
+SETTLED_DATE = 946684800  # 2000-01-01T00:00:00Z
+
+
+def settle_dates(inputs):
+    """Date the repository's own inputs; installed files and earlier stages' results keep theirs."""
+    for name in inputs:
+        if os.path.isabs(name) or name.split(os.sep, 1)[0] == "build":
+            continue
+        os.utime(ROOT / name, (SETTLED_DATE, SETTLED_DATE))
+
+
 def utc_now():
     return datetime.datetime.now(datetime.timezone.utc).strftime("%Y-%m-%dT%H:%M:%SZ")
 
@@ -105,6 +121,7 @@ def run(args):
     folder.mkdir(parents=True, exist_ok=True)
     manifest_path.unlink(missing_ok=True)
     key_path.write_text(key + "\n")
+    settle_dates(inputs)
 
     expanded = [part.replace("{out}", str(folder)) for part in command]
     print(f"stage: {args.block}/{args.stage} runs ({key[:12]}): {' '.join(expanded)}", flush=True)
