@@ -115,6 +115,7 @@ the last whose tool was run on a block; later commits change documents and recor
     of its clock net are not timed again for that.
 14. An input that fails an early check waits for the SDC check, which runs beside the others,
     before the tool exits with status 2 (up to about 50 s at full size).
-15. ORFS decides by file dates inside a start, so a flow file rewritten during a run, even with
-    the same content, makes its next target begin again from synthesis (seen at 1480 ps). The
-    stage cache above it goes by content and does not see this.
+15. ORFS decides by file dates inside a start. The stage runner dates the repository's inputs
+    back to 2000 before a stage runs, so an interrupted start resumes from its last finished
+    step, however the checkout was laid. A flow file rewritten during a run, even with the same
+    content, still makes its next target begin again from synthesis (seen at 1480 ps).
