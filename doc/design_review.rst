@@ -191,3 +191,28 @@ made says so.
        block at 1000 ps was a weaker XNOR2x1, and a downsize for hold could pick a stronger cell.
      - Sizes are ordered by the drive strength in the name, then by area.
      - ``test_engine.py::test_sizes_follow_drive_strength_not_area``
+   * - R24
+     - high
+     - On the reduced block at 1000 ps the setup pass stopped at -1940 ps of predicted TNS with
+       every endpoint left as ``no_gain`` on two to five candidates each, since only the four
+       slowest stages were resized and the rest took Vt steps alone, and those were already SLVT.
+       A timer-only sweep of the same library sizes over every cell of the 74 failing paths, with
+       the extracted parasitics kept, cut TNS from -1918 to -1240 ps, and downsizing the paths'
+       other loads a further 170 ps.
+     - Every cell of the path takes resizes up and down, the path's loads with room take
+       downsizes and Vt steps toward RVT, isolation reaches four nets and two buffer masters, and
+       accepted runners-up are timed again and committed after each commit.
+     - ``tests/unit/test_setup_candidates.py``; the reduced block at 1000 ps (judged TNS -1317 ps
+       against -1926 ps before, from a start of -2833 ps)
+   * - R25
+     - high
+     - A trial times an edited net from the master's pi model and Elmore delays, which run slower
+       than the timer's reduction of the extracted network, so the first trial on a net counts
+       that difference as a loss. The 1,523 nets of the failing paths' cells cost 99 ps of TNS
+       with no edit, and upsizing rebuffer3920 to BUFx6f read -0.52 ps on its target, where the
+       timer with the extracted network kept gains 46 ps of TNS.
+     - Before an endpoint's trials, the nets its resizes and buffers will annotate take their
+       extracted reduction, as an undo leaves them. The prediction stays pessimistic by this
+       difference until the estimator's reduction matches the timer's.
+     - ``test_setup_candidates.py::test_nets_of_a_resize_take_their_extracted_reduction_before_the_first_trial``;
+       the reduced block at 1000 ps

@@ -369,8 +369,9 @@ resizes and buffers, which are timed only when no step is accepted; on the reduc
    * - max slew, capacitance, fanout
      - upsize the driver, buffer the far loads
    * - setup at the setup corner
-     - Vt swap toward SLVT on the worst path, its launching and capturing registers included,
-       upsize or downsize, isolate non-critical loads behind a buffer
+     - Vt swap toward SLVT and resize of every cell on the worst path, Vt swap of its launching
+       and capturing registers, downsize or Vt swap toward RVT of the path's other loads, isolate
+       non-critical loads behind a buffer (see Setup candidates)
    * - hold at any corner
      - delay cell on the endpoint pin, delay cell on a branch that carries only short paths, Vt
        swap toward RVT or downsize on cells that only short paths use
@@ -378,6 +379,45 @@ resizes and buffers, which are timed only when no step is accepted; on the reduc
 Hold has a zero bar, so before the setup pass the engine estimates from the hold slacks how many
 delay cells hold will need, and sets their area and a third of the time budget aside. The setup
 pass stops once its predicted setup-corner TNS is at most 20% of the start's in every mode.
+
+Setup candidates
+----------------
+
+The stock flow leaves most cells on a failing path SLVT, and the slowest stages at the size that
+suits their load. The gain then lies in the smaller cells between them, so every cell on the
+endpoint's worst path is a candidate, not only the slowest stages:
+
+* its Vt step toward SLVT, by one flavor and by two;
+* up to four larger sizes of its family, nearest first, with at most three times its drive;
+* up to three smaller sizes, the nearest, one between and the smallest.
+
+The larger sizes go past the next one because ASAP7's sizes are not monotonic in speed. At the
+slow corner BUFx4 and BUFx5 are much slower than BUFx4f and BUFx6f, and an x2 of OR3, OR4 or OR5
+is slower than its x1 at the loads these paths carry.
+
+A net on the path often has other loads whose own paths have room. Each such load with a worst
+setup slack of at least 20 ps beyond the guard can take up to three smaller sizes or a Vt step
+toward RVT, which unloads the critical driver. Up to eight such cells are taken per path, those
+with the most slack first, and the acceptance rule keeps their own endpoints passing. Isolation
+buffers are tried on up to four nets of the path, those with the most pins first, in the first two
+buffer masters.
+
+When a candidate is committed, the other accepted candidates of the same trials that edit a
+different cell are planned and timed again, one by one and best first, with the commits before
+them in place. Each goes through the acceptance rule again and is committed if it passes, up to
+eight per choice, while the endpoint still fails.
+
+A trial keeps its change of every endpoint's slack in its cone. While the connections of the
+edited cell's nets and the master and place of every cell on them are as they were, a later
+endpoint judges the same candidate by adding those changes to the slacks of now and applying the
+acceptance rule, with no new trial. A candidate that is accepted that way is timed again, and any
+change near the edit drops the record. The log names these as projected.
+
+An edited net is timed from the master's pi model and Elmore delays, which run slower than the
+timer's own reduction of the extracted network. On the reduced block at 1000 ps, giving the
+1,523 nets of the failing paths' cells their own reduction with no edit cost 99 ps of TNS. Before
+an endpoint's trials, the nets that its resizes and buffers will annotate therefore take their
+extracted reduction, as an undo gives them in any case, so that a trial compares like with like.
 
 Acceptance rule
 ---------------

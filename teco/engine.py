@@ -23,8 +23,15 @@ SETUP_STOP_FRACTION = 0.20
 HOLD_TIME_SHARE = 1.0 / 3.0
 WRITE_SHARE = 0.05
 NETCAP_TOLERANCE_FF = 0.01
-SETUP_CELLS_PER_PATH = 4
-SETUP_SWAP_CELLS_PER_PATH = 10
+SETUP_UPSIZES = 4
+SETUP_UPSIZE_REACH = 3.0
+SETUP_DOWNSIZES = 3
+SETUP_LOAD_CELLS_PER_PATH = 8
+SETUP_LOAD_DOWNSIZES = 3
+SETUP_LOAD_SLACK_PS = 20.0
+SETUP_ISOLATION_NETS = 4
+SETUP_ISOLATION_MASTERS = 2
+SETUP_FOLLOW_UPS = 8
 SETUP_COMMITS_PER_ENDPOINT = 3
 HOLD_COMMITS_PER_ENDPOINT = 8
 HOLD_BRANCH_POINTS = 4
@@ -151,6 +158,34 @@ class Library:
         if other not in self.masters or self.signal_pins(other) != self.signal_pins(name):
             return None
         return other
+
+
+def smaller_sizes(library, name, count):
+    """Up to count smaller members of the family, nearest first and the smallest always among
+    them, since a weak driver can gain most from the smallest input."""
+    members = library.members(name)
+    index = members.index(name) if name in members else 0
+    smaller = [other for other in members[:index] if drive_of(other) < drive_of(name)]
+    smaller.reverse()
+    if count <= 0 or not smaller:
+        return []
+    if len(smaller) <= count:
+        return smaller
+    if count == 1:
+        return smaller[:1]
+    picks = [smaller[round(step * (len(smaller) - 1) / (count - 1))] for step in range(count)]
+    return list(dict.fromkeys(picks))
+
+
+def larger_sizes(library, name, count, reach):
+    """Up to count larger members of the family, nearest first, with at most reach times the
+    drive. ASAP7's buffers are not monotonic in their drive (BUFx4 and BUFx5 are far slower
+    than BUFx4f and BUFx6f at the slow corner), so the next size alone can miss the gain."""
+    members = library.members(name)
+    index = members.index(name) if name in members else len(members)
+    drive = drive_of(name)
+    larger = [other for other in members[index + 1:] if drive < drive_of(other) <= reach * drive]
+    return larger[:count]
 
 
 def choosable_masters(dump, config):
@@ -593,6 +628,12 @@ class Engine:
         self.area_out = False
         self.rounds = 0
         self.last_outcomes = []
+        self.last_evaluated = []
+        self.last_chosen = None
+        # Setup trials by candidate, kept across commits for projection
+        self.projections = {}
+        self.projected = 0
+        self.settled = 0
 
     # LOG
     def log(self, text):
@@ -754,10 +795,11 @@ class Engine:
                     break
                 if self.tried.get(("setup", endpoint)) == round(now, 3):
                     break
-                if not self.fix_setup(endpoint, scene):
+                count = self.fix_setup(endpoint, scene)
+                if not count:
                     self.tried[("setup", endpoint)] = round(self.current[scene].setup.get(endpoint, now), 3)
                     break
-                committed += 1
+                committed += count
                 if self.setup_goal_met() or not self.setup_time_left():
                     break
         return committed
@@ -855,8 +897,10 @@ class Engine:
     def allowed_master(self, master):
         return master in self.allowed and master in self.library.masters
 
-    def size_candidates(self, inst, up=1, down=False, toward=0):
-        """Vt step and resizes of one cell; a Vt step keeps the size, so it counts as a swap."""
+    def size_candidates(self, inst, up=1, down=0, toward=0, reach=None):
+        """Vt step and resizes of one cell; a Vt step keeps the size, so it counts as a swap.
+        down is how many smaller sizes to try, and with reach the larger sizes go up to that
+        many times the drive."""
         cell = self.netlist.insts[inst]
         found = []
         if toward:
@@ -865,12 +909,13 @@ class Engine:
                 other = self.library.flavor_step(cell.master, step)
                 if other and self.allowed_master(other):
                     found.append(Candidate(f"swap {inst} {other}", "swap", inst=inst, master=other))
-        for other in self.library.upsizes(cell.master, up):
+        bigger = self.library.upsizes(cell.master, up) if reach is None else \
+            larger_sizes(self.library, cell.master, up, reach)
+        for other in bigger:
             if self.allowed_master(other):
                 found.append(Candidate(f"resize {inst} {other}", "resize", inst=inst, master=other))
-        if down:
-            other = self.library.downsize(cell.master)
-            if other and self.allowed_master(other):
+        for other in smaller_sizes(self.library, cell.master, int(down)):
+            if self.allowed_master(other):
                 found.append(Candidate(f"resize {inst} {other}", "resize", inst=inst, master=other))
         return found
 
@@ -955,33 +1000,187 @@ class Engine:
 
     # SETUP
     def fix_setup(self, endpoint, scene):
+        """Commits for one failing endpoint, as a count: the best accepted candidate, then the
+        runners-up of the same trials, each timed again with the earlier commits in place."""
         paths = self.timer.paths(scene, endpoint, "setup", 1)
         if not paths:
             self.reasons[("setup", endpoint)] = Left("no_gain", {"note": "no path reported"})
-            return False
+            return 0
         stages = self.stages(paths[0])
         cells = [stage for stage in stages if stage["inst"] is not None and self.netlist.touchable(stage["inst"])]
         cells.sort(key=lambda stage: (-stage["delay"], stage["inst"]))
         candidates = []
-        # A smaller cell can gain too, where its input load slows the stage before more than its
-        # drive helps its own
-        for stage in cells[:SETUP_CELLS_PER_PATH]:
-            candidates += self.size_candidates(stage["inst"], up=2, down=True, toward=+1)
-        # A Vt step touches no net and adds no area, so it is tried further down the path too
-        for stage in cells[SETUP_CELLS_PER_PATH:SETUP_SWAP_CELLS_PER_PATH]:
-            candidates += self.size_candidates(stage["inst"], up=0, toward=+1)
-        candidates += self.isolation_candidates(stages, scene)
+        # Every cell of the path, since the slowest stages are often at their best size already
+        # while a small inverter or gate further on gains. A smaller cell can gain too, where its
+        # input load slows the stage before more than its drive helps its own.
+        for stage in cells:
+            candidates += self.size_candidates(stage["inst"], up=SETUP_UPSIZES, down=SETUP_DOWNSIZES, toward=+1,
+                                               reach=SETUP_UPSIZE_REACH)
         candidates += self.register_candidates(paths[0])
-        # Vt steps first: they need no room and no new wire, and on deep SLVT paths most of the
-        # gain is in the registers' flavors. Resizes and buffers are timed only when no step is
-        # accepted.
-        swaps = [candidate for candidate in candidates if candidate.action == "swap"]
-        others = [candidate for candidate in candidates if candidate.action != "swap"]
-        if swaps and self.choose("setup", (scene, endpoint), swaps, "setup"):
-            return True
+        candidates += self.load_candidates(stages)
+        candidates += self.isolation_candidates(stages, scene)
+        candidates = list({candidate.name: candidate for candidate in candidates}.values())
+        self.settle_annotations(candidates)
+        target = (scene, endpoint)
+        timed = [candidate for candidate in candidates if not self.projected_rejection(candidate, target)]
+        if candidates and not timed:
+            self.reasons[("setup", endpoint)] = Left("no_gain", {"candidates": len(candidates),
+                                                                 "projected": len(candidates)})
+            return 0
+
+        # Vt steps first: they need no room and no new wire. Resizes and buffers are timed only
+        # when no step is accepted.
+        swaps = [candidate for candidate in timed if candidate.action == "swap"]
+        others = [candidate for candidate in timed if candidate.action != "swap"]
+        if swaps and self.setup_choose(target, swaps):
+            return 1 + self.follow_ups(target)
         if not others:
+            return 0
+        if self.setup_choose(target, others):
+            return 1 + self.follow_ups(target)
+        return 0
+
+    def setup_choose(self, target, candidates):
+        regions = {candidate.name: self.region(candidate) for candidate in candidates}
+        self.last_evaluated = []
+        self.last_chosen = None
+        chosen = self.choose("setup", target, candidates, "setup")
+        for outcome in self.last_evaluated:
+            name = outcome.plan.candidate.name
+            if outcome.after and name in regions:
+                self.projections[name] = (regions[name], outcome.before, outcome.after, max(0.0, outcome.plan.area))
+        return chosen
+
+    def follow_ups(self, target):
+        """Accepted runners-up of the last choice, best first. Each is planned and timed again on
+        the netlist with the commits before it, and goes through the acceptance rule again."""
+        best = self.last_chosen
+        if best is None:
+            return 0
+        scene, endpoint = target
+        used = set(best.plan.affected)
+        accepted = [outcome for outcome in self.last_evaluated
+                    if outcome.accepted and outcome is not best and outcome.rank_gain > 0.0
+                    and outcome.plan.candidate.action in ("swap", "resize")]
+        ranked = rank([(outcome.plan.candidate.name, outcome.rank_gain, outcome.cost) for outcome in accepted])
+        by_name = {outcome.plan.candidate.name: outcome.plan.candidate for outcome in accepted}
+        count = 0
+        for name, _, _ in ranked:
+            if count >= SETUP_FOLLOW_UPS:
+                break
+            now = self.current[scene].setup.get(endpoint)
+            if now is None or now >= self.margins.setup_guard_ps or self.setup_goal_met() \
+                    or not self.setup_time_left():
+                break
+            candidate = by_name[name]
+            if candidate.inst in used:
+                continue
+            if self.setup_choose(target, [candidate]):
+                count += 1
+                used.update(self.last_chosen.plan.affected)
+        return count
+
+    def settle_annotations(self, candidates):
+        """Give the nets that the candidates will annotate their extracted reduction first. A
+        trial times an edited net from the master's pi model and Elmore delays, which run slower
+        than the timer's own reduction of the extracted network (on the reduced block at 1000 ps,
+        the 1,523 nets of the failing paths' cells cost 99 ps of TNS with no edit at all). Without
+        this the first trial on a net carries that difference as a loss, and the undo leaves the
+        reduction in place anyway."""
+        if not self.master_restores:
+            return
+        nets = set()
+        for candidate in candidates:
+            if candidate.action == "resize" and candidate.inst in self.netlist.insts:
+                nets.update(self.netlist.nets_of(candidate.inst))
+            elif candidate.action == "insert" and candidate.net:
+                nets.add(candidate.net)
+        owned = self.parasitics.touched
+        nets = sorted(net for net in nets if net in self.netlist.nets and net not in owned and net not in self.restored
+                      and not self.netlist.nets[net].flags & {"clock", "special"} and self.netlist.driver(net))
+        if nets:
+            self.restore_extracted(nets)
+            self.settled += len(nets)
+
+    # PROJECTED TRIALS
+    def region(self, candidate):
+        """What a trial's figures depend on near the edit: the connections of the edited nets and
+        the master and place of every cell on them."""
+        if candidate.action in ("swap", "resize"):
+            nets = self.netlist.nets_of(candidate.inst) if candidate.inst in self.netlist.insts else []
+        else:
+            nets = [candidate.net] if candidate.net in self.netlist.nets else []
+        found = []
+        for net in nets:
+            if net not in self.netlist.nets:
+                continue
+            pins = tuple(sorted(self.netlist.nets[net].pins, key=lambda item: (item[0] or "", item[1])))
+            found.append((net, pins))
+            for inst, _ in pins:
+                if inst is not None:
+                    cell = self.netlist.insts[inst]
+                    found.append((inst, cell.master, cell.x, cell.y, cell.orient))
+        return tuple(found)
+
+    def projected_rejection(self, candidate, target):
+        """Whether an earlier trial of the same edit, its change of each endpoint's slack added to
+        the slacks of now, is rejected. Only while nothing near the edit has changed: the effect of
+        a resize on its cone is local, so commits elsewhere shift its endpoints but not the change."""
+        entry = self.projections.get(candidate.name)
+        if entry is None:
             return False
-        return self.choose("setup", (scene, endpoint), others, "setup")
+        region, before, after, area = entry
+        if region != self.region(candidate):
+            del self.projections[candidate.name]
+            return False
+        now_before, now_after = {}, {}
+        for scene in self.scenes:
+            old = before.get(scene, SceneState())
+            new = after.get(scene, SceneState())
+            state = self.current[scene]
+            views = {}
+            for kind in ("setup", "hold"):
+                moved, present = {}, {}
+                for name, value in getattr(new, kind).items():
+                    if name not in getattr(old, kind) or name not in getattr(state, kind):
+                        continue
+                    present[name] = getattr(state, kind)[name]
+                    moved[name] = present[name] + value - getattr(old, kind)[name]
+                views[kind] = (present, moved)
+            drv_before = {key: state.drv.get(key, 0.0) for key in new.drv}
+            now_before[scene] = SceneState(views["setup"][0], views["hold"][0], drv_before)
+            now_after[scene] = SceneState(views["setup"][1], views["hold"][1], dict(new.drv))
+        accepted, why = self.acceptor.judge("setup", target, now_before, now_after, area, self.area_left("setup"))
+        if accepted and self.guarded_tns_gain(now_before, now_after) > 0.0:
+            return False
+        self.projected += 1
+        self.log(f"projected {target[0]} {target[1]} | {candidate.name} | reject {why}")
+        return True
+
+    def load_candidates(self, stages):
+        """Smaller and slower masters for the other loads of the path's nets, where their own paths
+        have room: a smaller input pin unloads the critical driver."""
+        on_path = {stage["inst"] for stage in stages if stage["inst"] is not None}
+        loads = {}
+        for stage in stages:
+            net = stage["net"]
+            if not stage["load"] or not net or not self.net_editable(net):
+                continue
+            for inst, pin in self.netlist.loads(net):
+                if inst is None or inst in on_path or not self.netlist.touchable(inst):
+                    continue
+                loads[self.netlist.name(inst, pin)] = inst
+        if not loads:
+            return []
+        slacks = self.worst_pin_slacks(sorted(loads), "setup")
+        floor = self.margins.setup_guard_ps + SETUP_LOAD_SLACK_PS
+        roomy = sorted(((slacks[pin], inst) for pin, inst in loads.items()
+                        if slacks.get(pin) is not None and slacks[pin] >= floor), key=lambda item: (-item[0], item[1]))
+        chosen = list(dict.fromkeys(inst for _, inst in roomy))[:SETUP_LOAD_CELLS_PER_PATH]
+        found = []
+        for inst in chosen:
+            found += self.size_candidates(inst, up=0, down=SETUP_LOAD_DOWNSIZES, toward=-1)
+        return found
 
     def register_candidates(self, path):
         """Vt steps toward SLVT of the launching and capturing registers, which shorten the
@@ -1035,7 +1234,7 @@ class Engine:
         candidates = []
         nets = [stage for stage in stages if stage["net"] and stage["load"] and self.net_editable(stage["net"])]
         nets.sort(key=lambda stage: (-len(self.netlist.nets[stage["net"]].pins), stage["net"]))
-        for stage in nets[:2]:
+        for stage in nets[:SETUP_ISOLATION_NETS]:
             loads = [self.netlist.name(*item) for item in self.netlist.loads(stage["net"])]
             others = [load for load in loads if load != stage["load"] and self.load_movable(load)]
             if len(others) < 2:
@@ -1045,8 +1244,7 @@ class Engine:
                      if slacks.get(load) is not None and slacks[load] >= self.margins.setup_guard_ps + 2 * ASSUMED_DELAY_PS]
             if not quiet:
                 continue
-            masters = self.config.buffer_masters[:1]
-            for master in masters:
+            for master in self.config.buffer_masters[:SETUP_ISOLATION_MASTERS]:
                 candidate = self.buffer_candidate(master, stage["net"], sorted(quiet))
                 if candidate is not None:
                     candidates.append(candidate)
@@ -1217,6 +1415,7 @@ class Engine:
             self.reasons.setdefault((kind, target[1]), Left("no_gain", {"candidates": 0}))
             return False
         outcomes = self.evaluate(kind, target, candidates, pass_name=pass_name, room=room)
+        self.last_evaluated = outcomes
         accepted = [outcome for outcome in outcomes if outcome.accepted]
         if not accepted:
             codes = sorted({outcome.reason.split()[0] for outcome in outcomes})
@@ -1234,6 +1433,7 @@ class Engine:
         ordered = rank([(outcome.plan.candidate.name, outcome.rank_gain, outcome.cost) for outcome in accepted])
         best_name = ordered[0][0]
         best = next(outcome for outcome in accepted if outcome.plan.candidate.name == best_name)
+        self.last_chosen = best
         self.close_open(best)
         self.commit(best, pass_name)
         self.reasons.pop((kind, target[1]), None)

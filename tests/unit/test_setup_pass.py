@@ -3,6 +3,7 @@ import re
 
 from teco import report
 from teco.accept import Margins
+from teco.engine import Candidate
 
 from test_engine import (CLOCK_TO_Q, FAST, SETUP_TIME, SITE, SLOW, VT, Block, FakeWorker, cell_of, final_slack,
                          make_config, make_engine, master_name, setup_chain, tcl_split)
@@ -190,43 +191,51 @@ def shared_pair_block():
     return block
 
 
-def test_candidate_tried_since_the_last_commit_is_judged_from_its_trial(tmp_path):
+def test_candidate_tried_before_is_judged_from_its_trial_while_nothing_near_it_changes(tmp_path):
     engine, pool, log = make_engine(tmp_path, shared_pair_block(), {}, 60.0)
     for endpoint in ("c1/D", "c2/D", "z_capture/D"):
         assert final_slack(pool, SLOW, "setup", endpoint) < -5.0
     engine.start()
-    edit = f"eco::swap s {master_name('BUFx2', 'SL')}"
-    name = f"swap s {master_name('BUFx2', 'SL')}"
+    master = master_name("BUFx2", "SL")
+    edit = f"eco::swap s {master}"
+    name = f"swap s {master}"
 
-    # First endpoint times it, the second judges it again from that trial
+    def lines(prefix):
+        return [line for line in log.getvalue().splitlines() if line.startswith(prefix) and f"| {name} |" in line]
+
+    # First endpoint times it, the second judges it from that trial
     assert not engine.fix_setup("c1/D", SLOW)
     trials = engine.trials
     assert not engine.fix_setup("c2/D", SLOW)
     assert engine.trials == trials
-    assert engine.cache_hits == trials
     for worker in pool.workers.values():
         assert transactions(worker, edit) == 1
-    lines = [line for line in log.getvalue().splitlines() if line.startswith("trial") and f"| {name} |" in line]
-    assert len(lines) == 2
-    assert " c1/D " in lines[0] and not lines[0].endswith("(cached)")
-    assert " c2/D " in lines[1] and lines[1].endswith("(cached)")
+    assert len(lines("trial")) == 1 and " c1/D " in lines("trial")[0]
+    assert len(lines("projected")) == 1 and " c2/D " in lines("projected")[0]
 
-    # After a commit elsewhere it is timed again
+    # A commit elsewhere leaves its nets and cells alone, so the trial still stands
     assert engine.fix_setup("z_capture/D", SLOW)
-    assert engine.commits == 1
+    assert engine.commits >= 1
     assert not engine.fix_setup("c1/D", SLOW)
-    assert engine.trials > trials + 1
     for worker in pool.workers.values():
-        assert transactions(worker, edit) == 2
-    lines = [line for line in log.getvalue().splitlines() if line.startswith("trial") and f"| {name} |" in line]
-    assert len(lines) == 3 and not lines[2].endswith("(cached)")
+        assert transactions(worker, edit) == 1
+    assert len(lines("projected")) == 2
+
+    # Once a cell on its nets has moved, the trial no longer stands
+    cell = engine.netlist.insts["s"]
+    engine.netlist.begin()
+    engine.netlist.move("s", cell.x + SITE, cell.y, cell.orient)
+    candidate = Candidate(name, "swap", inst="s", master=master)
+    assert not engine.projected_rejection(candidate, (SLOW, "c1/D"))
+    assert name not in engine.projections
+    engine.netlist.rollback()
 
     # Report counts
     engine.final = engine.refresh()
     engine.explain()
     edits = report.build(engine, {"total": 0.0}, {})["edits"]
     cached = [line for line in log.getvalue().splitlines() if line.startswith("trial") and line.endswith("(cached)")]
-    assert edits["cached_trials"] == engine.cache_hits == len(cached) > 0
+    assert edits["cached_trials"] == engine.cache_hits == len(cached)
     assert edits["trials"] == engine.trials
 
 
@@ -408,6 +417,7 @@ def test_accepted_vt_step_is_committed_before_any_resize_or_buffer_is_timed(tmp_
             changes = [line for line in engine.changes.text().splitlines()
                        if line.startswith("eco::") and tcl_split(line)[0] not in ("eco::begin", "eco::commit")]
             committed = log.getvalue()
+            commits = engine.commits
 
     # Every cell SLVT: the same endpoint times resizes and the isolating buffer
     for trials in found["SL"].values():
@@ -417,7 +427,9 @@ def test_accepted_vt_step_is_committed_before_any_resize_or_buffer_is_timed(tmp_
     for trials in found["R"].values():
         assert trials and trials[-1] == ("vt", "eco::commit")
         assert all(kind == "vt" for kind, _ in trials)
-    assert len(changes) == 1 and re.fullmatch(r"eco::swap \S+ (BUFx2|DFFHQNx1)_ASAP7_75t_(L|SL)", changes[0])
+    # The best step and then the accepted runners-up, each a commit of its own
+    assert changes and all(re.fullmatch(r"eco::swap \S+ (BUFx2|DFFHQNx1)_ASAP7_75t_(L|SL)", line) for line in changes)
+    assert commits == len(changes)
     trials = [line for line in committed.splitlines() if line.startswith("trial")]
     assert trials and not any(re.search(r"\| (resize|buffer) ", line) for line in trials)
 
@@ -449,8 +461,8 @@ def test_resizes_are_timed_and_committed_when_no_vt_step_is_possible_or_accepted
     for worker in pool.workers.values():
         trials = attempts(worker, 0, masters)
         assert not any(kind == "vt" for kind, _ in trials)
-        assert trials[-1] == ("resize", "eco::commit")
-    assert engine.edit_counts["resize"] == 1 and engine.edit_counts["swap"] == 0
+        assert ("resize", "eco::commit") in trials
+    assert engine.edit_counts["resize"] >= 1 and engine.edit_counts["swap"] == 0
 
     # Vt steps possible but none accepted: hold at h sits 0.5 ps over the margin
     (tmp_path / "hold").mkdir()
@@ -468,9 +480,9 @@ def test_resizes_are_timed_and_committed_when_no_vt_step_is_possible_or_accepted
         trials = attempts(worker, 0, masters)
         kinds = [kind for kind, _ in trials]
         assert kinds[:2] == ["vt", "vt"] and "vt" not in kinds[2:]
-        assert trials[-1] == ("resize", "eco::commit")
+        assert ("resize", "eco::commit") in trials
     steps = [line for line in log.getvalue().splitlines() if line.startswith("trial") and "| swap x " in line]
     assert len(steps) == 2 and all("reject new hold violation func:fast h/D" in line for line in steps)
-    assert engine.edit_counts["resize"] == 1 and engine.edit_counts["swap"] == 0
+    assert engine.edit_counts["resize"] >= 1 and engine.edit_counts["swap"] == 0
     assert engine.netlist.insts["x"].master == master_name("BUFx8")
     assert final_slack(pool, FAST, "hold", "h/D") >= Margins().hold_ps
