@@ -52,9 +52,47 @@ while this run was placing, so the SDC looked newer than every result. The run w
 the restart overwrote the tree step's log; the figures above were read from it before. The 1420
 and 1440 ps runs began after that rewrite.
 
+## Third round
+
+The third round ran at commit e174487 (the same flow inputs, so the same stage keys) with 5
+cores each, beside a full-size route and the tool's own runs, at a machine load of 16 to 23 on
+15 cores. 1420 ps resumed its tree step from the second round's placement, 1400 and 1380 ps
+began at synthesis, and 1440 ps resumed its tree step later, once 1400 ps had been read.
+
+| period ps | repair after the tree | global route | state |
+|---|---|---|---|
+| 1380 | -266.8 at 610 | | stopped, to give the others the cores |
+| 1400 | stopped by itself at -201.0 after 1,700 (RSZ-0062, 704 endpoints failing) | -266.8 at the start of its repair, 1,074 endpoints | stopped, over the window |
+| 1420 | -98.8 at 2,271, still gaining | | running |
+| 1440 | -188.7 at 1,010 | | running |
+
+At 1400 ps the repair gave up at -201.0 ps (14.4%) instead of gaining for hours as at 1480 ps,
+so where it ends is not a smooth function of the period. Hold repair then found 3,480 endpoints
+under the margin and inserted 6,459 hold buffers (3.7% more area), ending 7.5 ps short of the
+20 ps margin. The step took 7,374 s.
+
+## From the tree step to sign-off
+
+The 1480 ps run's tree step (4_cts.odb, -34.3 ps) was routed in a copy of its folder, first with
+the stock flow, stopped in its repair at global route, and then without that repair
+(SKIP_INCREMENTAL_REPAIR = 1), as a full-size input for rehearsing the tool's chain. It is no
+start, since the flow was weakened.
+
+| 1480 ps | WNS ps | failing endpoints |
+|---|---|---|
+| end of the tree step | -34.3 | 410 |
+| global route, before its repair | -97.0 | 725 |
+| the stock repair after 505 iterations (17 minutes), stopped | -90.2 | 725 |
+| detailed route without that repair, judged by signoff | -82.5 | 466 |
+
+Global routing costs about 63 ps against the placement estimate that the tree step repairs
+with, and detailed routing with extraction gives 15 ps back. The stock repair at global route
+gains slowly. A start therefore ends some 20 to 50 ps worse than its tree step, and the window
+of 5% to 10% wants a tree step that ends between about -45 and -105 ps at 1420 ps. The 1420 ps
+run was at -98.8 ps and still gaining when this was written.
+
 ## Next
 
-Since the repair can land anywhere from the trend to well under it, the next start should run
-two periods side by side, 1400 and 1420 ps, from a checkout whose flow files are not touched
-while they run. Each needs about five hours from synthesis to the routed database on this
-machine, the tree step four and a half of them.
+The 1420 and 1440 ps starts go on in their folders. The stage runner now settles the flow
+files' dates, so a start stopped after its tree step resumes from 4_cts.odb in a later session
+instead of going back to synthesis. The first start judged in the window is frozen.

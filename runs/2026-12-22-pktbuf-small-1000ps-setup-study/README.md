@@ -26,6 +26,7 @@ nearly every cell on them SLVT at its largest size. Many capturing registers wer
 | d4ddbb8 | sizes in drive order, not area | -2096.1 | 95 | 324 | 30 | 2.3 |
 | 1a3587f | downsizes among the setup candidates | -1939.9 | 109 | 749 | 428 | 7.3 |
 | 9cc240f | Vt steps timed before resizes and buffers | -1939.9 | 110 | 621 | 257 | 5.7 |
+| 610b09e | every cell of the path resized, off-path loads, runners-up, projected trials, settled annotations | -1429.2 | 212 | 2,750 | 18,743 projected | 7.5 |
 
 Each run stopped when a whole round committed nothing, well inside its 15 minutes. The first run
 spent most of its trials on the same few resizes, tried again for each endpoint that shared them,
@@ -48,13 +49,33 @@ The change lists of the second and the last run went through the ECO route
 | start | func/SS, derived/SS | -174.4 | -2832.8 | 91 | 0 | | |
 | 22eaf6c | func/SS, derived/SS | -172.6 | -1931.1 | 75 | 0 | 105 | 221 |
 | 1a3587f | func/SS, derived/SS | -172.6 | -1925.6 | 74 | 0 | 102 | 216 |
+| 610b09e | func/SS, derived/SS | -174.1 | -1317.3 | 56 | 0 | 118 | 650 |
 
-That is 68% of the start's TNS left, against a bar of 30%. The judged TNS lies 14 to 20 ps
-better than the tool's prediction. Signoff's placement, routing, frozen (clock tree, logic,
-pins, outline) and equivalence checks pass in both, with registers among the Vt steps, 2 cells
-added, no router violation and 0.02% more cell area.
+At 1a3587f that is 68% of the start's TNS left, and at 610b09e 46.5%, against a bar of 30%. In
+the first two the judged TNS lies 14 to 20 ps better than the tool's prediction, and at 610b09e
+112 ps better (-1317.3 against -1429.2), since the master's pi model still runs slower than the
+timer's reduction on the nets it owns. Signoff's placement, routing, frozen (clock tree, logic,
+pins, outline) and equivalence checks pass in the first two, with registers among the Vt steps,
+2 cells added, no router violation and 0.02% more cell area.
 
-## What is left
+## Every cell of the path
+
+The conclusion below, that no candidate with a gain remained, was wrong. The pass resized only
+the four slowest stages of each path, and those were already SLVT at their best size. A
+timer-only sweep of the library's sizes over all 395 cells of the 74 failing paths, with the
+extracted parasitics kept and placement not checked, reached -1240 ps from -1918 ps, mostly by
+inverters between full adders (INVx1 to INVx2) and smaller gates that unload the stage before.
+Downsizing the paths' other loads gave a further 170 ps. A trial also counted the difference
+between the master's pi model and the timer's own reduction of the extracted network as a loss
+(99 ps of TNS over the failing paths' 1,523 nets with no edit at all). Commit 610b09e gives every
+cell of the path its resizes, tries the other loads' downsizes, commits accepted runners-up,
+judges repeated candidates from their earlier trials, and gives the nets a trial will annotate
+their extracted reduction first (design review R24 and R25). Its change list went through the
+ECO route and the judge as above: signoff's placement, frozen and equivalence checks pass, the
+router reports no violation, and cell area grew 0.03%. The run stopped on an empty round after
+7.5 minutes.
+
+## What was left at 1a3587f
 
 The remaining endpoints give the pass no candidate with a gain: their cells have no faster
 flavor and no larger size, and the ones it could still try slow the previous stage more than

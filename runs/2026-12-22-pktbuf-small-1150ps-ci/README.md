@@ -36,5 +36,18 @@ key was unchanged) and the same bars, in 1.3 minutes. At commit 9cc240f, which t
 before resizes and buffers, the change list differed; the ECO route, the matched reference and
 both judges ran again (16 minutes in all) and gave the same bars, with the tool at 1.1 minutes.
 
+## Commit 610b09e
+
+CI's command ran again on a clean clone of commit 610b09e, whose setup pass resizes every cell
+of the path, unloads it through the other loads and commits accepted runners-up, with `CORES=4`
+beside two full-size flows, a full-size ECO route and other tool runs (machine load about 20 on
+15 cores). Every step passed in 56.8 minutes: unit (374 tests) 7.2, flow_small 37.4,
+worker_match_small 0.7, faults 3.7 and eco_small 19.4.
+
+The tool committed 22 fixes (11 Vt swaps, 11 resizes, 2 moves) from 271 timed trials in 3.0
+minutes. Slow-corner TNS went from -134.9 to -66.4 ps in both modes, 49% of the start's, so
+the setup bar is still missed; every other bar is met, cell area is unchanged to 0.1 um2, and
+the router added no marker.
+
 Not run here: the no-edit rerun and its noise, which CI leaves out; the earlier record of this
 block (commit fb99fd8) has them.
