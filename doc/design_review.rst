@@ -216,3 +216,15 @@ made says so.
        difference until the estimator's reduction matches the timer's.
      - ``test_setup_candidates.py::test_nets_of_a_resize_take_their_extracted_reduction_before_the_first_trial``;
        the reduced block at 1000 ps
+   * - R26
+     - high
+     - At full size a setup trial on a cell of the scheduler's deficit update re-times a cone that
+       reaches most of the failing endpoints. On the 1480 ps rehearsal a fan-out query took 7.8 s
+       in the slow-corner worker under a machine load near 20, so the 30-minute budget held 156
+       trials and 10 commits, and 48% of the start's TNS was left.
+     - None yet. Measuring setup trials in the setup scenes alone, and the other scenes only for
+       the chosen one, was built and dropped, since with runners-up and projected trials it could
+       not keep the decisions of full measurement and gave no measurable gain. Still open are
+       fewer scenes for setup-only cones, a bounded incremental update, and ranking by a cheaper
+       first estimate.
+     - The full-size rehearsal at 1480 ps (run record of the full-size rehearsal)
