@@ -62,7 +62,7 @@ the last whose tool was run on a block; later commits change documents and recor
 | teco core (workers, legalizer, parasitics, engine, change list, eco.def, report, replay, input checks) | built; 374 unit tests pass |
 | reduced block end to end at 1150 ps (runs/2026-12-22-pktbuf-small-1150ps-ci, commit 610b09e) | hold, slew, capacitance, legality, DRC, other counts, area, logic and tool time met; setup missed, 49% of the start's TNS left |
 | setup pass on the reduced block at 1000 ps (runs/2026-12-22-pktbuf-small-1000ps-setup-study, commit 610b09e) | 46.5% of the start's TNS left, judged; a study start, not frozen |
-| full-size start (runs/2026-12-22-pktbuf-period-candidates) | not finished; 1400 ps over the window after its tree step (-201 ps); 1420 and 1440 ps in their tree steps |
+| full-size start (runs/2026-12-22-pktbuf-period-candidates) | not finished; 1400 ps over the window after its tree step (-201 ps); 1420 ps past its tree step (-98.6 ps), in global routing |
 | full-size no-edit rerun, noise and margins | not run on a start (known issue 2) |
 | full-size tool chain, rehearsed on a weakened 1480 ps route (runs/2026-12-22-pktbuf-full-1480ps-rehearsal, commit 610b09e) | 9 of 11 bars met (tool time 29.0 minutes); setup missed, 48% of the start's TNS left; prediction error -13.0 to +3.9 ps for setup; no rerun |
 | testbench | 8 of 8 runs pass on both configurations |
@@ -79,9 +79,9 @@ the last whose tool was run on a block; later commits change documents and recor
    the full-size tool run against it are not recorded. The stock repair after the tree takes two
    to four and a half hours at 78,000 instances, and where it stops is not smooth in the period:
    -34.3 ps at 1480 ps, -201 ps at 1400 ps (over the window). Global routing then costs about
-   63 ps and detailed routing gives 15 back (runs/2026-12-22-pktbuf-period-candidates). The 1420
-   and 1440 ps starts were in their tree steps at the end of this work; a start stopped after its
-   tree step resumes from it. periods.tcl still holds 1500 ps, so `make pktbuf-full` would build
+   63 ps and detailed routing gives 15 back (runs/2026-12-22-pktbuf-period-candidates). The 1420 ps
+   start finished its tree step at -98.6 ps (6.9%) and was in global routing at the end of this
+   work; it resumes from its tree step. The 1440 ps start was inside its tree step. periods.tcl still holds 1500 ps, so `make pktbuf-full` would build
    a start under the window; the period is set once a candidate is judged.
 3. The full block synthesizes to 62,501 cells in the flow (48,359 without buffers and
    inverters) against a planned 45,000, and the floorplan adds about 9,000 tie cells, one per

@@ -63,13 +63,18 @@ began at synthesis, and 1440 ps resumed its tree step later, once 1400 ps had be
 |---|---|---|---|
 | 1380 | -266.8 at 610 | | stopped, to give the others the cores |
 | 1400 | stopped by itself at -201.0 after 1,700 (RSZ-0062, 704 endpoints failing) | -266.8 at the start of its repair, 1,074 endpoints | stopped, over the window |
-| 1420 | -98.8 at 2,271, still gaining | | running |
+| 1420 | ended at -98.6 after about 2,900 (RSZ-0062, 584 endpoints failing, TNS -37.6 ns) | | routing |
 | 1440 | -188.7 at 1,010 | | running |
 
 At 1400 ps the repair gave up at -201.0 ps (14.4%) instead of gaining for hours as at 1480 ps,
 so where it ends is not a smooth function of the period. Hold repair then found 3,480 endpoints
 under the margin and inserted 6,459 hold buffers (3.7% more area), ending 7.5 ps short of the
 20 ps margin. The step took 7,374 s.
+
+At 1420 ps the repair held near -98.8 ps from about 2,300 iterations and gave up at -98.6 ps
+(6.9%). Hold repair found 3,492 endpoints under the margin and inserted 7,247 hold buffers (4.1%
+more area), ending 6.9 ps short of the 20 ps margin. The step took 17,591 s, and global routing
+began at 23:28 UTC.
 
 ## From the tree step to sign-off
 
@@ -89,10 +94,12 @@ Global routing costs about 63 ps against the placement estimate that the tree st
 with, and detailed routing with extraction gives 15 ps back. The stock repair at global route
 gains slowly. A start therefore ends some 20 to 50 ps worse than its tree step, and the window
 of 5% to 10% wants a tree step that ends between about -45 and -105 ps at 1420 ps. The 1420 ps
-run was at -98.8 ps and still gaining when this was written.
+tree step ended at -98.6 ps, so its start should land near 8% to 10% if the repair at global
+route gains 10 to 40 ps.
 
 ## Next
 
-The 1420 and 1440 ps starts go on in their folders. The stage runner now settles the flow
+The 1420 ps start resumes from its tree step (4_cts.odb), and 1440 ps, stopped inside its tree
+step at about -157 ps, begins that step again. The stage runner now settles the flow
 files' dates, so a start stopped after its tree step resumes from 4_cts.odb in a later session
 instead of going back to synthesis. The first start judged in the window is frozen.
