@@ -64,7 +64,7 @@ the last whose tool was run on a block; later commits change documents and recor
 | setup pass on the reduced block at 1000 ps (runs/2026-12-22-pktbuf-small-1000ps-setup-study, commit 610b09e) | 46.5% of the start's TNS left, judged; a study start, not frozen |
 | full-size start (runs/2026-12-22-pktbuf-period-candidates) | not finished; 1400 ps over the window after its tree step (-201 ps); 1420 ps past its tree step (-98.6 ps), in global routing |
 | full-size no-edit rerun, noise and margins | not run on a start (known issue 2) |
-| full-size tool chain, rehearsed on a weakened 1480 ps route (runs/2026-12-22-pktbuf-full-1480ps-rehearsal, commit 610b09e) | 9 of 11 bars met (tool time 29.0 minutes); setup missed, 48% of the start's TNS left; prediction error -13.0 to +3.9 ps for setup; no rerun |
+| full-size tool chain, rehearsed on a weakened 1480 ps route (runs/2026-12-22-pktbuf-full-1480ps-rehearsal, commit 610b09e) | 9 of 11 bars met (tool time 29.0 minutes); setup missed, 48% of the start's TNS left; prediction error -13.0 to +3.9 ps for setup; rerun noise -10.6 ps at the 1st percentile of hold |
 | testbench | 8 of 8 runs pass on both configurations |
 | planted faults | 3 drawn (legalizer, acceptance rule, block constraints); caught in CI |
 
@@ -74,7 +74,9 @@ the last whose tool was run on a block; later commits change documents and recor
    derived from the full-size reroute noise and estimator error, which are not measured yet. On
    the reduced block a full reroute moved fast-corner hold slack by -3.7 ps at the 5th
    percentile and -6.2 ps at the 1st, and judged slack lay within -3.5 and +3.8 ps of the
-   prediction.
+   prediction. On the full-size rehearsal (a weakened route, not a start) the reroute moved hold
+   slack by -6.5 ps at the 5th percentile and -10.6 ps at the 1st, so 5 ps is likely too small
+   at full size.
 2. The full-size start is not finished, so its judgment, the no-edit rerun and its noise, and
    the full-size tool run against it are not recorded. The stock repair after the tree takes two
    to four and a half hours at 78,000 instances, and where it stops is not smooth in the period:
@@ -130,7 +132,9 @@ the last whose tool was run on a block; later commits change documents and recor
     step, however the checkout was laid. A flow file rewritten during a run, even with the same
     content, still makes its next target begin again from synthesis (seen at 1480 ps).
 16. A detailed route of the full block takes about 20 GB. The no-edit rerun was killed for
-    memory while an ECO route ran beside it, so the full-size targets are run one at a time.
+    memory while an ECO route ran beside it, so the full-size targets are run one at a time. A
+    full reroute took 30% off the rehearsal block's TNS with no edit, so the bar against the
+    stock start and the counts against the no-edit rerun can pull apart.
 17. At full size the tool's setup prediction is optimistic by up to 13 ps (judged minus
     predicted, rehearsal at 1480 ps), against 4 ps on the reduced block. The margins of known
     issue 1 do not cover that yet.

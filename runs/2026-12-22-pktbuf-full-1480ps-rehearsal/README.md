@@ -63,15 +63,28 @@ the failing endpoints, and six workers did that at once on a loaded machine. The
 38 minutes for 10 edits and the reference 32, most of it in the detailed router's pin access and
 its first passes over the whole block, at about 20 GB each.
 
-## Not run or unmet
+## No-edit rerun and noise
 
-- The no-edit rerun (every signal net's wires destroyed) was killed by the kernel for memory
-  while the ECO route ran beside it, and its second try had not finished when this record was
-  written. There is no full-size noise distribution yet.
+The no-edit rerun destroys every signal net's wires, keeps the guides and routes again. Its
+first try was killed by the kernel for memory while the ECO route ran beside it; the second,
+alone, took 69 minutes. Judged, it gave slow-corner WNS -63.9 ps and TNS -15,435.9 ps (461
+failing), against the start's -82.5 and -21,957.9 ps: a full reroute alone took 30% off the
+TNS of this block. Per-endpoint slack, rerun minus start, over about 20,000 endpoints a scene:
+
+| check | p01 ps | p05 ps | p50 ps | p95 ps | p99 ps | min ps | max ps |
+|---|---|---|---|---|---|---|---|
+| hold, every scene | -10.6 to -9.6 | -6.5 to -5.8 | -0.2 to -0.1 | 5.0 | 8.3 to 9.0 | -29.8 | 15.3 |
+| setup, every scene | -10.3 to -10.1 | -6.2 to -5.4 | 1.0 to 1.2 | 11.3 to 12.5 | 17.9 to 18.2 | -19.8 | 38.7 |
+
+The hold margin of 5 ps covers this block's reroute noise only to about the 5th percentile.
+These are figures of a weakened route, not of the frozen start, so the margins are not set from
+them.
+
+## Not run or unmet
 - The setup bar is missed (48% left). With 7.8 s a query the budget allowed only 156 trials.
 - This is not the frozen start. The full-size record against the frozen start is still to be
   made.
 
-figures.md holds every scene of the start, the reference and the ECO result with signoff's
+figures.md holds every scene of the start, the rerun, the reference and the ECO result, the noise, with signoff's
 figures, written by flow/record.py over links to the rehearsal folders. placement.png shows the
 ECO result with the changed cells marked.

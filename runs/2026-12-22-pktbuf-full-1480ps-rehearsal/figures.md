@@ -58,6 +58,69 @@
 | check sdc | pass |
 | check slack | fail |
 
+### No-edit rerun, as judged
+
+| scene | WNS ps | TNS ps | setup | WHS ps | THS ps | hold | slew | cap | fanout |
+|---|---|---|---|---|---|---|---|---|---|
+| derived/FF | 402.3 | 0.0 | 0 | 7.1 | 0.0 | 0 | 0 | 0 | 0 |
+| derived/SS | -63.9 | -15435.9 | 461 | 16.9 | 0.0 | 0 | 0 | 0 | 0 |
+| derived/TT | 252.3 | 0.0 | 0 | 14.2 | 0.0 | 0 | 0 | 0 | 0 |
+| func/FF | 402.3 | 0.0 | 0 | 7.1 | 0.0 | 0 | 0 | 0 | 0 |
+| func/SS | -63.9 | -15435.9 | 461 | 16.9 | 0.0 | 0 | 0 | 0 | 0 |
+| func/TT | 252.3 | 0.0 | 0 | 14.2 | 0.0 | 0 | 0 | 0 | 0 |
+
+### No-edit rerun, as judged: worst slack by capturing clock (ps)
+
+| scene | clock | setup | hold |
+|---|---|---|---|
+| derived/FF | egr_div | 1396.0 | 14.2 |
+| derived/FF | ing_clk | 402.3 | 7.1 |
+| derived/FF | rb_clk | 1147.7 | 8.9 |
+| derived/SS | egr_div | 1293.4 | 43.8 |
+| derived/SS | ing_clk | -63.9 | 16.9 |
+| derived/SS | rb_clk | 991.6 | 35.8 |
+| derived/TT | egr_div | 1359.5 | 27.7 |
+| derived/TT | ing_clk | 252.3 | 14.2 |
+| derived/TT | rb_clk | 1092.1 | 21.9 |
+| func/FF | egr_clk | 801.4 | 14.2 |
+| func/FF | ing_clk | 402.3 | 7.1 |
+| func/FF | rb_clk | 1147.7 | 8.9 |
+| func/SS | egr_clk | 200.7 | 41.9 |
+| func/SS | ing_clk | -63.9 | 16.9 |
+| func/SS | rb_clk | 991.6 | 35.8 |
+| func/TT | egr_clk | 609.0 | 27.7 |
+| func/TT | ing_clk | 252.3 | 14.2 |
+| func/TT | rb_clk | 1092.1 | 21.9 |
+
+### No-edit rerun, as judged: signoff figures (FAIL)
+
+| figure | value |
+|---|---|
+| cell_area_um2 | 10135.5 |
+| macro_area_um2 | 3055.8 |
+| utilisation_pct | 66.0 |
+| placed_cells | 80622 |
+| router_violations | 0 |
+| setup_slack_ns | -0.1 |
+| hold_slack_ns | 0.0 |
+| clock_skew_ns | 0.1 |
+| cells_added | 0 |
+| cells_resized | 0 |
+| cells_moved | 0 |
+| nets_rerouted | 47871 |
+| check clocks | pass |
+| check constrained | pass |
+| check corners | pass |
+| check electrical | pass |
+| check equiv | pass |
+| check exceptions | pass |
+| check frozen | pass |
+| check parasitics | pass |
+| check placement | pass |
+| check routing | pass |
+| check sdc | pass |
+| check slack | fail |
+
 ### Matched reference, as judged
 
 | scene | WNS ps | TNS ps | setup | WHS ps | THS ps | hold | slew | cap | fanout |
@@ -183,6 +246,23 @@
 | check routing | pass |
 | check sdc | pass |
 | check slack | fail |
+
+### Per-endpoint slack noise, rerun minus start (ps)
+
+| scene | check | count | p01 | p05 | p50 | p95 | p99 | min | max | rms |
+|---|---|---|---|---|---|---|---|---|---|---|
+| derived/FF | setup | 20055 | -10.2 | -5.4 | 1.0 | 12.5 | 18.1 | -19.8 | 38.7 | 6.1 |
+| derived/FF | hold | 20033 | -10.6 | -6.5 | -0.1 | 5.0 | 9.0 | -29.8 | 15.0 | 3.7 |
+| derived/SS | setup | 20055 | -10.3 | -6.1 | 1.2 | 11.3 | 17.9 | -18.3 | 27.7 | 5.6 |
+| derived/SS | hold | 20033 | -9.6 | -5.8 | -0.2 | 5.0 | 8.7 | -21.3 | 15.1 | 3.2 |
+| derived/TT | setup | 20055 | -10.1 | -5.6 | 1.0 | 11.9 | 18.2 | -18.0 | 33.5 | 5.7 |
+| derived/TT | hold | 20033 | -9.8 | -5.9 | -0.1 | 5.0 | 8.3 | -25.8 | 15.3 | 3.4 |
+| func/FF | setup | 20055 | -10.2 | -5.4 | 1.0 | 12.5 | 18.1 | -19.8 | 38.7 | 6.1 |
+| func/FF | hold | 20033 | -10.6 | -6.5 | -0.1 | 5.0 | 9.0 | -29.8 | 15.0 | 3.7 |
+| func/SS | setup | 20055 | -10.3 | -6.2 | 1.2 | 11.3 | 17.9 | -18.3 | 27.7 | 5.6 |
+| func/SS | hold | 20033 | -9.6 | -5.8 | -0.2 | 5.0 | 8.7 | -21.3 | 15.1 | 3.2 |
+| func/TT | setup | 20055 | -10.1 | -5.6 | 1.0 | 11.9 | 18.2 | -18.0 | 33.5 | 5.7 |
+| func/TT | hold | 20033 | -9.8 | -5.9 | -0.1 | 5.0 | 8.3 | -25.8 | 15.3 | 3.4 |
 
 ### Stock flow stage times
 
