@@ -76,15 +76,16 @@ TNS of this block. Per-endpoint slack, rerun minus start, over about 20,000 endp
 | hold, every scene | -10.6 to -9.6 | -6.5 to -5.8 | -0.2 to -0.1 | 5.0 | 8.3 to 9.0 | -29.8 | 15.3 |
 | setup, every scene | -10.3 to -10.1 | -6.2 to -5.4 | 1.0 to 1.2 | 11.3 to 12.5 | 17.9 to 18.2 | -19.8 | 38.7 |
 
-The hold margin of 5 ps covers this block's reroute noise only to about the 5th percentile.
+The hold margin of 5 ps covers this block's reroute noise for fewer than 95% of the endpoints.
 These are figures of a weakened route, not of the frozen start, so the margins are not set from
 them.
 
 ## Not run or unmet
+
 - The setup bar is missed (48% left). With 7.8 s a query the budget allowed only 156 trials.
 - This is not the frozen start. The full-size record against the frozen start is still to be
   made.
 
-figures.md holds every scene of the start, the rerun, the reference and the ECO result, the noise, with signoff's
-figures, written by flow/record.py over links to the rehearsal folders. placement.png shows the
+figures.md holds every scene of the start, the rerun, the reference and the ECO result, with
+signoff's figures and the noise, written by flow/record.py over links to the rehearsal folders. placement.png shows the
 ECO result with the changed cells marked.
