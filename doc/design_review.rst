@@ -222,9 +222,14 @@ made says so.
        reaches most of the failing endpoints. On the 1480 ps rehearsal a fan-out query took 7.8 s
        in the slow-corner worker under a machine load near 20, so the 30-minute budget held 156
        trials and 10 commits, and 48% of the start's TNS was left.
-     - None yet. Measuring setup trials in the setup scenes alone, and the other scenes only for
-       the chosen one, was built and dropped, since with runners-up and projected trials it could
-       not keep the decisions of full measurement and gave no measurable gain. Still open are
-       fewer scenes for setup-only cones, a bounded incremental update, and ranking by a cheaper
-       first estimate.
-     - The full-size rehearsal at 1480 ps (run record of the full-size rehearsal)
+     - In part. Of a fan-out query, 72% is the timer's incremental update and 14% the slack reads
+       of the cone's endpoints; a profile puts the update in the arrival search's tag matching,
+       over a cone of most of the block. Each worker now times with its share of the cores (one
+       to four threads), which took a replay of the slow-corner worker's 293 requests on the
+       rehearsal block from 365 s to 259 s with three threads and identical replies. Measuring
+       setup trials in the setup scenes alone, and the other scenes only for the chosen one, was
+       built and dropped, since with runners-up and projected trials it could not keep the
+       decisions of full measurement and gave no measurable gain. Still open are a bounded
+       incremental update and ranking by a cheaper first estimate.
+     - ``test_workers.py::test_threaded_worker_gives_the_same_figures``; the full-size rehearsal
+       at 1480 ps (run record of the full-size rehearsal)

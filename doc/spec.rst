@@ -63,6 +63,13 @@ corner, one mode's SDC and one corner's SPEF loaded. The workers time in paralle
 per scene keeps each scene's clock latencies as the sign-off timer sees them, because a session
 with several corners gives a divided clock the slow corner's latency up to its divider.
 
+Each worker's timer runs with the cores that the run may use shared among the scenes, from one
+to four threads (six scenes on 15 cores: two each). The timer's arrival search is threaded by
+level, and its figures do not depend on the count (``tests/unit/test_workers.py``). At full size
+a setup trial on the scheduler's deficit logic is mostly the timer's incremental update: in a
+replay of 293 requests of the slow-corner worker from the 1480 ps rehearsal block, the update took
+233 s of 365 s with one thread and 133 s of 259 s with three, with identical replies.
+
 At load, each worker reads the start database, removes every filler and decap instance, reads
 its Liberty, the SPEF and the SDC, marks the clock tree as built and propagates clocks. A load
 that the SDC sets on a port or net reaches that net's reduction only if its parasitics are read

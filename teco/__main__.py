@@ -151,6 +151,7 @@ def run(config, staging, scratch, jobs, started):
     try:
         dump, liberty = checks.run_all(config, scratch, jobs)
         log = open(staging / "teco.log", "w")
+        log.write(f"workers {len(pool.order)}, {pool.threads} timer threads each\n")
         estimators = {corner: parasitics.Estimator(corner) for corner in sorted(config.spef)}
         model = parasitics.ParasiticModel(dump, {corner: str(path) for corner, path in sorted(config.spef.items())},
                                           estimators, liberty.pin_cap)

@@ -14,6 +14,8 @@ PREFIX = "@@teco "
 LOAD_SECONDS = 1800.0
 REQUEST_SECONDS = 600.0
 CLOSE_SECONDS = 30.0
+# Threads per worker at most; measured up to three on the full-size block
+WORKER_THREADS_MAX = 4
 
 
 class WorkerError(Exception):
@@ -55,8 +57,9 @@ class Worker:
     """One openroad process that holds one scene and answers the line protocol of worker.tcl."""
 
     def __init__(self, name, odb, liberty, sdc, spef, mode, corner, fillers=(), log_path=None,
-                 load_seconds=LOAD_SECONDS, request_seconds=REQUEST_SECONDS, openroad="openroad"):
+                 load_seconds=LOAD_SECONDS, request_seconds=REQUEST_SECONDS, openroad="openroad", threads=1):
         self.name = name
+        self.threads = max(1, int(threads))
         self.request_seconds = request_seconds
         self.load_seconds = load_seconds
         self.log_path = Path(log_path) if log_path else None
@@ -77,7 +80,7 @@ class Worker:
         else:
             self.log = open(self.folder / "worker.log", "w", encoding="utf-8", errors="replace")
         self.log_lock = threading.Lock()
-        command = [openroad, "-no_init", "-no_splash", "-threads", "1", "-exit", str(TCL / "worker.tcl")]
+        command = [openroad, "-no_init", "-no_splash", "-threads", str(self.threads), "-exit", str(TCL / "worker.tcl")]
         try:
             self.process = subprocess.Popen(
                 command, stdin=subprocess.PIPE, stdout=subprocess.PIPE, stderr=subprocess.PIPE,
@@ -208,6 +211,15 @@ class Worker:
         shutil.rmtree(self.folder, ignore_errors=True)
 
 
+def worker_threads(scenes, cores=None):
+    """Timer threads for each worker: the cores this process may use, shared by the scenes, from 1
+    to WORKER_THREADS_MAX. The timer's arrival search is threaded by level and gives the same
+    figures with any count."""
+    if cores is None:
+        cores = len(os.sched_getaffinity(0)) if hasattr(os, "sched_getaffinity") else (os.cpu_count() or 1)
+    return max(1, min(WORKER_THREADS_MAX, cores // max(1, scenes)))
+
+
 class Pool:
     """One worker per scene, all loading side by side. Scenes are "mode:corner" names.
 
@@ -224,6 +236,7 @@ class Pool:
         self.closing = False
         self.failure = None
         self.loader = None
+        self.threads = worker_threads(len(self.order))
         settings = (config, log_dir, jobs, request_seconds, load_seconds)
         if wait:
             self._load(*settings)
@@ -245,7 +258,7 @@ class Pool:
                         self.workers[scene] = Worker(
                             scene, config.odb, config.liberty[corner], config.sdc[mode], config.spef[corner], mode,
                             corner, fillers=config.fillers, log_path=log_path, load_seconds=load_seconds,
-                            request_seconds=request_seconds)
+                            request_seconds=request_seconds, threads=self.threads)
                 for scene in group:
                     self.loaded[scene] = self.workers[scene].wait_loaded()
         except BaseException:

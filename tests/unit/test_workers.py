@@ -9,7 +9,7 @@ from pathlib import Path
 import pytest
 
 from teco import config as config_io
-from teco.workers import Pool, Worker, WorkerError, tcl_list, tcl_word
+from teco.workers import WORKER_THREADS_MAX, Pool, Worker, WorkerError, tcl_list, tcl_word, worker_threads
 
 ROOT = Path(__file__).resolve().parents[2]
 CASE = ROOT / "tests" / "cases" / "tiny"
@@ -131,6 +131,33 @@ def test_startup_figures_equal_a_fresh_sta_session(tiny, pool, tmp_path):
             assert ours[f"{key}_violations"] == theirs[f"{key}_violations"], (scene, key)
     assert any(summary["setup_violations"] for summary in summaries.values())
     assert any(summary["hold_violations"] for summary in summaries.values())
+
+
+# TIMER THREADS
+def test_worker_threads_share_the_cores_among_the_scenes():
+    assert worker_threads(6, cores=15) == 2
+    assert worker_threads(6, cores=4) == 1
+    assert worker_threads(6, cores=1) == 1
+    assert worker_threads(1, cores=64) == WORKER_THREADS_MAX
+    assert worker_threads(0, cores=3) == 3
+
+
+def test_threaded_worker_gives_the_same_figures(tiny, pool):
+    """A worker with several timer threads answers as one with a single thread, in its summary and
+    in a fan-out query."""
+    scene = pool.order[0]
+    single = scene_worker(tiny, scene, threads=1, request_seconds=300)
+    threaded = scene_worker(tiny, scene, threads=3, request_seconds=300)
+    try:
+        single.wait_loaded()
+        threaded.wait_loaded()
+        assert threaded.call("q::summary") == single.call("q::summary")
+        pins = [item["pin"] for item in single.call("q::endpoints setup 5")["endpoints"]]
+        assert pins
+        assert threaded.call(f"q::cone {tcl_list(pins)}") == single.call(f"q::cone {tcl_list(pins)}")
+    finally:
+        single.close()
+        threaded.close()
 
 
 def test_workers_time_in_parallel(pool):
