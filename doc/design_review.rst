@@ -229,7 +229,22 @@ made says so.
        rehearsal block from 365 s to 259 s with three threads and identical replies. Measuring
        setup trials in the setup scenes alone, and the other scenes only for the chosen one, was
        built and dropped, since with runners-up and projected trials it could not keep the
-       decisions of full measurement and gave no measurable gain. Still open are a bounded
-       incremental update and ranking by a cheaper first estimate.
-     - ``test_workers.py::test_threaded_worker_gives_the_same_figures``; the full-size rehearsal
-       at 1480 ps (run record of the full-size rehearsal)
+       decisions of full measurement and gave no measurable gain. Two filters now refuse
+       candidates that the acceptance rule would refuse, untimed: the parallel-path bound, and
+       an unloading estimate for the path's other loads, whose Vt steps toward RVT made 10 of
+       the 18 trials of the first endpoint and gained 0.01 to 0.05 ps each. In 8-minute runs on
+       the rehearsal block (slow-corner TNS -13,593.8 ps at the start, as the tool predicts it):
+       one thread, 29 trials, 2 commits, -8,772.5 ps; two threads, 36 trials, 3 commits,
+       -8,937.1 ps, with the bound refusing none; with the estimate as well, 43 trials, 13 loads
+       dropped, 4 commits, -6,635.4 ps. Still open are a bounded incremental update and a
+       cheaper first estimate for the path's own cells.
+     - ``test_workers.py::test_threaded_worker_gives_the_same_figures``, ``test_path_bound.py``,
+       ``test_unload_estimate.py``; the full-size rehearsal at 1480 ps (run record of the
+       full-size rehearsal)
+   * - R27
+     - low
+     - A path's first stage, the launching register, read a delay of 0 ps, since its clock pin
+       sits on a clock net and the stage had no earlier point. An estimate on the register's
+       output net then left out the clock-to-output delay.
+     - A stage after the clock network starts at the last clock point's arrival.
+     - ``test_unload_estimate.py::test_load_on_the_net_of_the_launching_register_counts_its_clock_to_output_delay``

@@ -234,8 +234,11 @@ run leaves nothing half written. The inputs are never written.
      - standard-cell area at start and end (um2), its growth and the budget
    * - ``edits``
      - counts per kind (``swap``, ``resize``, ``insert``, ``move``) and per pass, with
-       ``commits``, ``trials`` and ``cached_trials`` (candidates judged again from a trial of the
-       same edit since the last commit, without timing it again)
+       ``commits``, ``trials``, ``cached_trials`` (candidates judged again from a trial of the
+       same edit since the last commit, without timing it again), ``projected_trials``
+       (candidates refused by projection from an earlier trial), ``bounded_trials``
+       (candidates refused by the parallel-path bound) and ``estimated_trials`` (load
+       candidates dropped below the unloading estimate)
    * - ``estimator``
      - the per-corner fit (r, c per um, and the median error)
    * - ``left``
@@ -405,7 +408,13 @@ is slower than its x1 at the loads these paths carry.
 A net on the path often has other loads whose own paths have room. Each such load with a worst
 setup slack of at least 20 ps beyond the guard can take up to three smaller sizes or a Vt step
 toward RVT, which unloads the critical driver. Up to eight such cells are taken per path, those
-with the most slack first, and the acceptance rule keeps their own endpoints passing. Isolation
+with the most slack first, and the acceptance rule keeps their own endpoints passing. A step
+toward RVT lowers an input pin by a few hundredths of a femtofarad (AO21x1's A1 at the slow
+corner: 0.556 fF in SLVT, 0.535 in LVT, 0.515 in RVT), which on a wide net gains nothing that the
+acceptance rule takes. Each load candidate is therefore first estimated: the fall of its input
+capacitance on each path net, times that stage's cell and wire delay per fF of the net's
+capacitance, doubled for the slew it passes on. A candidate estimated below 0.5 ps is dropped
+untimed and counted in the report as below the unloading estimate. Isolation
 buffers are tried on up to four nets of the path, those with the most pins first, in the first two
 buffer masters.
 
@@ -413,6 +422,21 @@ When a candidate is committed, the other accepted candidates of the same trials 
 different cell are planned and timed again, one by one and best first, with the commits before
 them in place. Each goes through the acceptance rule again and is committed if it passes, up to
 eight per choice, while the endpoint still fails.
+
+An edit can gain on its endpoint no more than the slack of the worst path to that endpoint that
+the edit cannot speed up, since that path keeps its slack or loses some. Such a path passes
+through no cell of the edit and no net on which the edit can speed a path: for a resize, a buffer
+or a plan that moves cells, every net they touch; for a Vt step in place with the same pin
+shapes, which changes no wire, only an input net whose pin capacitance at the setup corner
+falls, since where it stays or rises a path that shares the net but not the cell only slows. Before an endpoint's
+trials the engine reads the 20 worst paths to it. A candidate with such a path less than 0.5 ps
+behind the worst one (the least gain that the acceptance rule takes), or with the worst path
+itself among them, is refused without a trial and counted in the report as bounded by a parallel
+path. Where no path read qualifies, or where the edit touches a clock net (which moves the
+capture of every path), the candidate is timed. The bound ignores one coupling: the timer keeps
+one slew per pin, so an edit on a path that reconverges with a bounding one can move the latter a
+little, and a refused candidate could then have gained slightly more than its bound. Wide
+datapaths, like the scheduler's deficit update, have many paths within a picosecond of the worst.
 
 A trial keeps its change of every endpoint's slack in its cone. While the connections of the
 edited cell's nets and the master and place of every cell on them are as they were, a later

@@ -33,6 +33,13 @@ SETUP_ISOLATION_NETS = 4
 SETUP_ISOLATION_MASTERS = 2
 SETUP_FOLLOW_UPS = 8
 SETUP_COMMITS_PER_ENDPOINT = 3
+# Paths to a failing endpoint read for the parallel-path bound on each candidate's gain
+SETUP_BOUND_PATHS = 20
+# Float noise in a path's slack against the endpoint's, and in a pin's capacitance
+BOUND_EPSILON_PS = 1e-3
+BOUND_EPSILON_FF = 1e-6
+# Margin of the unloading estimate over a stage's delay per unit of capacitance
+UNLOAD_ESTIMATE_FACTOR = 2.0
 HOLD_COMMITS_PER_ENDPOINT = 8
 HOLD_BRANCH_POINTS = 4
 PROOF_PATHS = 16
@@ -633,6 +640,8 @@ class Engine:
         # Setup trials by candidate, kept across commits for projection
         self.projections = {}
         self.projected = 0
+        self.bounded = 0
+        self.estimated = 0
         self.settled = 0
 
     # LOG
@@ -1022,6 +1031,7 @@ class Engine:
         candidates = list({candidate.name: candidate for candidate in candidates}.values())
         self.settle_annotations(candidates)
         target = (scene, endpoint)
+        bound = self.path_bound(self.timer.paths(scene, endpoint, "setup", SETUP_BOUND_PATHS))
         timed = [candidate for candidate in candidates if not self.projected_rejection(candidate, target)]
         if candidates and not timed:
             self.reasons[("setup", endpoint)] = Left("no_gain", {"candidates": len(candidates),
@@ -1032,19 +1042,81 @@ class Engine:
         # when no step is accepted.
         swaps = [candidate for candidate in timed if candidate.action == "swap"]
         others = [candidate for candidate in timed if candidate.action != "swap"]
-        if swaps and self.setup_choose(target, swaps):
+        if swaps and self.setup_choose(target, swaps, bound):
             return 1 + self.follow_ups(target)
         if not others:
             return 0
-        if self.setup_choose(target, others):
+        if self.setup_choose(target, others, bound):
             return 1 + self.follow_ups(target)
         return 0
 
-    def setup_choose(self, target, candidates):
+    def path_bound(self, paths):
+        """The most that an edit can gain on the endpoint, from the paths to it that the edit
+        cannot speed up: the endpoint's slack after the edit is at most theirs, and no gain is
+        possible where the worst path is one of them. A function of the plan, giving None where
+        no path read qualifies or where the edit touches a clock net, which shifts every path's
+        capture. Slews are kept per pin, not per path, so an edit on a path that reconverges with
+        such a path can still move the latter a little."""
+        if not paths:
+            return None
+        worst = float(paths[0]["slack"])
+        routes = []
+        port_nets = {}
+        for path in paths:
+            nets = set()
+            pins = set()
+            for point in path.get("points", []):
+                pin = self.netlist.split(point["pin"])
+                if pin is None:
+                    nets = None
+                    break
+                if pin[0] is None and pin not in port_nets:
+                    port_nets[pin] = self.netlist.net_of(*pin)
+                net = port_nets[pin] if pin[0] is None else self.netlist.net_of(*pin)
+                pins.add(pin)
+                if net is not None:
+                    nets.add(net)
+            if nets is not None:
+                routes.append((float(path["slack"]) - worst, nets, {inst for inst, _ in pins if inst is not None}))
+        routes.sort(key=lambda item: item[0])
+
+        def bound(plan):
+            touched = set(plan.nets) | ({plan.new_net} if plan.new_net else set())
+            if any("clock" in self.netlist.nets[net].flags for net in touched if net in self.netlist.nets):
+                return None
+            cells, strict = self.bound_reach(plan, touched)
+            for gap, nets, insts in routes:
+                if not nets & strict and not insts & cells:
+                    return gap
+            return None
+        return bound
+
+    def bound_reach(self, plan, touched):
+        """What a plan can speed up: the cells whose paths it reaches, and the nets on which any
+        path can gain. A Vt step in place with the same pin shapes changes no wire, and where no
+        input's capacitance falls, a path that shares an input net but not the cell only slows."""
+        candidate = plan.candidate
+        cell = self.netlist.insts.get(candidate.inst) if candidate.inst else None
+        if candidate.action != "swap" or cell is None or plan.affected != [candidate.inst] or \
+                not self.library.same_shapes(cell.master, candidate.master):
+            return set(), touched
+        corner = self.config.setup_corner
+        strict = set()
+        for pin in self.library.inputs(cell.master):
+            net = cell.pins.get(pin)
+            if net is None:
+                continue
+            old = self.parasitics.pin_cap(corner, cell.master, pin)
+            new = self.parasitics.pin_cap(corner, candidate.master, pin)
+            if new < old - BOUND_EPSILON_FF:
+                strict.add(net)
+        return {candidate.inst}, strict
+
+    def setup_choose(self, target, candidates, bound=None):
         regions = {candidate.name: self.region(candidate) for candidate in candidates}
         self.last_evaluated = []
         self.last_chosen = None
-        chosen = self.choose("setup", target, candidates, "setup")
+        chosen = self.choose("setup", target, candidates, "setup", bound=bound)
         for outcome in self.last_evaluated:
             name = outcome.plan.candidate.name
             if outcome.after and name in regions:
@@ -1162,10 +1234,12 @@ class Engine:
         have room: a smaller input pin unloads the critical driver."""
         on_path = {stage["inst"] for stage in stages if stage["inst"] is not None}
         loads = {}
+        driven = {}
         for stage in stages:
             net = stage["net"]
             if not stage["load"] or not net or not self.net_editable(net):
                 continue
+            driven[net] = stage
             for inst, pin in self.netlist.loads(net):
                 if inst is None or inst in on_path or not self.netlist.touchable(inst):
                     continue
@@ -1179,8 +1253,36 @@ class Engine:
         chosen = list(dict.fromkeys(inst for _, inst in roomy))[:SETUP_LOAD_CELLS_PER_PATH]
         found = []
         for inst in chosen:
-            found += self.size_candidates(inst, up=0, down=SETUP_LOAD_DOWNSIZES, toward=-1)
+            for candidate in self.size_candidates(inst, up=0, down=SETUP_LOAD_DOWNSIZES, toward=-1):
+                most = self.unload_estimate(candidate, driven)
+                if most is not None and most < self.margins.min_gain_ps:
+                    self.estimated += 1
+                    self.log(f"estimated | {candidate.name} | gain at most {most:.3f}")
+                    continue
+                found.append(candidate)
         return found
+
+    def unload_estimate(self, candidate, driven):
+        """A generous estimate of what a smaller or slower load gains its path: the fall of its
+        input capacitance on each path net, times that stage's delay per unit of the net's
+        capacitance, twice over for the slew it passes on. None where it cannot be made."""
+        cell = self.netlist.insts.get(candidate.inst)
+        if cell is None:
+            return None
+        corner = self.config.setup_corner
+        total = 0.0
+        for pin in self.library.inputs(cell.master):
+            net = cell.pins.get(pin)
+            stage = driven.get(net)
+            if stage is None:
+                continue
+            capacitance = self.parasitics.net_cap(net, corner)
+            if capacitance <= 0.0:
+                return None
+            fall = self.parasitics.pin_cap(corner, cell.master, pin) - \
+                self.parasitics.pin_cap(corner, candidate.master, pin)
+            total += max(0.0, fall) * (stage["delay"] + stage["wire"]) / capacitance
+        return UNLOAD_ESTIMATE_FACTOR * total
 
     def register_candidates(self, path):
         """Vt steps toward SLVT of the launching and capturing registers, which shorten the
@@ -1205,6 +1307,8 @@ class Engine:
         """Cells of a reported path with the delay of their stage, clock network left out."""
         points = path.get("points", [])
         data = []
+        # The launching register's stage starts at its clock pin
+        launch = None
         for point in points:
             pin = self.netlist.split(point["pin"])
             if pin is None:
@@ -1214,19 +1318,23 @@ class Engine:
             if inst is not None and "clock" in self.netlist.insts[inst].flags and \
                     self.netlist.direction(inst, name) != "OUTPUT" and not self.netlist.is_clock_gating(inst):
                 data = []
+                launch = float(point.get("arrival", 0.0))
                 continue
             if net in self.netlist.nets and "clock" in self.netlist.nets[net].flags:
                 data = []
+                launch = float(point.get("arrival", 0.0))
                 continue
             data.append((inst, name, net, float(point.get("arrival", 0.0))))
         stages = []
-        previous = None
+        previous = launch
         for inst, name, net, arrival in data:
             if self.netlist.direction(inst, name) == "OUTPUT":
                 delay = arrival - previous if previous is not None else 0.0
-                stages.append({"inst": inst, "pin": name, "net": net, "delay": delay, "load": None})
+                stages.append({"inst": inst, "pin": name, "net": net, "delay": delay, "load": None,
+                               "arrival": arrival, "wire": 0.0})
             elif stages:
                 stages[-1]["load"] = self.netlist.name(inst, name)
+                stages[-1]["wire"] = max(0.0, arrival - stages[-1]["arrival"])
             previous = arrival
         return stages
 
@@ -1410,11 +1518,11 @@ class Engine:
             self.reasons[("hold", endpoint)] = Left(open_code, figures, unfixable=False)
 
     # TRIALS
-    def choose(self, kind, target, candidates, pass_name, room=None):
+    def choose(self, kind, target, candidates, pass_name, room=None, bound=None):
         if not candidates:
             self.reasons.setdefault((kind, target[1]), Left("no_gain", {"candidates": 0}))
             return False
-        outcomes = self.evaluate(kind, target, candidates, pass_name=pass_name, room=room)
+        outcomes = self.evaluate(kind, target, candidates, pass_name=pass_name, room=room, bound=bound)
         self.last_evaluated = outcomes
         accepted = [outcome for outcome in outcomes if outcome.accepted]
         if not accepted:
@@ -1439,7 +1547,7 @@ class Engine:
         self.reasons.pop((kind, target[1]), None)
         return True
 
-    def evaluate(self, kind, target, candidates, pass_name="hold", calibrate=False, room=None):
+    def evaluate(self, kind, target, candidates, pass_name="hold", calibrate=False, room=None, bound=None):
         self.open_outcome = None
         ident = self.commits + 1
         plans = []
@@ -1454,6 +1562,13 @@ class Engine:
                 continue
             if room is not None and candidate.point:
                 room[candidate.point] = None
+            most = bound(plan) if bound is not None else None
+            if most is not None and most < self.margins.min_gain_ps - BOUND_EPSILON_PS:
+                # The acceptance rule would refuse it, so it is not timed
+                outcomes.append(Outcome(plan, False, f"bounded target gain at most {most:.2f}"))
+                self.bounded += 1
+                self.log(f"bounded {target[0]} {target[1]} | {candidate.name} | gain at most {most:.2f}")
+                continue
             plans.append(plan)
         self.last_outcomes = outcomes
         if not plans:

@@ -37,6 +37,9 @@ def build(engine, seconds, estimator):
     edits["commits"] = engine.commits
     edits["trials"] = engine.trials
     edits["cached_trials"] = engine.cache_hits
+    edits["projected_trials"] = engine.projected
+    edits["bounded_trials"] = engine.bounded
+    edits["estimated_trials"] = engine.estimated
     edits["rounds"] = engine.rounds
     edits["by_pass"] = {name: dict(counts) for name, counts in engine.pass_counts.items()}
     return {
@@ -88,7 +91,10 @@ def text(report):
     edits = report["edits"]
     lines.append(f"edits: {edits['swap']} swaps, {edits['resize']} resizes, {edits['insert']} inserts, "
                  f"{edits['move']} moves in {edits['commits']} commits of {edits['trials']} trials "
-                 f"({edits.get('cached_trials', 0)} more judged from earlier trials), "
+                 f"({edits.get('cached_trials', 0)} more judged from earlier trials, "
+                 f"{edits.get('projected_trials', 0)} rejected by projection, "
+                 f"{edits.get('bounded_trials', 0)} bounded by a parallel path, "
+                 f"{edits.get('estimated_trials', 0)} below the unloading estimate), "
                  f"{edits['rounds']} rounds")
     for name, counts in sorted(edits["by_pass"].items()):
         if counts.get("commits"):

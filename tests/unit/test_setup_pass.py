@@ -193,6 +193,8 @@ def shared_pair_block():
 
 def test_candidate_tried_before_is_judged_from_its_trial_while_nothing_near_it_changes(tmp_path):
     engine, pool, log = make_engine(tmp_path, shared_pair_block(), {}, 60.0)
+    # The parallel-path bound would refuse the edit of s untimed; here its trial is wanted
+    engine.path_bound = lambda paths: None
     for endpoint in ("c1/D", "c2/D", "z_capture/D"):
         assert final_slack(pool, SLOW, "setup", endpoint) < -5.0
     engine.start()
