@@ -235,8 +235,8 @@ made says so.
        the 18 trials of the first endpoint and gained 0.01 to 0.05 ps each. In 8-minute runs on
        the rehearsal block (slow-corner TNS -13,593.8 ps at the start, as the tool predicts it):
        one thread, 29 trials, 2 commits, -8,772.5 ps; two threads, 36 trials, 3 commits,
-       -8,937.1 ps, with the bound refusing none; with the estimate as well, 43 trials, 13 loads
-       dropped, 4 commits, -6,635.4 ps. Still open are a bounded incremental update and a
+       -8,937.1 ps, with the bound refusing none; with the estimate as well, 46 trials, 13 loads
+       dropped, 4 commits, -6,633.0 ps. Still open are a bounded incremental update and a
        cheaper first estimate for the path's own cells.
      - ``test_workers.py::test_threaded_worker_gives_the_same_figures``, ``test_path_bound.py``,
        ``test_unload_estimate.py``; the full-size rehearsal at 1480 ps (run record of the
