@@ -2,8 +2,8 @@ include = "signoff/pktbuf.limits.toml"
 design = "tests/cases/pktbuf/design.json"
 
 [vars]
-start_run = "start-p1500"
-odb = "build/pktbuf/start-p1500/results/asap7/pktbuf_full/base/6_final.odb"
+start_run = "start-p1420"
+odb = "build/pktbuf/start-p1420/results/asap7/pktbuf_full/base/6_final.odb"
 
 [files]
 synth = "build/pktbuf/$start_run/results/asap7/pktbuf_full/base/1_2_yosys.v"
