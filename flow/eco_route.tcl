@@ -105,7 +105,7 @@ check_placement -verbose
 # An ECO route can stop with DRT-1231 on a pin without an access point, on nets nobody
 # touched. Their wires are destroyed too and the route is run once more.
 set route_args [list -output_drc [env_or ECO_DRC [file rootname $::env(ECO_OUT)]_drc.rpt] -verbose 1]
-set threads [env_or NUM_CORES 4]
+set threads [env_or NUM_CORES [env_or CORES 4]]
 set_thread_count $threads
 if {[catch {detailed_route {*}$route_args} message]} {
   puts "eco_route: detailed_route stopped: $message"

@@ -97,9 +97,22 @@ of 5% to 10% wants a tree step that ends between about -45 and -105 ps at 1420 p
 tree step ended at -98.6 ps, so its start should land near 8% to 10% if the repair at global
 route gains 10 to 40 ps.
 
-## Next
+## Outcome
 
-The 1420 ps start resumes from its tree step (4_cts.odb), and 1440 ps, stopped inside its tree
-step at about -157 ps, begins that step again. The stage runner now settles the flow
-files' dates, so a start stopped after its tree step resumes from 4_cts.odb in a later session
-instead of going back to synthesis. The first start judged in the window is frozen.
+The 1420 ps start resumed from its tree step at commit e174487's flow inputs (the same stage
+key) on 12 cores. Global routing put it at -194.0 ps with 921 endpoints failing; the stock repair
+there ran 8,592 s and ended at -135.6 ps (RSZ-0062, 754 failing), then inserted 216 hold buffers.
+Detailed routing took 25.6 minutes at 23.5 GB with no violation left. signoff judged the start at
+-133.3 ps in both modes at the slow corner, 9.4% of the period, inside the window, so it is the
+frozen start (run record of the full-size start at 1420 ps). The 1440 ps run was stopped inside
+its tree step once 1420 ps was judged.
+
+| 1420 ps | WNS ps | failing endpoints |
+|---|---|---|
+| end of the tree step | -98.6 | 584 |
+| global route, before its repair | -194.0 | 921 |
+| end of the repair at global route | -135.6 | 754 |
+| detailed route, judged by signoff | -133.3 | 459 |
+
+Here global routing cost 95 ps against the tree step, the repair gained 58 ps back, and
+detailed routing with extraction 2 ps.
