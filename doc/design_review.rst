@@ -248,3 +248,15 @@ made says so.
        output net then left out the clock-to-output delay.
      - A stage after the clock network starts at the last clock point's arrival.
      - ``test_unload_estimate.py::test_load_on_the_net_of_the_launching_register_counts_its_clock_to_output_delay``
+   * - R28
+     - high
+     - On the full-size start at 1420 ps the setup pass spent its 30 minutes on the worst
+       endpoint: four choices of 25, 20, 11 and 125 trials, 4 commits, 87% of the start's TNS
+       left. The endpoint's paths run in parallel through the deficit update, so each candidate
+       gained at most the 0.6 to 4 ps gap to a path that avoids it, and after a commit the
+       runners-up timed again gained nothing. The parallel-path bound refused none, since every
+       candidate sits on the worst path and no avoiding path was within 0.5 ps.
+     - None yet. Next: a cap on trials per choice with candidates ordered by stage delay, the
+       bound read again for the runners-up after a commit, and a share of the budget per
+       endpoint.
+     - The full-size run at 1420 ps (run record of the tool at 1420 ps)

@@ -45,7 +45,7 @@ configuration names every input. A relative path counts from the configuration f
    * - ``limits``
      - ``cap_sites``, ``window_rows``, ``area_growth`` (0.03), ``minutes`` (30)
    * - ``margins``
-     - ``hold_ps``, ``setup_guard_ps``, ``worsen_ps``, each 5 ps until measured (see Margins)
+     - ``hold_ps``, ``setup_guard_ps``, ``worsen_ps``, each 5 ps by default (see Margins for the derived values)
 
 Options on the command line override the file. An unknown key or option is an input error.
 
@@ -489,18 +489,30 @@ is deterministic.
 Margins
 =======
 
-The hold margin, the setup guard and the worsening tolerance start at 5 ps each. They are to be
-derived from two measured distributions, the per-endpoint slack noise between the start and the
-no-edit rerun, and the error of the predicted slack against the judged slack after reroute, over
-endpoints within two stages of an edit. Until those runs exist at full size the 5 ps values
-stand, and the README lists that as open.
+The hold margin, the setup guard and the worsening tolerance are derived from two measured
+distributions: the per-endpoint slack noise between the start and the no-edit rerun, and the
+error of the predicted slack against the judged slack after reroute, over endpoints within two
+stages of an edit. A margin covers the 1st percentile of both at once:
 
-The reduced block gives the first measurement (run record of the reduced packet buffer at
-1150 ps). A full reroute moved hold slack at the fast corner by -3.7 ps at the 5th percentile and
--6.2 ps at the 1st, and setup slack at the slow corner by -7.1 and -9.6 ps. The judged slack of
-endpoints within two stages of an edit lay -3.7 to +1.5 ps from the prediction. A 5 ps hold
-margin thus covers the 5th percentile of the noise but not the 1st, which the full-size
-distribution must settle.
+* hold margin: the 1st percentile of the hold noise in the worst scene plus that of the hold
+  prediction error;
+* setup guard: the same for setup;
+* worsening tolerance: a loss that the tool predicts on an endpoint may be judged worse by the
+  spread of the prediction error (1st to 99th percentile), so it is at least that spread.
+
+The full-size start at 1420 ps and its tool run give the first full-size figures (run records of
+the full-size start and of the tool at 1420 ps). The rerun moved hold slack by -9.9 ps at the
+1st percentile (slow corner; -9.4 ps at the fast corner) and setup slack by -7.7 ps (fast
+corner), and the prediction error's 1st percentiles were -1.9 ps for hold and -2.3 ps for setup,
+with a spread of 4.2 ps for setup. Rounded up to whole picoseconds, that derives a hold margin of
+12 ps, a setup guard of 10 ps and a worsening tolerance of 5 ps. The tool's defaults are still
+5 ps each: the full-size run above was made with them, and the derived hold margin and setup
+guard have not yet been run on either block.
+
+The reduced block gave the first measurement (run record of the reduced packet buffer at
+1150 ps): a full reroute moved hold slack at the fast corner by -3.7 ps at the 5th percentile and
+-6.2 ps at the 1st, and setup slack at the slow corner by -7.1 and -9.6 ps, and the judged slack
+of endpoints within two stages of an edit lay -3.7 to +1.5 ps from the prediction.
 
 Input checks and exit codes
 ===========================

@@ -44,47 +44,48 @@ runs tests/ci.py, the command CI runs through .ci/run. It runs the unit tests, t
 and its self-test, the testbench on both configurations, the reduced block through the stock
 flow and the judge, the workers' start-up figures against fresh OpenSTA sessions, the tool, the
 ECO route, the matched reference and the bars, and the planted faults, side by side where their
-inputs allow, and prints its wall time. A rehearsal of commit 610b09e on a clean clone with an
-empty HOME passed every step in 57 minutes on this machine, with `CORES=4` and a machine load
-near 20 from full-size flows and routes beside it. The reduced flow took 37 minutes of that and
-the tool's chain 19 (runs/2026-12-22-pktbuf-small-1150ps-ci).
+inputs allow, and prints its wall time. A rehearsal of commit 53c0219 (the last engine change)
+on a clean clone with an empty HOME passed every step in 48 minutes on this machine, with
+`CORES=4` beside a full-size flow and the tool's full-size probes; the tool's chain on the
+reduced block took 20.5 minutes of that. The landing before gave 36 minutes in CI itself.
 
 The full-size targets are run without `-j`: a detailed route of the full block takes about
-20 GB, and two side by side with the flows ran the machine out of memory.
+20 to 24 GB, and two side by side with the flows ran the machine out of memory. `CORES` sets the
+threads of every flow and route step (the machine's cores by default).
 
 ## Status
 
-Figures come from the run records in runs/, each of which names its commit. Commit 610b09e is
-the last whose tool was run on a block; later commits change documents and records only.
+Figures come from the run records in runs/, each of which names its commit. The full-size start
+is frozen at 1420 ps (commit c1530d0). The full-size tool run used the engine of commit 53c0219,
+run from d8cf56e; the later commits change the route script's thread count (761977d), documents
+and records only.
 
 | item | state |
 |---|---|
-| teco core (workers, legalizer, parasitics, engine, change list, eco.def, report, replay, input checks) | built; 374 unit tests pass |
+| teco core (workers, legalizer, parasitics, engine, change list, eco.def, report, replay, input checks) | built; 407 unit tests pass |
 | reduced block end to end at 1150 ps (runs/2026-12-22-pktbuf-small-1150ps-ci, commit 610b09e) | hold, slew, capacitance, legality, DRC, other counts, area, logic and tool time met; setup missed, 49% of the start's TNS left |
 | setup pass on the reduced block at 1000 ps (runs/2026-12-22-pktbuf-small-1000ps-setup-study, commit 610b09e) | 46.5% of the start's TNS left, judged; a study start, not frozen |
-| full-size start (runs/2026-12-22-pktbuf-period-candidates) | not finished; 1400 ps over the window after its tree step (-201 ps); 1420 ps past its tree step (-98.6 ps), in global routing |
-| full-size no-edit rerun, noise and margins | not run on a start (known issue 2) |
+| full-size start at 1420 ps (runs/2026-12-23-pktbuf-full-1420ps-start, frozen at commit c1530d0) | slow-corner WNS -133.3 ps (9.4% of the period, in the window), TNS -46,146.8 ps, 459 failing endpoints a mode; hold, slew, capacitance and fanout clean; 0 router violations; 80,406 cells at 66.0% |
+| full-size no-edit rerun and noise (same record) | WNS -130.4 ps, TNS -44,125.8 ps; hold noise -9.9 ps at the 1st percentile, setup -7.7 ps |
+| full-size tool run at 1420 ps (runs/2026-12-23-pktbuf-full-1420ps-teco, engine of commit 53c0219) | 9 of 11 bars met (tool time 28.9 minutes); setup missed, 87% of the start's TNS left after 4 commits on one endpoint; prediction error -2.3 to +4.0 ps |
+| margins derived from the full-size figures (doc/spec.rst, Margins) | hold 12 ps, setup guard 10 ps, worsening 5 ps; not yet run (known issue 1) |
 | full-size tool chain, rehearsed on a weakened 1480 ps route (runs/2026-12-22-pktbuf-full-1480ps-rehearsal, commit 610b09e) | 9 of 11 bars met (tool time 29.0 minutes); setup missed, 48% of the start's TNS left; prediction error -13.0 to +3.9 ps for setup; rerun noise -10.6 ps at the 1st percentile of hold |
 | testbench | 8 of 8 runs pass on both configurations |
 | planted faults | 3 drawn (legalizer, acceptance rule, block constraints); caught in CI |
 
 ## Known issues
 
-1. The margins (hold margin, setup guard, worsening tolerance) are 5 ps each. They are to be
-   derived from the full-size reroute noise and estimator error, which are not measured yet. On
-   the reduced block a full reroute moved fast-corner hold slack by -3.7 ps at the 5th
-   percentile and -6.2 ps at the 1st, and judged slack lay within -3.5 and +3.8 ps of the
-   prediction. On the full-size rehearsal (a weakened route, not a start) the reroute moved hold
-   slack by -6.5 ps at the 5th percentile and -10.6 ps at the 1st, so 5 ps is likely too small
-   at full size.
-2. The full-size start is not finished, so its judgment, the no-edit rerun and its noise, and
-   the full-size tool run against it are not recorded. The stock repair after the tree takes two
-   to four and a half hours at 78,000 instances, and where it stops is not smooth in the period:
-   -34.3 ps at 1480 ps, -201 ps at 1400 ps (over the window). Global routing then costs about
-   63 ps and detailed routing gives 15 back (runs/2026-12-22-pktbuf-period-candidates). The 1420 ps
-   start finished its tree step at -98.6 ps (6.9%) and was in global routing at the end of this
-   work; it resumes from its tree step. The 1440 ps start was inside its tree step. periods.tcl still holds 1500 ps, so `make pktbuf-full` would build
-   a start under the window; the period is set once a candidate is judged.
+1. The tool's margins (hold margin, setup guard, worsening tolerance) are still 5 ps each. The
+   specification derives 12 ps, 10 ps and 5 ps from the full-size start's reroute noise (hold
+   -9.9 ps and setup -7.7 ps at the 1st percentile) and the full-size run's prediction error
+   (-1.9 ps hold, -2.3 ps setup at the 1st percentile), but neither block has been run with them,
+   so the defaults were left unchanged and the full-size run used 5 ps. A 5 ps hold margin covers
+   the 5th percentile of that hold noise (-7.2 ps) only in part.
+2. The full-size start took about 8 hours of flow (4.9 in the tree step's repair on 5 cores
+   beside other flows, 2.5 in global routing with its repair), and where the tree step's repair
+   stops is not smooth in the period: -34.3 ps at 1480 ps, -201 ps at 1400 ps and -98.6 ps at
+   1420 ps, which then ended at -133.3 ps judged (runs/2026-12-22-pktbuf-period-candidates). A
+   rebuild from a clean checkout takes as long.
 3. The full block synthesizes to 62,501 cells in the flow (48,359 without buffers and
    inverters) against a planned 45,000, and the floorplan adds about 9,000 tie cells, one per
    set pin of the asynchronous-reset flops. The reduced block is 12,731 cells against a planned
@@ -93,14 +94,15 @@ the last whose tool was run on a block; later commits change documents and recor
 4. The comment on the flow SDC's table of clock periods gives a cause (the generated clock's
    period read as 0) that was seen only through signoff's sdc check, which failed before the
    table and passes with it. A plain OpenSTA session read the period correctly either way. The
-   file is part of the start's key, so its wording waits for the next start.
-5. The setup bar is missed: 49% of the start's TNS is left on the reduced block at 1150 ps,
-   46.5% on the 1000 ps study start and 48% on the full-size rehearsal, against 30%. Giving every
-   cell of the path its sizes and unloading it through the other loads (design review R24) took
-   the reduced block from 63% and 68%. On the study start the pass ends with no accepted
-   candidate left, and the master's pi model still reads slower than the timer's reduction
-   (R25), which rejects small gains. On the full block the pass ran out of time after 10 commits
-   (known issue 11). Pin swapping, logic restructuring and useful skew are not built.
+   file is part of the frozen start's key, so its wording stays.
+5. The setup bar is missed: 87% of the start's TNS is left on the full-size start at 1420 ps,
+   49% on the reduced block at 1150 ps, 46.5% on the 1000 ps study start and 48% on the
+   weakened 1480 ps rehearsal route, against 30%. At full size the pass searches one endpoint at
+   a time, exhaustively, at about 9 s a trial, so the worst endpoint took all 30 minutes (181
+   trials, 4 commits) while its paths run in parallel through the deficit update and each edit
+   gained at most the gap to a path that avoids it (design review R28). On the reduced block the
+   pass ends with no accepted candidate left, and the master's pi model still reads slower than
+   the timer's reduction (R25). Pin swapping, logic restructuring and useful skew are not built.
 6. The Steiner estimator's fit is poor on short nets (median error 21% in capacitance and 67% in
    Elmore delay on the reduced block), because a fit through the origin ignores pin-access vias.
    Touched nets use only its ratios, so the error matters mostly for split and new nets.
@@ -112,29 +114,32 @@ the last whose tool was run on a block; later commits change documents and recor
 9. The engine proves setup_headroom from the hold need alone. A point whose smallest delay cell
    breaks setup is reported as no_gain, which counts as a failure of the run, not as a proof.
 10. CI takes the reduced block through the stock flow, the tool, the ECO route and the matched
-    reference, so it runs well over the 20 minutes aimed at (32 minutes at the last landing, 57
-    in the last rehearsal on a loaded machine).
-11. At full size the setup pass is too slow. On the 1480 ps rehearsal a fan-out query took 7.8 s
-    in the slow-corner worker (195 queries, 1,513 s of a 1,657 s pass) on a machine loaded to
-    about 20, against 0.8 s on the unrouted probe with the machine quiet, because a trial on the
-    deficit update re-times a cone that reaches most failing endpoints. The pass timed 156 trials
-    and committed 10 in 30 minutes. Measuring setup trials in the setup scenes alone was built and
-    dropped: with runners-up and projected trials, it could not keep the decisions of full
-    measurement, and it gave no measurable gain.
+    reference, so it runs well over the 20 minutes aimed at (36 minutes at the last landing, 48
+    in the last rehearsal beside full-size runs).
+11. At full size a setup trial is slow: a fan-out query took 7.2 s on average in the slow-corner
+    worker of the 1420 ps run (198 queries, 1,432 s of a 1,628 s pass), with two timer threads
+    a worker, because a trial on the deficit update re-times a cone that reaches most failing
+    endpoints (design review R26). Threads, the parallel-path bound and the unloading estimate
+    took an 8-minute probe on the rehearsal block from 2 to 4 commits; a bounded incremental
+    update is not built.
 12. The flow's optional repair after global placement is not part of the stock chain as set up,
     and is not run.
 13. A register's Vt step changes its clock pin capacitance by under 0.03 fF, and the other sinks
-    of its clock net are not timed again for that.
+    of its clock net are not timed again for that. The parallel-path bound never refuses such a
+    step, since it shifts the capture of every path.
 14. An input that fails an early check waits for the SDC check, which runs beside the others,
     before the tool exits with status 2 (up to about 50 s at full size).
 15. ORFS decides by file dates inside a start. The stage runner dates the repository's inputs
     back to 2000 before a stage runs, so an interrupted start resumes from its last finished
-    step, however the checkout was laid. A flow file rewritten during a run, even with the same
-    content, still makes its next target begin again from synthesis (seen at 1480 ps).
-16. A detailed route of the full block takes about 20 GB. The no-edit rerun was killed for
-    memory while an ECO route ran beside it, so the full-size targets are run one at a time. A
-    full reroute took 30% off the rehearsal block's TNS with no edit, so the bar against the
-    stock start and the counts against the no-edit rerun can pull apart.
-17. At full size the tool's setup prediction is optimistic by up to 13 ps (judged minus
-    predicted, rehearsal at 1480 ps), against 4 ps on the reduced block. The margins of known
-    issue 1 do not cover that yet.
+    step, however the checkout was laid (the 1420 ps start resumed from its tree step that way).
+    A flow file rewritten during a run, even with the same content, still makes its next target
+    begin again from synthesis (seen at 1480 ps).
+16. A detailed route of the full block takes 20 to 24 GB, so the full-size targets are run one
+    at a time. A full reroute took 4.4% off the 1420 ps start's TNS with no edit (30% on the
+    weakened 1480 ps route), so the bar against the stock start and the counts against the
+    no-edit rerun can pull apart.
+17. The parallel-path bound ignores the coupling through per-pin slews where a bounding path
+    reconverges with the edited one, so a refused candidate could have gained slightly more
+    than its bound. On the full-size run it refused none.
+18. The parallel-path bound is not applied to the runners-up timed again after a commit, and
+    the pass has no cap on trials per choice (design review R28).
