@@ -505,9 +505,10 @@ the full-size start and of the tool at 1420 ps). The rerun moved hold slack by -
 1st percentile (slow corner; -9.4 ps at the fast corner) and setup slack by -7.7 ps (fast
 corner), and the prediction error's 1st percentiles were -1.9 ps for hold and -2.3 ps for setup,
 with a spread of 4.2 ps for setup. Rounded up to whole picoseconds, that derives a hold margin of
-12 ps, a setup guard of 10 ps and a worsening tolerance of 5 ps. The tool's defaults are still
-5 ps each: the full-size run above was made with them, and the derived hold margin and setup
-guard have not yet been run on either block.
+12 ps, a setup guard of 10 ps and a worsening tolerance of 5 ps. The packet buffer's
+configuration sets them, for both of its sizes; the tool's defaults stay at 5 ps for a block
+with no measurement of its own. The full-size run above was made with 5 ps, before they were
+derived.
 
 The reduced block gave the first measurement (run record of the reduced packet buffer at
 1150 ps): a full reroute moved hold slack at the fast corner by -3.7 ps at the 5th percentile and

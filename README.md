@@ -57,8 +57,8 @@ threads of every flow and route step (the machine's cores by default).
 
 Figures come from the run records in runs/, each of which names its commit. The full-size start
 is frozen at 1420 ps (commit c1530d0). The full-size tool run used the engine of commit 53c0219,
-run from d8cf56e; the later commits change the route script's thread count (761977d), documents
-and records only.
+run from d8cf56e. Later commits change the route script's thread count (761977d), set the
+derived margins in the packet buffer's configuration (d0fd83c), and change documents and records.
 
 | item | state |
 |---|---|
@@ -68,19 +68,19 @@ and records only.
 | full-size start at 1420 ps (runs/2026-12-23-pktbuf-full-1420ps-start, frozen at commit c1530d0) | slow-corner WNS -133.3 ps (9.4% of the period, in the window), TNS -46,146.8 ps, 459 failing endpoints a mode; hold, slew, capacitance and fanout clean; 0 router violations; 80,406 cells at 66.0% |
 | full-size no-edit rerun and noise (same record) | WNS -130.4 ps, TNS -44,125.8 ps; hold noise -9.9 ps at the 1st percentile, setup -7.7 ps |
 | full-size tool run at 1420 ps (runs/2026-12-23-pktbuf-full-1420ps-teco, engine of commit 53c0219) | 9 of 11 bars met (tool time 28.9 minutes); setup missed, 87% of the start's TNS left after 4 commits on one endpoint; prediction error -2.3 to +4.0 ps |
-| margins derived from the full-size figures (doc/spec.rst, Margins) | hold 12 ps, setup guard 10 ps, worsening 5 ps; not yet run (known issue 1) |
+| margins derived from the full-size figures (doc/spec.rst, Margins) | hold 12 ps, setup guard 10 ps, worsening 5 ps; set for the packet buffer, not yet run at full size (known issue 1) |
 | full-size tool chain, rehearsed on a weakened 1480 ps route (runs/2026-12-22-pktbuf-full-1480ps-rehearsal, commit 610b09e) | 9 of 11 bars met (tool time 29.0 minutes); setup missed, 48% of the start's TNS left; prediction error -13.0 to +3.9 ps for setup; rerun noise -10.6 ps at the 1st percentile of hold |
 | testbench | 8 of 8 runs pass on both configurations |
 | planted faults | 3 drawn (legalizer, acceptance rule, block constraints); caught in CI |
 
 ## Known issues
 
-1. The tool's margins (hold margin, setup guard, worsening tolerance) are still 5 ps each. The
-   specification derives 12 ps, 10 ps and 5 ps from the full-size start's reroute noise (hold
-   -9.9 ps and setup -7.7 ps at the 1st percentile) and the full-size run's prediction error
-   (-1.9 ps hold, -2.3 ps setup at the 1st percentile), but neither block has been run with them,
-   so the defaults were left unchanged and the full-size run used 5 ps. A 5 ps hold margin covers
-   the 5th percentile of that hold noise (-7.2 ps) only in part.
+1. The margins derived from the full-size figures (hold margin 12 ps, setup guard 10 ps,
+   worsening tolerance 5 ps; doc/spec.rst, Margins) are set in the packet buffer's configuration
+   since commit d0fd83c, but the recorded full-size run used 5 ps each, and no full-size run has
+   been made with them. On the reduced block they have run only in CI's chain. A 5 ps hold
+   margin does not cover the 5th percentile of the full-size start's reroute hold noise
+   (-7.2 ps).
 2. The full-size start took about 8 hours of flow (4.9 in the tree step's repair on 5 cores
    beside other flows, 2.5 in global routing with its repair), and where the tree step's repair
    stops is not smooth in the period: -34.3 ps at 1480 ps, -201 ps at 1400 ps and -98.6 ps at
