@@ -44,10 +44,11 @@ runs tests/ci.py, the command CI runs through .ci/run. It runs the unit tests, t
 and its self-test, the testbench on both configurations, the reduced block through the stock
 flow and the judge, the workers' start-up figures against fresh OpenSTA sessions, the tool, the
 ECO route, the matched reference and the bars, and the planted faults, side by side where their
-inputs allow, and prints its wall time. A rehearsal of commit 53c0219 (the last engine change)
-on a clean clone with an empty HOME passed every step in 48 minutes on this machine, with
-`CORES=4` beside a full-size flow and the tool's full-size probes; the tool's chain on the
-reduced block took 20.5 minutes of that. The landing before gave 36 minutes in CI itself.
+inputs allow, and prints its wall time. A rehearsal of commit d0fd83c (the derived margins; the
+engine is that of 53c0219) on a clean clone with an empty HOME passed every step in 54.5 minutes
+on this machine with `CORES=4`: the reduced flow took 32.1 minutes and the tool's chain 22.4.
+The reduced block then met every bar that CI holds it to, with 49% of its setup TNS left. The
+landing before gave 36 minutes in CI itself.
 
 The full-size targets are run without `-j`: a detailed route of the full block takes about
 20 to 24 GB, and two side by side with the flows ran the machine out of memory. `CORES` sets the
@@ -78,7 +79,8 @@ derived margins in the packet buffer's configuration (d0fd83c), and change docum
 1. The margins derived from the full-size figures (hold margin 12 ps, setup guard 10 ps,
    worsening tolerance 5 ps; doc/spec.rst, Margins) are set in the packet buffer's configuration
    since commit d0fd83c, but the recorded full-size run used 5 ps each, and no full-size run has
-   been made with them. On the reduced block they have run only in CI's chain. A 5 ps hold
+   been made with them. On the reduced block, a CI rehearsal of d0fd83c met every bar that CI
+   holds it to with them. A 5 ps hold
    margin does not cover the 5th percentile of the full-size start's reroute hold noise
    (-7.2 ps).
 2. The full-size start took about 8 hours of flow (4.9 in the tree step's repair on 5 cores
@@ -114,8 +116,8 @@ derived margins in the packet buffer's configuration (d0fd83c), and change docum
 9. The engine proves setup_headroom from the hold need alone. A point whose smallest delay cell
    breaks setup is reported as no_gain, which counts as a failure of the run, not as a proof.
 10. CI takes the reduced block through the stock flow, the tool, the ECO route and the matched
-    reference, so it runs well over the 20 minutes aimed at (36 minutes at the last landing, 48
-    in the last rehearsal beside full-size runs).
+    reference, so it runs well over the 20 minutes aimed at (36 minutes at the last landing, 54.5
+    in the last rehearsal).
 11. At full size a setup trial is slow: a fan-out query took 7.2 s on average in the slow-corner
     worker of the 1420 ps run (198 queries, 1,432 s of a 1,628 s pass), with two timer threads
     a worker, because a trial on the deficit update re-times a cone that reaches most failing
