@@ -3,9 +3,19 @@ PYTHON ?= python3
 
 FLOW_DIR := tests/cases/pktbuf/flow
 RTL_LIST := tests/cases/pktbuf/rtl/files.f
-# periods.tcl is left out of the key: the flow takes its period from INGRESS_PERIOD_PS alone
+BLOCKS := pktbuf_full pktbuf_small
+# periods.tcl is left out of the key: the flow takes its period from INGRESS_PERIOD_PS alone.
+# Each block's key also leaves out the files named after the other blocks, so that the reduced
+# block's own settings can change without sending the full block back to synthesis.
 FLOW_INPUTS := $(filter-out $(FLOW_DIR)/periods.tcl,$(sort $(wildcard $(FLOW_DIR)/*))) flow/orfs.sh
+other_blocks = $(filter-out $(1),$(BLOCKS))
+own_flow_inputs = $(filter-out $(foreach other,$(call other_blocks,$(1)),$(FLOW_DIR)/$(other).mk),$(FLOW_INPUTS))
+own_rtl_excludes = $(foreach other,$(call other_blocks,$(1)),--exclude tests/cases/pktbuf/rtl/$(other).sv)
 ORFS_TARGETS := synth floorplan place cts route finish
+
+# SDC helpers of the installed signoff, which the flow, the tool and the judge's scripts source
+SIGNOFF_SDC_TCL ?= $(if $(shell command -v signoff),$(abspath $(dir $(realpath $(shell command -v signoff)))../sdc.tcl))
+export SIGNOFF_SDC_TCL
 
 # Ingress periods in ps; PERIOD overrides either block for a trial
 period_in_list = $(shell sed -n 's/.*$(1) \([0-9][0-9]*\).*/\1/p' $(FLOW_DIR)/periods.tcl)
@@ -24,7 +34,7 @@ all: pktbuf_small-spef
 define start_rule
 $(2)-start:
 	$(PYTHON) flow/stage.py --block $(2) --stage start-p$(call period,$(1)) \
-	  $(addprefix --input ,$(FLOW_INPUTS)) --input-list $(RTL_LIST) \
+	  $(addprefix --input ,$(call own_flow_inputs,$(1))) --input-list $(RTL_LIST) $(call own_rtl_excludes,$(1)) \
 	  --env BLOCK=$(1) --env INGRESS_PERIOD_PS=$(call period,$(1)) \
 	  --output 'results/asap7/$(1)/base/[1-6]_*.odb' --output 'results/asap7/$(1)/base/6_final.*' \
 	  -- flow/orfs.sh $(1) {out} $(ORFS_TARGETS)

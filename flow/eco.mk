@@ -2,8 +2,7 @@
 # Included by the Makefile. $(1) design, $(2) build folder. Each stage is cached by content.
 TECO_MINUTES ?= 30
 TECO_SOURCES := $(sort $(wildcard teco/*.py teco/tcl/*))
-JUDGE_INPUTS := flow/judge.sh flow/sta_table.py flow/asap7_libs.py $(wildcard signoff/*.toml) \
-  tests/cases/pktbuf/design.json tests/cases/pktbuf/design_small.json \
+JUDGE_INPUTS := flow/judge.sh flow/sta_table.py flow/asap7_libs.py \
   $(wildcard tests/cases/pktbuf/flow/*.sdc) $(wildcard tests/cases/pktbuf/sim/*.v)
 ROUTE_INPUTS := flow/eco_route.tcl teco/tcl/eco.tcl
 
@@ -12,10 +11,11 @@ $(2)_P = $(call period,$(1))
 $(2)_START = build/$(2)/start-p$$($(2)_P)/results/asap7/$(1)/base/6_final.odb
 $(2)_SPEF = build/$(2)/spef-p$$($(2)_P)
 $(2)_SIGNOFF = signoff/$(2).toml
+$(2)_JUDGE_INPUTS = $(JUDGE_INPUTS) signoff/$(2).toml signoff/$(2).limits.toml $$(DESIGN_JSON_$(2))
 
 $(2)-judge-start: $(2)-spef
 	$(PYTHON) flow/stage.py --block $(2) --stage judge-start-p$$($(2)_P) \
-	  --input $$($(2)_START) $(addprefix --input ,$(JUDGE_INPUTS)) \
+	  --input $$($(2)_START) $$(addprefix --input ,$$($(2)_JUDGE_INPUTS)) \
 	  --env JUDGE_START_RUN=start-p$$($(2)_P) --output signoff/report.json --output sta/table.json \
 	  -- flow/judge.sh $$($(2)_SIGNOFF) $$($(2)_START) {out} --start
 
@@ -28,7 +28,7 @@ $(2)-rerun: $(2)-start
 
 $(2)-judge-rerun: $(2)-rerun $(2)-judge-start
 	$(PYTHON) flow/stage.py --block $(2) --stage judge-rerun-p$$($(2)_P) \
-	  --input build/$(2)/rerun-p$$($(2)_P)/rerun.odb $(addprefix --input ,$(JUDGE_INPUTS)) --input flow/noise.py \
+	  --input build/$(2)/rerun-p$$($(2)_P)/rerun.odb $$(addprefix --input ,$$($(2)_JUDGE_INPUTS)) --input flow/noise.py \
 	  --env JUDGE_START_RUN=start-p$$($(2)_P) --output signoff/report.json --output sta/table.json --output noise.json \
 	  -- sh -c 'flow/judge.sh $$($(2)_SIGNOFF) build/$(2)/rerun-p$$($(2)_P)/rerun.odb {out} && \
 	    $(PYTHON) flow/noise.py build/$(2)/judge-start-p$$($(2)_P)/sta {out}/sta --json {out}/noise.json | tee {out}/noise.txt'
@@ -62,13 +62,13 @@ $(2)-reference: $(2)-eco
 
 $(2)-judge-eco: $(2)-eco
 	$(PYTHON) flow/stage.py --block $(2) --stage judge-eco-p$$($(2)_P) \
-	  --input build/$(2)/eco-p$$($(2)_P)/eco.odb $(addprefix --input ,$(JUDGE_INPUTS)) \
+	  --input build/$(2)/eco-p$$($(2)_P)/eco.odb $$(addprefix --input ,$$($(2)_JUDGE_INPUTS)) \
 	  --env JUDGE_START_RUN=start-p$$($(2)_P) --output signoff/report.json --output sta/table.json \
 	  -- flow/judge.sh $$($(2)_SIGNOFF) build/$(2)/eco-p$$($(2)_P)/eco.odb {out}
 
 $(2)-judge-reference: $(2)-reference
 	$(PYTHON) flow/stage.py --block $(2) --stage judge-reference-p$$($(2)_P) \
-	  --input build/$(2)/reference-p$$($(2)_P)/reference.odb $(addprefix --input ,$(JUDGE_INPUTS)) \
+	  --input build/$(2)/reference-p$$($(2)_P)/reference.odb $$(addprefix --input ,$$($(2)_JUDGE_INPUTS)) \
 	  --env JUDGE_START_RUN=start-p$$($(2)_P) --output signoff/report.json --output sta/table.json \
 	  -- flow/judge.sh $$($(2)_SIGNOFF) build/$(2)/reference-p$$($(2)_P)/reference.odb {out}
 
@@ -80,6 +80,9 @@ $(2)-bars: $(2)-judge-start $(2)-judge-eco $(2)-judge-reference
 	  --teco build/$(2)/teco-p$$($(2)_P)/out/report.json --minutes 30 \
 	  --binding '$$(BINDING_$(2))' --out build/$(2)/bars-p$$($(2)_P)
 endef
+
+DESIGN_JSON_pktbuf = tests/cases/pktbuf/design.json
+DESIGN_JSON_pktbuf_small = tests/cases/pktbuf/design_small.json
 
 # CI holds the reduced block to the bars that its size can show; setup is recorded
 BINDING_pktbuf_small ?= hold,max slew,max capacitance,legality,logic

@@ -3,7 +3,7 @@
 set -euo pipefail
 
 if [ $# -lt 3 ]; then
-  echo "usage: $0 BLOCK WORK_HOME TARGET... (environment: INGRESS_PERIOD_PS, CORES, PKTBUF_RTL)" >&2
+  echo "usage: $0 BLOCK WORK_HOME TARGET... (environment: INGRESS_PERIOD_PS, SIGNOFF_SDC_TCL, CORES, PKTBUF_RTL)" >&2
   exit 2
 fi
 block=$1
@@ -14,6 +14,7 @@ root=$(cd "$(dirname "$0")/.." && pwd)
 config=$root/tests/cases/pktbuf/flow/config.mk
 : "${FLOW_HOME:?FLOW_HOME is not set}"
 : "${INGRESS_PERIOD_PS:?INGRESS_PERIOD_PS is not set}"
+: "${SIGNOFF_SDC_TCL:?SIGNOFF_SDC_TCL is not set (the Makefile takes it from the installed signoff)}"
 export TMPDIR=/tmp
 
 mkdir -p "$work_home"

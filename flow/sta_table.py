@@ -24,7 +24,6 @@ proc read_parasitics {} {
   sta::set_path_divider /
 }
 read_parasitics
-source /opt/signoff/sdc.tcl
 set ::clock_tree_built 1
 set ::env(SIGNOFF_MODE) {MODE}
 set ::env(SIGNOFF_CORNER) {CORNER}

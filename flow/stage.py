@@ -45,13 +45,16 @@ def relative(path):
     return path
 
 
-def collect_inputs(files, lists):
+def collect_inputs(files, lists, excludes=()):
     paths = list(files)
     for file_list in lists:
         paths.append(file_list)
         paths.extend(read_list(file_list))
+    left_out = {relative(path) for path in excludes}
     inputs = {}
     for path in paths:
+        if relative(path) in left_out:
+            continue
         if not Path(path).is_file():
             raise SystemExit(f"stage: input {path} is missing")
         inputs[relative(path)] = file_digest(path)
@@ -101,7 +104,7 @@ def utc_now():
 
 def run(args):
     environment = dict(item.split("=", 1) for item in args.env)
-    inputs = collect_inputs(args.input, args.input_list)
+    inputs = collect_inputs(args.input, args.input_list, args.exclude)
     command = args.command
     key = stage_key(inputs, command, environment)
 
@@ -158,6 +161,8 @@ def main():
     parser.add_argument("--input", action="append", default=[], help="input file")
     parser.add_argument("--input-list", action="append", default=[],
                         help="file list whose entries are inputs too")
+    parser.add_argument("--exclude", action="append", default=[],
+                        help="file that a list names but the key leaves out")
     parser.add_argument("--env", action="append", default=[], help="NAME=VALUE, part of the key")
     parser.add_argument("--output", action="append", default=[],
                         help="glob under the stage folder that must exist afterwards")

@@ -10,6 +10,12 @@ ROOT = Path(__file__).resolve().parent.parent
 LISTS = sorted((ROOT / "freeze").glob("*.sha256"))
 FROZEN = {
     "pktbuf": ["tests/cases/pktbuf/rtl", "tests/cases/pktbuf/flow"],
+    "pktbuf_small": ["tests/cases/pktbuf/rtl", "tests/cases/pktbuf/flow"],
+}
+# Each block's list leaves out the other block's own top and settings
+LEFT_OUT = {
+    "pktbuf": ["tests/cases/pktbuf/rtl/pktbuf_small.sv", "tests/cases/pktbuf/flow/pktbuf_small.mk"],
+    "pktbuf_small": ["tests/cases/pktbuf/rtl/pktbuf_full.sv", "tests/cases/pktbuf/flow/pktbuf_full.mk"],
 }
 
 
@@ -25,7 +31,8 @@ def frozen_files(root, block):
             files += sorted(p for p in path.rglob("*") if p.is_file())
         elif path.exists():
             files.append(path)
-    return files
+    left_out = {root / name for name in LEFT_OUT.get(block, [])}
+    return [path for path in files if path not in left_out]
 
 
 def write(root, block):

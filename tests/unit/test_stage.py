@@ -47,3 +47,19 @@ def test_a_date_only_rewrite_no_longer_reruns_a_make_based_step(tmp_path):
     stage.settle_dates({"src.v": "digest"})
     current = subprocess.run(["make", "-q", "-C", str(tmp_path)])
     assert current.returncode == 0
+
+
+def test_an_excluded_list_entry_leaves_the_key(tmp_path):
+    stage = load_stage(tmp_path)
+    (tmp_path / "rtl").mkdir()
+    for name in ("core.sv", "full.sv", "small.sv"):
+        (tmp_path / "rtl" / name).write_text(f"// {name}\n")
+    (tmp_path / "rtl" / "files.f").write_text("core.sv\nfull.sv\nsmall.sv\n")
+    listing = str(tmp_path / "rtl" / "files.f")
+    excluded = [str(tmp_path / "rtl" / "small.sv")]
+    before = stage.collect_inputs([], [listing], excluded)
+    assert "rtl/small.sv" not in before and "rtl/full.sv" in before
+    (tmp_path / "rtl" / "small.sv").write_text("// changed\n")
+    assert stage.collect_inputs([], [listing], excluded) == before
+    (tmp_path / "rtl" / "full.sv").write_text("// changed\n")
+    assert stage.collect_inputs([], [listing], excluded) != before

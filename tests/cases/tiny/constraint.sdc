@@ -1,5 +1,10 @@
 # Times in ps, capacitance in fF
-source /opt/signoff/sdc.tcl
+if {[info commands at_mean_arrival] eq ""} {
+  if {![info exists ::env(SIGNOFF_SDC_TCL)] || ![file readable $::env(SIGNOFF_SDC_TCL)]} {
+    error "constraint.sdc: at_mean_arrival is undefined and SIGNOFF_SDC_TCL does not name signoff's sdc.tcl"
+  }
+  source $::env(SIGNOFF_SDC_TCL)
+}
 
 # CLOCK
 set period 950

@@ -46,12 +46,8 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 # take a further share of the rows, and 58 leaves the standard cells about 65% of the free area.
 export CORE_UTILIZATION = 58
 export CORE_MARGIN = 2
-ifeq ($(BLOCK),pktbuf_small)
-# The 42 um SRAM needs a core taller than the square one for this area
-export CORE_ASPECT_RATIO = 1.6
-else
-export CORE_ASPECT_RATIO = 1
-endif
+# Core shape and SRAM slots are each block's own
+include $(PKTBUF_FLOW)/$(BLOCK).mk
 export MACRO_PLACEMENT_TCL = $(PKTBUF_FLOW)/macro_place.tcl
 export MACRO_PLACE_HALO = 2 2
 export MACRO_ROWS_HALO_X = 2

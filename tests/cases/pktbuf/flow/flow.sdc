@@ -81,8 +81,15 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4 [all_outputs]
 
 # PORT BUDGETS
-# Budgets count from the registers' mean clock arrival, which exists once the tree is built
-source /opt/signoff/sdc.tcl
+# Budgets count from the registers' mean clock arrival, which exists once the tree is built.
+# signoff loads its helpers before the SDC. Every other reader names them in SIGNOFF_SDC_TCL,
+# which the Makefile sets from the installed signoff.
+if {[info commands at_mean_arrival] eq ""} {
+  if {![info exists ::env(SIGNOFF_SDC_TCL)] || ![file readable $::env(SIGNOFF_SDC_TCL)]} {
+    error "flow.sdc: at_mean_arrival is undefined and SIGNOFF_SDC_TCL does not name signoff's sdc.tcl"
+  }
+  source $::env(SIGNOFF_SDC_TCL)
+}
 
 set ingress_in [get_ports {ing_valid ing_sop ing_eop ing_data[*] ing_bytes[*]}]
 set ingress_out [get_ports ing_ready]

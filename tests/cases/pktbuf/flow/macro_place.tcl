@@ -1,22 +1,11 @@
 # SLOTS
-# Centers as fractions of the core, big SRAMs first. The SRAMs stand inside the core so that their
-# halos cut the rows into short segments. Their pins are on the left edge, so the left half is
-# mirrored and every pin edge faces the middle of the block.
-set slots {
-  pktbuf_full {
-    fakeram7_256x32 {
-      {0.14 0.22} {0.38 0.22} {0.62 0.22} {0.86 0.22}
-      {0.14 0.78} {0.38 0.78} {0.62 0.78} {0.86 0.78}
-    }
-    fakeram7_64x21 {
-      {0.20 0.50} {0.40 0.50} {0.60 0.50} {0.80 0.50}
-    }
-  }
-  pktbuf_small {
-    fakeram7_256x32 {{0.30 0.50}}
-    fakeram7_64x21 {{0.70 0.50}}
-  }
+# Each block's .mk gives the SRAM centers as fractions of the core, big SRAMs first. The SRAMs
+# stand inside the core so that their halos cut the rows into short segments. Their pins are on
+# the left edge, so the left half is mirrored and every pin edge faces the middle of the block.
+if {![info exists ::env(PKTBUF_MACRO_SLOTS)]} {
+  error "macro_place: PKTBUF_MACRO_SLOTS is not set for [current_design]"
 }
+set slots $::env(PKTBUF_MACRO_SLOTS)
 
 set block [ord::get_db_block]
 set micron [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -27,7 +16,7 @@ set core_width [expr {[$core dx] / double($micron)}]
 set core_height [expr {[$core dy] / double($micron)}]
 
 # PLACEMENT
-dict for {master centers} [dict get $slots [current_design]] {
+dict for {master centers} $slots {
   set insts [lsort -dictionary [lmap inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne $master} continue
     $inst getName
