@@ -7,7 +7,7 @@ import time
 import traceback
 from pathlib import Path
 
-from teco import checks, config as config_io, report
+from teco import __version__, checks, config as config_io, report
 from teco.config import InputError
 
 
@@ -22,6 +22,7 @@ class Parser(argparse.ArgumentParser):
 
 def parser():
     top = Parser(prog="python3 -m teco", description="Post-route timing ECO for ASAP7 blocks")
+    top.add_argument("--version", action="version", version=f"teco {__version__}")
     commands = top.add_subparsers(dest="command", required=True, parser_class=Parser)
     run = commands.add_parser("run", help="repair a block and write the change list, ECO DEF and report")
     run.add_argument("config")

@@ -1,5 +1,7 @@
 import json
 
+from teco import __version__
+
 VERSION = 1
 SUMMARY_FIELDS = ("wns_ps", "tns_ps", "setup_violations", "hold_violations", "slew_violations", "cap_violations",
                   "fanout_violations")
@@ -44,6 +46,7 @@ def build(engine, seconds, estimator):
     edits["by_pass"] = {name: dict(counts) for name, counts in engine.pass_counts.items()}
     return {
         "version": VERSION,
+        "tool_version": __version__,
         "seconds": {"total": round(seconds.get("total", 0.0), 2),
                     **{name: round(seconds.get(name, 0.0), 2) for name in PASS_NAMES}},
         "scenes": scenes,
@@ -70,7 +73,7 @@ def write_json(report, path):
 
 
 def text(report):
-    lines = ["teco report", ""]
+    lines = [f"teco {report.get('tool_version', __version__)} report", ""]
 
     # SCENES
     lines.append(f"{'scene':20s} {'':6s} {'WNS ps':>9s} {'TNS ps':>11s} {'setup':>6s} {'hold':>6s} "
