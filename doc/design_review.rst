@@ -3,7 +3,8 @@ Design review of teco
 =====================
 
 The plan was reviewed by reading it against the requirements, and a second reading added R12 to
-R15. Every finding below is in the design as it stands. A row whose covering run has not been
+R15. The setup pass by batches was read the same way, which gave R29 to R33. Every finding below is
+in the design as it stands. A row whose covering run has not been
 made says so.
 
 .. list-table::
@@ -256,7 +257,55 @@ made says so.
        gained at most the 0.6 to 4 ps gap to a path that avoids it, and after a commit the
        runners-up timed again gained nothing. The parallel-path bound refused none, since every
        candidate sits on the worst path and no avoiding path was within 0.5 ps.
-     - None yet. Next: a cap on trials per choice with candidates ordered by stage delay, the
-       bound read again for the runners-up after a commit, and a share of the budget per
-       endpoint.
-     - The full-size run at 1420 ps (run record of the tool at 1420 ps)
+     - The setup pass now works on batches of cells chosen from one survey of the failing cone
+       (R29 to R33 below), and the per-path search that follows times its candidates slowest
+       stage first, at most 12 for one choice and 24 for one endpoint.
+     - The full-size run at 1420 ps (run record of the tool at 1420 ps); the batch pass at full
+       size (run record of the batch setup pass at 1420 ps)
+   * - R29
+     - high
+     - The hold reservation was sized from the start's hold slacks. On the packet buffer every
+       hold endpoint starts above the 12 ps margin (worst 12.3 ps at FF), so it reserved nothing,
+       and every batch that made hold debt would then have been cut back for area.
+     - The survey predicts the debt from each cone cell's hold slack against the fast-corner
+       delay its step removes; the reservation is that debt in delay cells plus a floor of one
+       cell for every hundred cone cells, estimated again after every batch.
+     - ``test_batch_pass.py::test_start_above_the_margin_gets_a_reservation_before_any_batch``,
+       ``test_batch_rule.py`` reservation tests; the batch pass at full size
+   * - R30
+     - high
+     - Counter bit k: the long path from bit 0 through the carry chain fails at the slow corner,
+       the short path from Q_k through XOR_k to D_k sits just above the margin at the fast
+       corner. Dropping every member in D_k's fan-in would drop the carry chain, which is the
+       fan-in of every higher bit.
+     - Where a hold endpoint has no repair, only the members on its short paths below the
+       margin leave the batch.
+     - ``test_batch_pass.py::test_counter_keeps_its_carry_steps_and_drops_only_the_xor_without_room``,
+       ``test_counter_xor_step_is_repaired_where_there_is_room``
+   * - R31
+     - high
+     - Debt accepted against a repair that the hold pass might refuse later: a later batch can
+       fill the gap where the delay cell was to go, and the timing counted on was not that of a
+       legal placement.
+     - The batch's hold repairs are legalized and timed inside its own transaction, and the
+       batch commits or undoes with them.
+     - ``test_batch_pass.py::test_batch_whose_repair_has_no_room_loses_only_its_short_path_member``;
+       hold after reroute in the batch pass at full size
+   * - R32
+     - high
+     - Decaps counted as free space could stay under moved cells, since the database's filler
+       removal keeps CLASS CORE masters such as DECAPx.
+     - No fault of the design: workers, replay and the ECO route remove every master that
+       matches the block's filler globs (FILLER*, DECAP*), and the ECO route fills again.
+     - ``test_replay.py``, ``test_legal_in_database.py``; signoff's placement check on every
+       ECO result
+   * - R33
+     - medium
+     - A refused batch of 1,024 with one culprit costs 1 + 2 log2(128) = 15 re-times by halving,
+       most of the Vt allowance.
+     - A refused batch first loses the members named by the endpoints that broke the rule (its
+       fan-in and the loads of its nets) and is timed once more; it is halved only if still
+       refused, or where the culprits name every member. Batches hold at most 512 Vt or 64 size
+       steps, and re-times are counted per step.
+     - ``test_batch_rule.py`` drop-then-split tests; re-times per step in the batch pass at full
+       size

@@ -25,7 +25,8 @@ configuration names every input. A relative path counts from the configuration f
    * - ``liberty.<corner>``
      - list of Liberty files of one corner, every Vt flavor and every macro
    * - ``lef``
-     - technology and cell LEF files, used for pin-shape identity
+     - technology and cell LEF files the database was built from; checked to exist, while pin
+       shapes are read from the database's own masters
    * - ``spef.<corner>``
      - SPEF of the start at that corner
    * - ``sdc.<mode>``
@@ -188,8 +189,8 @@ The dump is one JSON object. Places and sizes are in DBU, lengths in um, capacit
      "ports": [{"name": P, "dir": "INPUT", "x": X, "y": Y}]}
 
 A port appears in a net's pins with ``"inst": null`` and the port name as ``pin``. A pin's place
-is the centre of its first shape's box. ``halo`` is the macro's placement halo, and the flow's
-halo when the database has none.
+is the centre of its first shape's box. ``halo`` is the macro's placement halo in the database,
+or null. The packet buffer's SRAMs have none, and the flow cuts their rows 2 um clear of them.
 
 Outputs
 =======
@@ -386,9 +387,108 @@ resizes and buffers, which are timed only when no step is accepted; on the reduc
      - delay cell on the endpoint pin, delay cell on a branch that carries only short paths, Vt
        swap toward RVT or downsize on cells that only short paths use
 
-Hold has a zero bar, so before the setup pass the engine estimates from the hold slacks how many
-delay cells hold will need, and sets their area and a third of the time budget aside. The setup
-pass stops once its predicted setup-corner TNS is at most 20% of the start's in every mode.
+Hold has a zero bar, so before the setup pass the engine estimates how many delay cells hold will
+need, and sets their area and a third of the time budget aside. The setup pass stops once its
+predicted setup-corner TNS is at most 20% of the start's in every mode.
+
+Setup pass by batches
+---------------------
+
+The first full-size run showed that a search of one cell at a time cannot reach the setup bar:
+the failing endpoints sit behind many near-equal parallel paths, so one cell gains only the gap
+to the next path, and thirty minutes held 181 trials. The setup pass therefore works on batches
+of cells chosen from one timing state. A batch is one transaction. Its members are planned and
+legalized in order, each against the placement that the earlier members left, and a member
+without room is left out. The batch is then timed over every endpoint of every scene, and
+committed whole or undone whole. The pass runs in four steps, once, in the first round.
+
+1. Survey. The setup-corner workers name every cell output whose worst setup slack is below the
+   setup guard. That set is the failing cone. Each cone cell then gets its worst slack over both
+   modes, its stage delay (output arrival less the latest data input's, or the clock pin's for a
+   register), input slew, load, the hold slack at its output at the hold corners, its stage delay
+   at the fast corner, and the number of endpoints below zero behind it, counted through cone cells
+   from each such endpoint back to the registers. The capturing register of an endpoint below
+   zero joins the cone by its data pin, with the endpoint's slack, since a faster flavor shortens
+   its setup time even where its own output has room. The survey counts the cone by Vt flavor and
+   by size steps left, and times a what-if in which every cone cell that can take a Vt step takes
+   one. The what-if gives the TNS of each scene, the hold endpoints it would take below the
+   margin, and each cell's share of fast-corner delay removed by its step. It is then undone, and
+   the report gives the TNS drift after the undo.
+2. Vt batches. Cone cells whose slack lies in a window at the worst end take one Vt step toward
+   SLVT, up to 512 cells a batch, worst first. The window starts at the worst quarter of the range
+   from the worst slack up to zero and widens by a quarter after each accepted batch. Cells between
+   zero and the guard are left out, since their steps cannot gain the TNS that the batch rule asks
+   for; on the full-size start they made every batch of the last window refuse for no gain. A step
+   is taken only where the faster flavor has the same width and pin shapes, so it touches no net
+   and moves no cell. Registers take steps too. A cell that was in an accepted batch may step
+   again once the window reaches it. Once the last window is done, the windows are swept once
+   more from the slacks of now, so that members dropped for another member's culprit are tried
+   again; members left at the smallest batch size stay out. On the full-size start two batches
+   were refused for a WNS that fell 0.02 ps while they gained 234 and 46 ps of TNS, and their
+   drops took out 691 members.
+3. Size batches. Cone cells below zero, ranked by stage delay times the failing endpoints behind
+   them, take one size step up, 64 cells a batch. A larger cell loads its drivers, so a cell is
+   left out where the loss it makes upstream exceeds its own stage delay times the endpoints
+   behind it, which is more than its step can gain. The loss counts, for each input, the rise of
+   the net's capacitance as a share of it, times the driver's stage delay and the failing
+   endpoints behind the driver. On the full-size start one such cell cost 794 ps of TNS over 756
+   endpoints, and a batch with it in needed seven re-times to find it. The step ends after two
+   size batches in a row from which nothing is accepted: on the full-size start most halves of
+   eight gained exactly nothing, since the endpoints behind them keep other paths as slow.
+4. Per-path search. The search of one endpoint at a time (Setup candidates) takes what is left of
+   the setup time. Its candidates are timed slowest stage first, at most 12 for one choice and 24
+   for one endpoint.
+
+A batch is accepted when, in every scene:
+
+* setup TNS does not grow and setup WNS does not fall;
+* no slew, capacitance or fanout violation appears or grows;
+* no setup endpoint at or above the setup guard falls below it;
+* no setup endpoint below the guard falls more than the worsening tolerance below its start slack;
+* no hold endpoint at or above the hold margin falls below it, none below it falls more than the
+  worsening tolerance below its start slack, and hold TNS does not grow;
+
+and the batch gains at least 0.5 ps of setup TNS, averaged over the setup scenes, within the area
+left to the setup pass. The rule is stricter than a single edit's: an endpoint passing the guard
+may not enter the guard band. A batch timed this way needs no cone. At full size a batch's fan-out
+reaches most failing endpoints anyway, and reading every endpoint's slack costs less than tracing
+the cones of thousands of pins.
+
+A refused batch first loses the members in the fan-in of the endpoints that broke the rule (for
+a pin over a limit, the members on its net and in its fan-in), and is timed once more. Only if it
+is still refused is it split in halves, each timed, down to a batch of eight, whose members are
+left to the per-path search. Where the culprits name every member, the batch goes straight to the
+split. A member counts as named when it lies in the fan-in or loads one of its nets, since a faster
+flavor's larger input pin slows the net's driver. One culprit among 512 members costs, after the
+batch's first timing, 1 + 2 log2(512/8) = 13 more re-times. The Vt batches may use 20 re-times and
+the size batches 40, every timing counted, each also within the setup time. A size batch's nets
+first take their extracted reduction and the block is timed once more, which counts too
+(Setup candidates gives the reason).
+
+A faster flavor or a larger cell speeds the short paths through it too, so a batch can take hold
+endpoints below the margin. Their repair belongs to the batch. Once the batch is timed, each such
+endpoint gets a delay cell on a point of its short paths, nearest the endpoint first, where the
+point's setup slack in every setup scene less the guard is at least the
+slow-to-fast delay ratio that the survey measured (2.5 until measured), times the larger of the
+need and the delay cell's own delay. The delay cell is the smallest of the configured masters whose
+delay covers the need and 1 ps more, legalized in the open transaction, and the batch with its repairs is timed again, up to two rounds. Each repair's gain
+calibrates its master's delay. Where an endpoint has no such point, only the batch members on its
+short paths below the margin leave the batch, never its whole fan-in, since on a counter or a
+deficit register that fan-in is the failing carry chain itself, and the batch is built and timed
+again without them. Hold debt is never left to a later pass.
+
+The hold reservation is set from the survey, not only from the hold slacks of the start, which on
+the packet buffer are all above the margin. For each cone cell the hold slack at its output, less
+the fast-corner delay that its step removes, is compared with the margin. The shortfalls are summed
+and divided by the smallest delay cell's delay, rounded up. One cell for every hundred cone cells,
+rounded up, is added as a floor. The reservation is estimated again after every batch.
+
+The stop rule is checked before each batch and each endpoint: once the predicted setup-corner TNS
+of every mode is at most 20% of the start's, no further setup edit is made. A batch can pass the
+goal in one commit. The report gives each step's time, re-times, accepted, refused, dropped and
+split batches, every hold repair with its delay cell, displacement, the cells it pushed and
+whether its row segment ends at a macro's halo, and the standard-cell leakage at the typical
+corner before and after the run.
 
 Setup candidates
 ----------------

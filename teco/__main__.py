@@ -131,6 +131,7 @@ def discard(folder):
 def publish(staging, out):
     """Swap the finished folder in for any earlier output, in two renames."""
     old = None
+    staging.chmod(0o755)
     if out.exists():
         old = out.parent / f".{out.name}.old.{os.getpid()}"
         out.rename(old)

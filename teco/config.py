@@ -132,6 +132,9 @@ def load(path, minutes=None, jobs=None, out=None):
     margin_table = section(where, table, "margins", required=False)
     unknown_keys(f"{where} [margins]", margin_table, MARGIN_KEYS)
     margins = Margins(**{key: number(where, f"margins.{key}", value) for key, value in margin_table.items()})
+    for key in margin_table:
+        if getattr(margins, key) < 0:
+            raise InputError(f"{where}: margins.{key} must not be negative")
 
     if minutes is not None:
         values["minutes"] = float(minutes)
@@ -210,4 +213,7 @@ def files_of(where, key, value, folder):
 def one_file(where, key, value, folder):
     if not isinstance(value, str):
         raise InputError(f"{where}: {key} must be one path")
-    return files_of(where, key, value, folder)[0]
+    found = files_of(where, key, value, folder)
+    if len(found) > 1:
+        raise InputError(f"{where}: {key} {value} matches {len(found)} files, it must name one")
+    return found[0]

@@ -8,6 +8,7 @@ from dataclasses import dataclass, field
 from teco import changes
 from teco.spef import canonical
 from teco.accept import Acceptor, SceneState, cost, rank, tns, tns_growth
+from teco.setup_pass import SEARCH_TRIALS_PER_CHOICE, SEARCH_TRIALS_PER_ENDPOINT, SetupBatches
 
 # ASAP7 names: flavor suffix slow to fast, size family before the drive
 FLAVOR = re.compile(r"^(?P<base>.+)_ASAP7_75t_(?P<flavor>SL|R|L)$")
@@ -643,6 +644,13 @@ class Engine:
         self.bounded = 0
         self.estimated = 0
         self.settled = 0
+        self.batch_pass = None
+        self.search_seconds = 0.0
+        self.search_trials = 0
+        self.search_commits = 0
+        # Stage delay of each cell on the path being searched, which orders its trials
+        self.trial_order = {}
+        self.leakage = {}
 
     # LOG
     def log(self, text):
@@ -676,6 +684,7 @@ class Engine:
             self.master_restores = False
         self.port_loads()
         self.start_summary = self.refresh()
+        self.leakage["start"] = self.read_leakage()
         self.start_state = {scene: SceneState(dict(state.setup), dict(state.hold), dict(state.drv))
                             for scene, state in self.current.items()}
         self.endpoint_names = {name for state in self.current.values() for name in (*state.setup, *state.hold)}
@@ -726,8 +735,24 @@ class Engine:
             if committed == 0 or self.time_out:
                 break
         self.final = self.refresh()
+        self.leakage["end"] = self.read_leakage()
         self.explain()
         return self.final
+
+    def read_leakage(self):
+        """Standard-cell leakage in W at the typical corner, from one worker; None without one."""
+        scene = next((scene for scene in self.scenes if self.corner[scene] == "TT"), None)
+        if scene is None:
+            return None
+        try:
+            reply = self.timer.pool.call(scene, "q::leakage")
+        except Exception as error:
+            self.log(f"leakage not read: {error}")
+            return None
+        if reply.get("error") or "total" not in reply:
+            return None
+        return {"scene": scene, "total_w": float(reply["total"]), "macro_w": float(reply["macro"]),
+                "cells_w": float(reply["total"]) - float(reply["macro"])}
 
     # VIOLATIONS
     def setup_scenes(self):
@@ -787,7 +812,24 @@ class Engine:
         return committed
 
     def pass_setup(self):
-        self.reserve_hold()
+        committed = 0
+        if self.batch_pass is None:
+            # Batches first, once; the per-path search takes what they leave
+            self.batch_pass = SetupBatches(self)
+            self.batch_pass.run()
+            committed += sum(step["accepted"] for name, step in self.batch_pass.steps.items() if name != "survey")
+        else:
+            self.batch_pass.reserve()
+        begun = self.clock()
+        trials = self.trials
+        found = self.path_search()
+        committed += found
+        self.search_commits += found
+        self.search_seconds += self.clock() - begun
+        self.search_trials += self.trials - trials
+        return committed
+
+    def path_search(self):
         committed = 0
         for slack, endpoint, scene in self.violations("setup", self.setup_scenes()):
             if self.setup_goal_met():
@@ -798,9 +840,13 @@ class Engine:
                 break
             if self.area_left("setup") <= 0.0:
                 self.area_out = True
+            first = self.trials
             for _ in range(SETUP_COMMITS_PER_ENDPOINT):
                 now = self.current[scene].setup.get(endpoint)
                 if now is None or now >= self.margins.setup_guard_ps:
+                    break
+                if self.trials - first >= SEARCH_TRIALS_PER_ENDPOINT:
+                    self.reasons.setdefault(("setup", endpoint), Left("no_gain", {"trial_cap": SEARCH_TRIALS_PER_ENDPOINT}))
                     break
                 if self.tried.get(("setup", endpoint)) == round(now, 3):
                     break
@@ -858,14 +904,19 @@ class Engine:
 
     # HOLD RESERVATION
     def reserve_hold(self):
+        """Area for the hold endpoints below the margin now, and for the debt that the setup
+        batches are predicted to make."""
         violations = self.violations("hold", self.hold_scenes())
+        predicted_cells, predicted_area = self.batch_pass.predicted_debt() if self.batch_pass else (0, 0.0)
         if not violations:
-            self.hold_reserve_area = 0.0
+            self.hold_reserve_area = min(predicted_area, max(0.0, self.area_budget - self.area_used))
+            if predicted_cells:
+                self.log(f"hold reserve {predicted_cells} cells {self.hold_reserve_area:.3f} um2 predicted")
             return
         if not self.delay_ps:
             self.calibrate_delay(violations)
-        area = 0.0
-        cells = 0
+        area = predicted_area
+        cells = predicted_cells
         for slack, endpoint, scene in violations:
             need = self.margins.hold_ps - slack
             best = None
@@ -1018,6 +1069,7 @@ class Engine:
         stages = self.stages(paths[0])
         cells = [stage for stage in stages if stage["inst"] is not None and self.netlist.touchable(stage["inst"])]
         cells.sort(key=lambda stage: (-stage["delay"], stage["inst"]))
+        self.trial_order = {stage["inst"]: stage["delay"] for stage in stages if stage["inst"] is not None}
         candidates = []
         # Every cell of the path, since the slowest stages are often at their best size already
         # while a small inverter or gate further on gains. A smaller cell can gain too, where its
@@ -1570,6 +1622,12 @@ class Engine:
                 self.log(f"bounded {target[0]} {target[1]} | {candidate.name} | gain at most {most:.2f}")
                 continue
             plans.append(plan)
+        if pass_name == "setup" and not calibrate and len(plans) > SEARCH_TRIALS_PER_CHOICE:
+            # The slowest stages first, and no more trials than the cap for one choice
+            plans.sort(key=lambda plan: (-self.trial_order.get(plan.candidate.inst, 0.0), plan.candidate.name))
+            for plan in plans[SEARCH_TRIALS_PER_CHOICE:]:
+                outcomes.append(Outcome(plan, False, "trial_cap"))
+            plans = plans[:SEARCH_TRIALS_PER_CHOICE]
         self.last_outcomes = outcomes
         if not plans:
             return outcomes

@@ -98,6 +98,7 @@ class Placement:
         self.xpos = {}
         self.fillers = set()
         self.orphans = []
+        self.macro_spans = {}
         self.unplaced = []
         self.journal = None
         self.segment_journal = None
@@ -181,9 +182,13 @@ class Placement:
                 halo = inst.get("halo")
                 if halo:
                     left, bottom, right, top = (int(value) for value in halo)
-                    self._add_cut(cuts, x - left, y - bottom, x + width + right, y + height + top)
+                    box = (x - left, y - bottom, x + width + right, y + height + top)
                 else:
-                    self._add_cut(cuts, x, y, x + width, y + height)
+                    box = (x, y, x + width, y + height)
+                rows = self._add_cut(cuts, *box)
+                if "macro" in flags:
+                    for index in rows:
+                        self.macro_spans.setdefault(index, []).append((box[0], box[2]))
             else:
                 movable.append((name, x, y, width))
 
@@ -293,6 +298,16 @@ class Placement:
         if inst not in self.start:
             raise KeyError(f"placement: no placed instance {inst}")
         return self.start[inst]
+
+    def halo_cut(self, inst: str) -> bool:
+        """Whether the cell's row segment ends at a macro or its halo."""
+        segment = self.seg_of.get(inst)
+        if segment is None:
+            return False
+        for x0, x1 in self.macro_spans.get(segment.row.index, ()):
+            if abs(segment.x1 - x0) < self.site_width or abs(segment.x0 - x1) < self.site_width:
+                return True
+        return False
 
     def movable(self, inst: str) -> bool:
         if inst in self.seg_of:

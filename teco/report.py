@@ -44,6 +44,9 @@ def build(engine, seconds, estimator):
     edits["estimated_trials"] = engine.estimated
     edits["rounds"] = engine.rounds
     edits["by_pass"] = {name: dict(counts) for name, counts in engine.pass_counts.items()}
+    edits["search"] = {"seconds": round(engine.search_seconds, 2), "trials": engine.search_trials,
+                       "commits": engine.search_commits}
+    batches = engine.batch_pass.figures_for_report() if engine.batch_pass is not None else None
     return {
         "version": VERSION,
         "tool_version": __version__,
@@ -59,6 +62,8 @@ def build(engine, seconds, estimator):
         "estimator": estimator,
         "left": engine.left,
         "predicted": predicted,
+        "setup_batches": batches,
+        "leakage": engine.leakage,
     }
 
 
@@ -103,6 +108,13 @@ def text(report):
         if counts.get("commits"):
             lines.append(f"  {name}: {counts['commits']} commits, {counts['swap']} swaps, {counts['resize']} "
                          f"resizes, {counts['insert']} inserts, {counts['move']} moves")
+    lines += batch_lines(report.get("setup_batches"), edits.get("search"))
+    leakage = report.get("leakage") or {}
+    if leakage.get("start") and leakage.get("end"):
+        start, end = leakage["start"], leakage["end"]
+        lines.append(f"leakage at {start['scene']}: standard cells {1e6 * start['cells_w']:.2f} uW to "
+                     f"{1e6 * end['cells_w']:.2f} uW ({100.0 * (end['cells_w'] / start['cells_w'] - 1.0):+.1f}%)"
+                     if start["cells_w"] else "leakage: none read")
     seconds = report["seconds"]
     lines.append("seconds: " + ", ".join(f"{name} {seconds[name]:.1f}" for name in ("total",) + PASS_NAMES))
     lines.append("")
@@ -129,6 +141,37 @@ def text(report):
         lines.append(f"{item['scene']:20s} {item['kind']:6s} {item['endpoint']} {item['slack_ps']:.2f} "
                      f"{item['reason']}{mark} {json.dumps(item['figures'], sort_keys=True)}")
     return "\n".join(lines) + "\n"
+
+
+def batch_lines(batches, search):
+    if not batches:
+        return []
+    lines = []
+    survey = batches.get("survey") or {}
+    if survey:
+        lines.append(f"survey: {survey.get('cone_cells', 0)} cone cells, by flavor "
+                     + " ".join(f"{key} {value}" for key, value in sorted(survey.get("by_flavor", {}).items()))
+                     + ", by size steps left "
+                     + " ".join(f"{key} {value}" for key, value in sorted(survey.get("by_size_steps_left", {}).items()))
+                     + f", {survey.get('hold_exposed', 0)} exposed to hold")
+        what_if = survey.get("what_if") or {}
+        for scene in sorted(key for key in what_if if isinstance(what_if[key], dict)):
+            lines.append(f"  what-if, {what_if['members']} Vt steps: {scene} TNS {what_if[scene]['tns_ps']:.1f} ps, "
+                         f"{what_if[scene]['hold_below_margin']} hold endpoints below the margin")
+    for name in ("vt", "size"):
+        step = batches["steps"][name]
+        lines.append(f"{name} batches: {step['accepted']} accepted ({step['members']} members), {step['refused']} "
+                     f"refused, {step['dropped']} members dropped, {step['splits']} splits, {step['retimes']} "
+                     f"re-times, {step['seconds']:.1f} s")
+    if search:
+        lines.append(f"per-path search: {search['commits']} commits in {search['trials']} trials, "
+                     f"{search['seconds']:.1f} s")
+    repairs = batches.get("hold_repairs", [])
+    if repairs:
+        lines.append(f"hold repairs in batches: {len(repairs)} delay cells, "
+                     f"{sum(item['pushed'] for item in repairs)} cells pushed, "
+                     f"{sum(1 for item in repairs if item['halo_segment'])} in segments cut by a halo")
+    return lines
 
 
 def write_text(report, path):

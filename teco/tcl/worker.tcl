@@ -530,6 +530,74 @@ proc q::cone {names} {
     return [object [list endpoints [object $items]]]
 }
 
+# Output pins of every cell whose worst setup slack is below the guard: the failing cone.
+proc q::survey {guard} {
+    update
+    set items {}
+    foreach inst [get_cells *] {
+        if {[$inst liberty_cell] eq "NULL"} continue
+        set pins [$inst pin_iterator]
+        while {[$pins has_next]} {
+            set pin [$pins next]
+            if {![$pin is_driver]} continue
+            set slack [sta::get_property $pin slack_max]
+            if {![string is double -strict $slack] || abs($slack) > 1e20 || $slack >= $guard} continue
+            lappend items [name $pin] [format %.4f $slack]
+        }
+        $pins finish
+    }
+    return [object [list pins [object $items]]]
+}
+
+# Slacks, arrivals, slews and load of cells' output pins, with the arrival and slew of each input,
+# so that the master can take a stage delay from either the latest input or the clock pin.
+proc q::cells {names} {
+    update
+    set scene [sta::cmd_scene]
+    set items {}
+    foreach name $names {
+        set pin [find_pin $name]
+        set net [$pin net]
+        set load null
+        if {$net ne "NULL"} { set load [ff [$net capacitance $scene max]] }
+        set inputs {}
+        set pins [[$pin instance] pin_iterator]
+        while {[$pins has_next]} {
+            set other [$pins next]
+            if {![$other is_load] || [$other is_pwr_gnd]} continue
+            lappend inputs [$other port_name] [object [list \
+                late [late_arrival $other] early [early_arrival $other] slew [property $other slew_max]]]
+        }
+        $pins finish
+        lappend items $name [object [list setup [property $pin slack_max] hold [property $pin slack_min] \
+            late [late_arrival $pin] early [early_arrival $pin] slew [property $pin slew_max] load $load \
+            inputs [object $inputs]]]
+    }
+    return [object [list cells [object $items]]]
+}
+
+# Leakage of the whole block and of its macros, in W. design_power gives internal, switching,
+# leakage and total for the block, then for each group in the order of report_power.
+proc q::leakage {} {
+    update
+    set power [sta::design_power [sta::cmd_scene]]
+    return [object [list total [format %.6e [lindex $power 2]] macro [format %.6e [lindex $power 18]]]]
+}
+
+proc q::late_arrival {pin} {
+    set values [lmap edge {rise fall} { property $pin arrival_max_$edge }]
+    set values [lsearch -all -inline -not $values null]
+    if {![llength $values]} { return null }
+    return [tcl::mathfunc::max {*}$values]
+}
+
+proc q::early_arrival {pin} {
+    set values [lmap edge {rise fall} { property $pin arrival_min_$edge }]
+    set values [lsearch -all -inline -not $values null]
+    if {![llength $values]} { return null }
+    return [tcl::mathfunc::min {*}$values]
+}
+
 proc q::netcap {names} {
     update
     set totals {}

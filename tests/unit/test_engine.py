@@ -20,6 +20,7 @@ SLOW = "func:slow"
 FAST = "func:fast"
 FACTORS = {"slow": 2.0, "fast": 1.0}
 VT = {"R": 1.0, "L": 0.85, "SL": 0.72}
+VT_LEAKAGE = {"R": 1e-9, "L": 3e-9, "SL": 9e-9}
 
 # Fake cell library: sites, intrinsic delay ps, drive
 CELLS = {"BUFx2": (4, 8.0, 2.0), "BUFx4": (6, 8.0, 4.0), "BUFx8": (9, 8.0, 8.0),
@@ -523,6 +524,47 @@ class FakeWorker:
         result.sort(key=lambda item: (item["slack"], [point["pin"] for point in item["points"]]))
         return {"paths": result[:int(count)]}
 
+    def q_survey(self, guard):
+        memo = {}
+        back = {}
+        found = {}
+        for inst in sorted(self.state["insts"]):
+            for pin in sorted(self.state["insts"][inst]["pins"]):
+                if self.direction(inst, pin) != "OUTPUT":
+                    continue
+                record = self.pin_record((inst, pin), memo, back)
+                if record["setup"] is not None and record["setup"] < float(guard):
+                    found[self.full(inst, pin)] = record["setup"]
+        return {"pins": found}
+
+    def q_cells(self, pins):
+        memo = {}
+        back = {}
+        table = {}
+        for name in tcl_split(pins):
+            inst, pin = self.split(name)
+            record = self.pin_record((inst, pin), memo, back)
+            arrival = self.arrival((inst, pin), memo)
+            inputs = {}
+            for other in sorted(self.state["insts"][inst]["pins"]):
+                if self.direction(inst, other) != "INPUT":
+                    continue
+                if self.is_register(inst) and other == "CLK":
+                    launch = self.latency.get(inst, 0.0)
+                    inputs[other] = {"late": launch, "early": launch, "slew": 5.0}
+                    continue
+                value = self.arrival((inst, other), memo)
+                inputs[other] = {"late": value[0] if value else None, "early": value[1] if value else None,
+                                 "slew": 5.0}
+            table[name] = {"setup": record["setup"], "hold": record["hold"],
+                           "late": arrival[0] if arrival else None, "early": arrival[1] if arrival else None,
+                           "slew": record.get("slew"), "load": record.get("cap"), "inputs": inputs}
+        return {"cells": table}
+
+    def q_leakage(self):
+        total = sum(VT_LEAKAGE[self.base(inst)[1]] for inst in self.state["insts"])
+        return {"total": total, "macro": 0.0}
+
     def q_netcap(self, nets):
         table = {}
         for net in tcl_split(nets):
@@ -617,6 +659,13 @@ def setup_chain(block, name, stages, row, cell="BUFx2"):
         block.net(f"{name}_n{index}", [previous, f"{inst}/A"])
         previous = f"{inst}/Y"
     block.net(f"{name}_n{stages}", [previous, f"{name}_capture/D"])
+
+
+def search_only(monkeypatch):
+    """Leave the setup batches out, for tests of the per-path search alone."""
+    from teco.setup_pass import SetupBatches
+    monkeypatch.setattr(SetupBatches, "vt_step", lambda self: None)
+    monkeypatch.setattr(SetupBatches, "size_step", lambda self: None)
 
 
 def final_slack(pool, scene, kind, endpoint):
@@ -723,14 +772,16 @@ def test_setup_pass_stops_at_a_fifth_of_the_start_tns(tmp_path):
     engine, pool, log = make_engine(tmp_path, block, {}, 90.0)
     start = pool.workers[SLOW].q_summary()["tns_ps"]
     assert start < -40.0
+    # A batch may pass the goal in one commit; no commit may follow once the goal is met
+    before_commits = []
+    add = engine.changes.add
+    engine.changes.add = lambda ident, edits: (before_commits.append(engine.tns[SLOW]["setup"]), add(ident, edits))
     engine.run()
 
-    end = pool.workers[SLOW].q_summary()["tns_ps"]
-    assert end >= 0.2 * start - 1e-6
-    assert end < 0.0
+    assert before_commits and all(value < 0.2 * start for value in before_commits)
     assert engine.setup_goal_met()
     left = [item for item in engine.left if item["kind"] == "setup" and item["scene"] == SLOW]
-    assert left and all(item["reason"] == "setup_goal" for item in left)
+    assert all(item["reason"] == "setup_goal" for item in left)
     assert engine.edit_counts["swap"] >= 1
 
 
@@ -760,6 +811,8 @@ def test_vt_swap_touches_no_net_and_resize_touches_every_net_of_the_cell(tmp_pat
 
 # HOLD
 def test_hold_reservation_keeps_area_for_hold(tmp_path, monkeypatch):
+    search_only(monkeypatch)
+
     def build():
         block = Block(rows=6)
         hold_pair(block, "h1", "h2", row=4)
@@ -792,7 +845,8 @@ def test_hold_reservation_keeps_area_for_hold(tmp_path, monkeypatch):
     assert final_slack(greedy_pool, FAST, "hold", "h2/D") < Margins().hold_ps
 
 
-def test_setup_pass_leaves_a_third_of_the_time_to_hold(tmp_path):
+def test_setup_pass_leaves_a_third_of_the_time_to_hold(tmp_path, monkeypatch):
+    search_only(monkeypatch)
     block = Block(rows=6)
     hold_pair(block, "h1", "h2", row=5)
     for row in range(5):
@@ -1038,7 +1092,8 @@ def test_report_lists_predicted_endpoints_near_edits(tmp_path):
     engine, pool, log = make_engine(tmp_path, block, {"r2": 30.0}, 400.0)
     engine.run()
     assert "r2/D" in engine.predicted[FAST]
-    assert all(line.startswith(("trial", "commit", "round", "start", "hold reserve", "delay calibration"))
+    assert all(line.startswith(("trial", "commit", "round", "start", "hold reserve", "delay calibration", "survey",
+                                "what-if", "batch", "vt window", "size batch", "leakage"))
                for line in log.getvalue().splitlines())
     lines = [line for line in log.getvalue().splitlines() if line.startswith("trial")]
     assert len(lines) == engine.trials + engine.cache_hits

@@ -6,7 +6,7 @@ from teco.accept import Margins
 from teco.engine import Candidate
 
 from test_engine import (CLOCK_TO_Q, FAST, SETUP_TIME, SITE, SLOW, VT, Block, FakeWorker, cell_of, final_slack,
-                         make_config, make_engine, master_name, setup_chain, tcl_split)
+                         make_config, make_engine, master_name, search_only, setup_chain, tcl_split)
 
 REGISTER = master_name("DFFHQNx1")
 
@@ -80,7 +80,8 @@ def transactions(worker, edit):
 
 
 # REGISTER VT STEPS
-def test_launching_and_capturing_registers_take_a_vt_step_in_place(tmp_path):
+def test_launching_and_capturing_registers_take_a_vt_step_in_place(tmp_path, monkeypatch):
+    search_only(monkeypatch)
     block = Block()
     setup_chain(block, "a", 0, 0)
     add_register_flavors(block)
@@ -107,7 +108,8 @@ def test_launching_and_capturing_registers_take_a_vt_step_in_place(tmp_path):
     assert not engine.parasitics.touched
 
 
-def test_registers_are_never_resized_or_moved(tmp_path):
+def test_registers_are_never_resized_or_moved(tmp_path, monkeypatch):
+    search_only(monkeypatch)
     block = Block(sites=60, rows=2)
 
     # Launch, three buffers and capture abut, so an upsize must push its neighbors
@@ -242,7 +244,8 @@ def test_candidate_tried_before_is_judged_from_its_trial_while_nothing_near_it_c
 
 
 # RANKING
-def test_setup_candidates_rank_by_guarded_tns_over_their_cone(tmp_path):
+def test_setup_candidates_rank_by_guarded_tns_over_their_cone(tmp_path, monkeypatch):
+    search_only(monkeypatch)
     block = Block(rows=6)
 
     # Slow cell a only on the target's path, fast cell b shared with four failing endpoints
