@@ -619,6 +619,8 @@ class SetupBatches:
         nets = set()
         for (scene, check, name) in culprits:
             if check == "drv":
+                # DRV keys name the check before the pin
+                name = name.split(" ", 1)[-1]
                 pin = self.netlist.split(name)
                 if pin is None:
                     continue

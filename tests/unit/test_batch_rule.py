@@ -352,3 +352,30 @@ def test_reservation_shares_the_shortfall_over_the_delay_of_one_cell():
     count, area = hold_reservation(cells, 12.0, 10.0, 0.3, floor_cells=0)
     assert 0 < count <= math.ceil(10 * 0.5 / 10.0)
     assert area == pytest.approx(count * 0.3)
+
+
+def test_culprits_naming_every_member_send_the_batch_straight_to_the_split():
+    members = members_of(32)
+    fake = FakeBatches("m005")
+
+    # Every member lies in the culprit's fan-in
+    def everyone(verdict, group):
+        fake.named.append(list(group))
+        return list(group)
+
+    log = drop_then_split(members, fake.try_batch, everyone)
+
+    # No empty batch and no second timing of the whole: the halves come next
+    assert all(fake.timed)
+    assert fake.timed[0] == members
+    assert fake.timed[1] == members[:16]
+    assert fake.timed.count(members) == 1
+    assert len(fake.timed) == 1 + 2 * math.log2(32 / 8)
+    assert log.retimes == len(fake.timed)
+    assert log.splits == 2
+
+    # Nothing lost: every member was committed or left at the smallest size
+    committed = [member for group in log.accepted for member in group]
+    assert sorted(committed + log.left + log.dropped) == members
+    assert log.dropped == []
+    assert "m005" in log.left and len(log.left) == 8
