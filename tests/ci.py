@@ -21,15 +21,22 @@ class Step:
 
 
 STEPS = [
-    Step("unit", [sys.executable, "-m", "pytest", "-q", "-p", "no:cacheprovider", "tests/unit"], minutes=40),
+    Step("unit", [sys.executable, "-m", "pytest", "-q", "-p", "no:cacheprovider", "tests/unit"], minutes=15),
     Step("freeze", [sys.executable, "freeze/check.py"], minutes=2),
     Step("freeze_fails_on_change", [sys.executable, "freeze/check.py", "--self-test"], minutes=2),
-    Step("bench_small", ["tests/cases/pktbuf/tb/run.sh", "small"], minutes=20),
-    Step("bench_full", ["tests/cases/pktbuf/tb/run.sh", "full"], minutes=30),
-    Step("flow_small", ["make", "pktbuf_small-judge-start"], minutes=120),
-    Step("worker_match_small", ["make", "pktbuf_small-worker-match"], after=["flow_small"], minutes=60),
-    Step("eco_small", ["make", "-j3", "TECO_MINUTES=8", "pktbuf_small-bars"], after=["flow_small"], minutes=90),
-    Step("faults", [sys.executable, "tests/faults/run.py"], after=["flow_small"], minutes=120),
+    Step("bench_small", ["tests/cases/pktbuf/tb/run.sh", "small"], minutes=10),
+    Step("bench_full", ["tests/cases/pktbuf/tb/run.sh", "full"], minutes=15),
+    Step("flow_small", ["make", "pktbuf_small-spef"], minutes=60),
+    Step("judge_start_small", ["make", "pktbuf_small-judge-start"], after=["flow_small"], minutes=15),
+    Step("worker_match_small", ["make", "pktbuf_small-worker-match"], after=["flow_small"], minutes=15),
+    # The tool runs while the start is judged. Its step stops short of the bars, whose make target
+    # would judge the start too, in the stage folder that judge_start_small is writing. TECO_MINUTES
+    # is part of the tool stage's key, so bars_small passes the same value.
+    Step("eco_small", ["make", "-j3", "TECO_MINUTES=8", "pktbuf_small-judge-eco", "pktbuf_small-judge-reference"],
+         after=["flow_small"], minutes=45),
+    Step("bars_small", ["make", "TECO_MINUTES=8", "pktbuf_small-bars"], after=["judge_start_small", "eco_small"],
+         minutes=5),
+    Step("faults", [sys.executable, "tests/faults/run.py"], after=["flow_small"], minutes=20),
 ]
 
 

@@ -3,11 +3,11 @@ module pktbuf_small (
 `include "pktbuf_ports.svh"
 );
 
-  localparam int QUEUES     = 4;
+  localparam int QUEUES     = 2;
   localparam int DATA_BANKS = 1;
   localparam int LINK_BANKS = 1;
-  localparam int CLASS_BITS = 4;
-  localparam int FIFO_AW    = 4;
+  localparam int CLASS_BITS = 2;
+  localparam int FIFO_AW    = 2;
 
   // The body is included rather than instantiated so that the clock cells, clock
   // gates and reset synchronizers keep their names at the top of the flat netlist.

@@ -6,7 +6,7 @@ only=${2:-}
 
 # Sizes from the block specification: queues, class bits, cells, words per cell
 case "$config" in
-  small) top=pktbuf_small; sizes="-DTB_QUEUES=4 -DTB_CLASS_BITS=4 -DTB_CELLS=64 -DTB_CELL_WORDS=4" ;;
+  small) top=pktbuf_small; sizes="-DTB_QUEUES=2 -DTB_CLASS_BITS=2 -DTB_CELLS=64 -DTB_CELL_WORDS=4" ;;
   full) top=pktbuf_full; sizes="-DTB_QUEUES=32 -DTB_CLASS_BITS=8 -DTB_CELLS=256 -DTB_CELL_WORDS=8" ;;
   *) echo "usage: $0 small|full [run-name]" >&2; exit 2 ;;
 esac
