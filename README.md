@@ -19,7 +19,13 @@ doc/design_review.rst for the review findings and what covers each.
     python3 -m teco replay BLOCK.toml DIR/changes.tcl OUT.odb
 
 A block's configuration names its inputs (tests/cases/pktbuf/teco.toml is an example). Exit
-status 2 means an input failed a check and nothing was written.
+status 2 means an input failed a check and nothing was written. `python3 -m teco --version`
+prints the version (1.0). doc/user_guide.rst takes a block owner through installing, the
+configuration, the outputs, the ECO route, the judge and the margins.
+
+The packet buffer's SDC takes signoff's port-budget helpers from `SIGNOFF_SDC_TCL`, which the
+Makefile sets from the installed signoff. A run by hand needs it set, for example
+`export SIGNOFF_SDC_TCL=$(dirname $(dirname $(readlink -f $(command -v signoff))))/sdc.tcl`.
 
 ## Test blocks
 
@@ -96,7 +102,10 @@ derived margins in the packet buffer's configuration (d0fd83c), and change docum
 4. The comment on the flow SDC's table of clock periods gives a cause (the generated clock's
    period read as 0) that was seen only through signoff's sdc check, which failed before the
    table and passes with it. A plain OpenSTA session read the period correctly either way. The
-   file is part of the frozen start's key, so its wording stays.
+   file is part of the start's key, so its wording stays. The frozen start was built before the
+   SDC took signoff's helpers from `SIGNOFF_SDC_TCL` (b493303), so its key is that of the flow
+   inputs of c1530d0, and the full-size tool runs on it are made from a checkout with those flow
+   and judge files and the tool of the commit they name.
 5. The setup bar is missed: 87% of the start's TNS is left on the full-size start at 1420 ps,
    49% on the reduced block at 1150 ps, 46.5% on the 1000 ps study start and 48% on the
    weakened 1480 ps rehearsal route, against 30%. At full size the pass searches one endpoint at
@@ -145,3 +154,14 @@ derived margins in the packet buffer's configuration (d0fd83c), and change docum
     than its bound. On the full-size run it refused none.
 18. The parallel-path bound is not applied to the runners-up timed again after a commit, and
     the pass has no cap on trials per choice (design review R28).
+19. A violation left in several scenes carries the figures of the scene where it was worst, since
+    the reasons are kept per endpoint (a derived:FF hold entry can show `hold_scene: func:FF`).
+20. The input checks do not compare the Verilog netlist with the database; it is read only to link
+    the design for the SDC check.
+21. flow/judge.sh names the packet buffer's modes (func, derived), corners (SS, TT, FF) and SDC
+    folder, and flow/bars.py takes SS as the setup corner, so another block needs its own copies.
+22. A trial period for the reduced block (`PERIOD_pktbuf_small=N`) reaches the flow but not the
+    judge, whose SDC reads periods.tcl; `INGRESS_PERIOD_PS=N` must be given as well.
+23. The reduced block keeps every unit, mode, clock gate and dont-touch net pattern, but at
+    4-entry FIFOs its Gray-pointer synchronizers are 3 bits wide, so four of the full block's
+    synchronizer nets have no counterpart there.
