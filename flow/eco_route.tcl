@@ -107,21 +107,36 @@ check_placement -verbose
 set route_args [list -output_drc [env_or ECO_DRC [file rootname $::env(ECO_OUT)]_drc.rpt] -verbose 1]
 set threads [env_or NUM_CORES [env_or CORES 4]]
 set_thread_count $threads
-if {[catch {detailed_route {*}$route_args} message]} {
+# The router names the pin only in its log, so each try's log is kept as a string.
+for {set try 1} {1} {incr try} {
+  utl::teeStringBegin
+  set failed [catch {detailed_route {*}$route_args} message]
+  set text [utl::teeStringEnd]
+  if {!$failed} { break }
   puts "eco_route: detailed_route stopped: $message"
-  if {![string match "*DRT-1231*" $message]} { error $message }
+  if {![string match "*DRT-1231*" "$message $text"] || $try > 3} { error $message }
   set retry {}
-  foreach word [regexp -all -inline {\S+/\S+} $message] {
-    set iterm [$block findITerm [string trim $word ".,"]]
-    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} { lappend retry [$iterm getNet] }
+  foreach {- name} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
+    foreach candidate [list $name [string map {\\ {}} $name]] {
+      set iterm [$block findITerm $candidate]
+      if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+        lappend retry [$iterm getNet]
+        break
+      }
+    }
   }
-  if {[llength $retry] == 0} { error "eco_route: DRT-1231 without a named pin: $message" }
+  if {[llength $retry] == 0} { error "eco_route: DRT-1231 without a pin found in the database: $message" }
   foreach net [lsort -unique $retry] {
     set wire [$net getWire]
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-    puts "eco_route: retry destroys [$net getName]"
+    puts "eco_route: retry $try destroys [$net getName]"
+    # The matched reference destroys the same nets
+    if {[env_or ECO_NETS_OUT ""] ne ""} {
+      set handle [open $::env(ECO_NETS_OUT) a]
+      puts $handle [$net getName]
+      close $handle
+    }
   }
-  detailed_route {*}$route_args
 }
 
 # FILL AND SUPPLIES
