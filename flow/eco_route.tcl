@@ -11,6 +11,27 @@ proc env_or {name default} {
   return $default
 }
 
+# Same width and the same pin shapes on every layer
+proc same_footprint {first second} {
+  set db [ord::get_db]
+  set one [$db findMaster $first]
+  set two [$db findMaster $second]
+  if {$one eq "NULL" || $two eq "NULL" || [$one getWidth] != [$two getWidth]} { return 0 }
+  return [expr {[footprint $one] eq [footprint $two]}]
+}
+
+proc footprint {master} {
+  set shapes {}
+  foreach mterm [$master getMTerms] {
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        lappend shapes [list [$mterm getName] [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  return [lsort $shapes]
+}
+
 # LOAD
 read_db $::env(ECO_START)
 set block [ord::get_db_block]
@@ -44,7 +65,8 @@ if {[env_or ECO_CHANGES ""] ne ""} {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] $pins]
   }
   source $::env(ECO_CHANGES)
-  # every net on a new, moved, resized or rewired instance
+  # Every net on a new, moved, resized or rewired instance. A Vt swap keeps the width and every
+  # pin shape, so its wires still reach the pins and are kept.
   foreach inst [$block getInsts] {
     set name [$inst getName]
     set pins {}
@@ -53,6 +75,10 @@ if {[env_or ECO_CHANGES ""] ne ""} {
       if {$net ne "NULL"} { lappend pins [[$iterm getMTerm] getName] [$net getName] }
     }
     set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] $pins]
+    if {[dict exists $before $name] && [lrange [dict get $before $name] 1 end] eq [lrange $now 1 end]
+        && [same_footprint [lindex [dict get $before $name] 0] [lindex $now 0]]} {
+      continue
+    }
     if {![dict exists $before $name] || [dict get $before $name] ne $now} {
       foreach {pin net_name} $pins { dict set touched $net_name 1 }
       if {[dict exists $before $name]} {
