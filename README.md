@@ -69,13 +69,15 @@ derived margins in the packet buffer's configuration (d0fd83c), and change docum
 
 | item | state |
 |---|---|
-| teco core (workers, legalizer, parasitics, engine, change list, eco.def, report, replay, input checks) | built; 407 unit tests pass |
+| teco core (workers, legalizer, parasitics, engine with setup batches, change list, eco.def, report, replay, input checks) | built; 466 unit tests pass |
 | reduced block end to end at 1150 ps (runs/2026-12-22-pktbuf-small-1150ps-ci, commit 610b09e) | hold, slew, capacitance, legality, DRC, other counts, area, logic and tool time met; setup missed, 49% of the start's TNS left |
 | setup pass on the reduced block at 1000 ps (runs/2026-12-22-pktbuf-small-1000ps-setup-study, commit 610b09e) | 46.5% of the start's TNS left, judged; a study start, not frozen |
 | full-size start at 1420 ps (runs/2026-12-23-pktbuf-full-1420ps-start, frozen at commit c1530d0) | slow-corner WNS -133.3 ps (9.4% of the period, in the window), TNS -46,146.8 ps, 459 failing endpoints a mode; hold, slew, capacitance and fanout clean; 0 router violations; 80,406 cells at 66.0% |
 | full-size no-edit rerun and noise (same record) | WNS -130.4 ps, TNS -44,125.8 ps; hold noise -9.9 ps at the 1st percentile, setup -7.7 ps |
 | full-size tool run at 1420 ps (runs/2026-12-23-pktbuf-full-1420ps-teco, engine of commit 53c0219) | 9 of 11 bars met (tool time 28.9 minutes); setup missed, 87% of the start's TNS left after 4 commits on one endpoint; prediction error -2.3 to +4.0 ps |
-| margins derived from the full-size figures (doc/spec.rst, Margins) | hold 12 ps, setup guard 10 ps, worsening 5 ps; set for the packet buffer, not yet run at full size (known issue 1) |
+| setup pass by batches at full size (runs/2026-12-23-pktbuf-full-1420ps-batches, tool of commit a7a0072, derived margins) | 11 of 11 bars met: setup TNS -46,146.8 to -7,307.2 ps judged (16% left), hold, slew and capacitance zero, area +0.02%, tool 28.7 minutes |
+| reduced block at two queues (runs/2026-12-23-pktbuf-small-1150ps-batches, CI rehearsal of 95ea46b) | binding bars met; 73% of its setup TNS left; CI 39.6 min, and 44.2 min for d5385b5 |
+| release run from a clean checkout (commit b493303's flow, started 07:31) | open: the tree step was running at the end of the session; it resumes from the stage cache |
 | full-size tool chain, rehearsed on a weakened 1480 ps route (runs/2026-12-22-pktbuf-full-1480ps-rehearsal, commit 610b09e) | 9 of 11 bars met (tool time 29.0 minutes); setup missed, 48% of the start's TNS left; prediction error -13.0 to +3.9 ps for setup; rerun noise -10.6 ps at the 1st percentile of hold |
 | testbench | 8 of 8 runs pass on both configurations |
 | planted faults | 3 drawn (legalizer, acceptance rule, block constraints); caught in CI |
