@@ -84,13 +84,9 @@ derived margins in the packet buffer's configuration (d0fd83c), and change docum
 
 ## Known issues
 
-1. The margins derived from the full-size figures (hold margin 12 ps, setup guard 10 ps,
-   worsening tolerance 5 ps; doc/spec.rst, Margins) are set in the packet buffer's configuration
-   since commit d0fd83c, but the recorded full-size run used 5 ps each, and no full-size run has
-   been made with them. On the reduced block, a CI rehearsal of d0fd83c met every bar that CI
-   holds it to with them. A 5 ps hold
-   margin does not cover the 5th percentile of the full-size start's reroute hold noise
-   (-7.2 ps).
+1. The release run from a clean checkout (`make pktbuf-full`, then `make pktbuf-eco-full`) was
+   started at 07:31 from commit b493303 and was in the tree step's repair when this session
+   ended; its stages resume from the content-keyed cache. Its figures are not yet recorded.
 2. The full-size start took about 8 hours of flow (4.9 in the tree step's repair on 5 cores
    beside other flows, 2.5 in global routing with its repair), and where the tree step's repair
    stops is not smooth in the period: -34.3 ps at 1480 ps, -201 ps at 1400 ps and -98.6 ps at
@@ -108,14 +104,13 @@ derived margins in the packet buffer's configuration (d0fd83c), and change docum
    SDC took signoff's helpers from `SIGNOFF_SDC_TCL` (b493303), so its key is that of the flow
    inputs of c1530d0, and the full-size tool runs on it are made from a checkout with those flow
    and judge files and the tool of the commit they name.
-5. The setup bar is missed: 87% of the start's TNS is left on the full-size start at 1420 ps,
-   49% on the reduced block at 1150 ps, 46.5% on the 1000 ps study start and 48% on the
-   weakened 1480 ps rehearsal route, against 30%. At full size the pass searches one endpoint at
-   a time, exhaustively, at about 9 s a trial, so the worst endpoint took all 30 minutes (181
-   trials, 4 commits) while its paths run in parallel through the deficit update and each edit
-   gained at most the gap to a path that avoids it (design review R28). On the reduced block the
-   pass ends with no accepted candidate left, and the master's pi model still reads slower than
-   the timer's reduction (R25). Pin swapping, logic restructuring and useful skew are not built.
+5. The setup bar is met at full size (16% of the start's TNS left, runs/2026-12-23-pktbuf-full-1420ps-batches)
+   but missed on the reduced block (73% left), whose two failing endpoints run through cells
+   that are mostly SLVT at their largest size already. The size batches gain little at full size
+   (88 members in 4 of 36 batches): most halves of eight gained nothing, since the endpoints
+   behind them keep other paths as slow, and one upsize cost 794 ps of TNS, most likely a larger
+   size that is slower at its load. Settling a size batch's nets to the master's pi model made
+   the predicted TNS about 350 ps more pessimistic (R25). Leakage rose 12.1%.
 6. The Steiner estimator's fit is poor on short nets (median error 21% in capacitance and 67% in
    Elmore delay on the reduced block), because a fit through the origin ignores pin-access vias.
    Touched nets use only its ratios, so the error matters mostly for split and new nets.
@@ -126,9 +121,10 @@ derived margins in the packet buffer's configuration (d0fd83c), and change docum
    The packet buffer has no region.
 9. The engine proves setup_headroom from the hold need alone. A point whose smallest delay cell
    breaks setup is reported as no_gain, which counts as a failure of the run, not as a proof.
-10. CI takes the reduced block through the stock flow, the tool, the ECO route and the matched
-    reference, so it runs well over the 20 minutes aimed at (36 minutes at the last landing, 54.5
-    in the last rehearsal).
+10. CI runs over its 20-minute aim: 37.2 minutes in a clean-clone run of the reduced block at
+    two queues, 39.6 and 44.2 in rehearsals beside full-size runs. Detailed routing is on the
+    critical path three times (the start, the ECO route and the matched reference, about 12 and
+    2 x 6 minutes), and the reference waits for the ECO route's list of destroyed nets.
 11. At full size a setup trial is slow: a fan-out query took 7.2 s on average in the slow-corner
     worker of the 1420 ps run (198 queries, 1,432 s of a 1,628 s pass), with two timer threads
     a worker, because a trial on the deficit update re-times a cone that reaches most failing
@@ -154,8 +150,7 @@ derived margins in the packet buffer's configuration (d0fd83c), and change docum
 17. The parallel-path bound ignores the coupling through per-pin slews where a bounding path
     reconverges with the edited one, so a refused candidate could have gained slightly more
     than its bound. On the full-size run it refused none.
-18. The parallel-path bound is not applied to the runners-up timed again after a commit, and
-    the pass has no cap on trials per choice (design review R28).
+18. The parallel-path bound is not applied to the runners-up timed again after a commit.
 19. A violation left in several scenes carries the figures of the scene where it was worst, since
     the reasons are kept per endpoint (a derived:FF hold entry can show `hold_scene: func:FF`).
 20. The input checks do not compare the Verilog netlist with the database; it is read only to link
@@ -167,3 +162,6 @@ derived margins in the packet buffer's configuration (d0fd83c), and change docum
 23. The reduced block keeps every unit, mode, clock gate and dont-touch net pattern, but at
     4-entry FIFOs its Gray-pointer synchronizers are 3 bits wide, so four of the full block's
     synchronizer nets have no counterpart there.
+24. The ECO route that keeps a Vt step's wires (d5385b5) and the DRT-1231 retry (c9db8bc) were run
+    on the reduced block in CI only; the full-size record's route destroyed 5,460 nets. The
+    prediction error table of the batch run was not made.

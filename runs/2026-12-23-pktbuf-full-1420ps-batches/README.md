@@ -3,7 +3,7 @@
 `make -j2 CORES=12 pktbuf-eco-full` ran the tool of commit a7a0072 for 30 minutes on the frozen
 1420 ps start with the derived margins (hold 12 ps, setup guard 10 ps, worsening 5 ps), from a
 checkout with the flow and judge files of the frozen start (3996bfa) and the ECO route of commit
-6d2c1c5 (DRT-1231 read from the router's log). A first try with commit 2d7a3a0 gave the same
+c9db8bc (DRT-1231 read from the router's log). A first try with commit 2d7a3a0 gave the same
 tool figures, and its ECO route stopped on DRT-1231 on an untouched reset pin, which the route
 script could not name; that fix is the only change between the two.
 
