@@ -39,8 +39,22 @@ no marker, area grew 0.02%, and no other count is worse than the matched referen
 
 The ECO route destroyed the wires of 5,460 nets, since the route script then counted a Vt swap's
 nets as touched, and took 34 minutes with one DRT-1231 retry. Commit d5385b5 keeps those wires;
-it was not run at full size in this session. The prediction error table was not made for this
-run.
+it was not run at full size in this session.
+
+Judged minus predicted slack over the 4,394 endpoints within two stages of an edit
+(flow/predict_error.py), slow and fast corners of func (derived is the same):
+
+```
+scene            check   count missing     p01     p05     p50     p95     p99      min      max    rms
+func:FF          setup    4394       0   -5.36   -3.42    0.70    6.75   12.17   -12.13    23.18   3.72
+func:FF          hold     4394       0   -8.42   -4.84   -0.30    2.57    4.13   -11.18     8.57   2.55
+func:SS          setup    4394       0   -6.86   -4.07    0.69    6.77   12.48   -12.09    21.01   3.74
+func:SS          hold     4394       0   -6.89   -3.97   -0.22    3.06    5.10    -9.28     9.33   2.29
+```
+
+The spread is wider than on the first full-size run (-2.3 to +4.0 ps), since 5,460 nets were
+rerouted rather than 46; the hold error's 1st percentile at FF (-8.4 ps) stays inside the 12 ps
+margin, and the judged fast-corner hold slack is 12.5 ps at worst.
 
 placement.png shows the ECO result with the 2,209 changed cells marked: the scheduler's deficit
 logic and the statistics counters between the SRAM columns.
