@@ -162,5 +162,5 @@ derived margins in the packet buffer's configuration (d0fd83c), and change docum
 23. The reduced block keeps every unit, mode, clock gate and dont-touch net pattern, but at
     4-entry FIFOs its Gray-pointer synchronizers are 3 bits wide, so four of the full block's
     synchronizer nets have no counterpart there.
-24. The ECO route that keeps a Vt step's wires (d5385b5) and the DRT-1231 retry (c9db8bc) were run
-    on the reduced block in CI only; the full-size record's route destroyed 5,460 nets.
+24. The ECO route that keeps a Vt step's wires (d5385b5) ran on the reduced block in CI only; the
+    full-size record's route destroyed 5,460 nets and used the DRT-1231 retry (c9db8bc) once.
