@@ -50,53 +50,79 @@ runs tests/ci.py, the command CI runs through .ci/run. It runs the unit tests, t
 and its self-test, the testbench on both configurations, the reduced block through the stock
 flow and the judge, the workers' start-up figures against fresh OpenSTA sessions, the tool, the
 ECO route, the matched reference and the bars, and the planted faults, side by side where their
-inputs allow, and prints its wall time. A rehearsal of commit d0fd83c (the derived margins; the
-engine is that of 53c0219) on a clean clone with an empty HOME passed every step in 54.5 minutes
-on this machine with `CORES=4`: the reduced flow took 32.1 minutes and the tool's chain 22.4.
-The reduced block then met every bar that CI holds it to, with 49% of its setup TNS left. The
-landing before gave 36 minutes in CI itself.
+inputs allow, and prints its wall time. CI's own run of commit 7e98b20 on this machine (15 cores,
+the default `CORES`) passed in 19.1 minutes. Clean-clone rehearsals with an empty HOME and
+`CORES=4` took 37.2 minutes, and 39.6 and 44.2 minutes beside full-size runs. The reduced block meets every
+bar that CI holds it to (runs/2026-12-23-pktbuf-small-1150ps-batches).
 
-The full-size targets are run without `-j`: a detailed route of the full block takes about
+The full-size targets are best run one at a time: a detailed route of the full block takes about
 20 to 24 GB, and two side by side with the flows ran the machine out of memory. `CORES` sets the
 threads of every flow and route step (the machine's cores by default).
 
 ## Status
 
-Figures come from the run records in runs/, each of which names its commit. The full-size start
-is frozen at 1420 ps (commit c1530d0). The full-size tool run used the engine of commit 53c0219,
-run from d8cf56e. Later commits change the route script's thread count (761977d), set the
-derived margins in the packet buffer's configuration (d0fd83c), and change documents and records.
+Figures come from the run records in runs/, each of which names its commit. Release 1.0's
+figures come from the release run (runs/2026-12-23-pktbuf-full-1420ps-release): a clean checkout
+that built the full-size start with `make pktbuf-full` from commit b493303 and ran
+`make pktbuf-eco-full` at commit 7e98b20, resuming from the stage cache across two sessions. The
+flow inputs of both commits are those of the frozen 1420 ps start (commit c1530d0), and the run
+rebuilt that start to the byte.
+
+### Release 1.0
+
+Met, on the packet buffer at full size (80,406 cells, 1420 ps), judged by signoff and a fresh
+OpenSTA session after the ECO route and extraction:
+
+| bar | start | release run |
+|---|---|---|
+| hold, every corner and mode | 0 | 0 violations, none listed unfixable; WHS 12.4 ps at FF |
+| max slew, max capacitance | 0, 0 | 0, 0 |
+| slow-corner setup TNS, each mode | -46,146.8 ps | -3,940.3 ps, 9% left (at most 30%); WNS -133.3 to -33.9 ps |
+| overlaps, off-site cells | | none (signoff placement) |
+| other counts against the matched no-edit reference | | none worse |
+| router markers | 0 | 0 |
+| cell area | 10,127.3 um2 | +0.02% (at most +3%) |
+| logic | | proved equal (signoff equivalence) |
+| tool run | | 26.9 minutes (under 30) |
+
+The tool reports version 1.0, the user guide (doc/user_guide.rst) was tried as a new user on the
+reduced block (runs/2026-12-23-user-guide-trial), and CI passes in 19.1 minutes on this machine.
+
+Open: release 2.0's header parser and the packet buffer's netlist drop with two more queues are
+not built; the reduced block misses the setup bar (73% of its TNS left), which CI records but does
+not hold it to; the tool's setup prediction is about 15 ps pessimistic on the full block's slow
+paths; and the known issues below.
+
+### Runs
 
 | item | state |
 |---|---|
 | teco core (workers, legalizer, parasitics, engine with setup batches, change list, eco.def, report, replay, input checks) | built; 466 unit tests pass |
-| reduced block end to end at 1150 ps (runs/2026-12-22-pktbuf-small-1150ps-ci, commit 610b09e) | hold, slew, capacitance, legality, DRC, other counts, area, logic and tool time met; setup missed, 49% of the start's TNS left |
-| setup pass on the reduced block at 1000 ps (runs/2026-12-22-pktbuf-small-1000ps-setup-study, commit 610b09e) | 46.5% of the start's TNS left, judged; a study start, not frozen |
+| release run from a clean checkout (runs/2026-12-23-pktbuf-full-1420ps-release, commit 7e98b20, start from b493303) | 11 of 11 bars met: setup TNS -46,146.8 to -3,940.3 ps judged (9% left), hold, slew and capacitance zero, area +0.02%, tool 26.9 minutes; the start and the no-edit rerun reproduced the frozen ones to the byte; the ECO route destroyed 368 nets |
 | full-size start at 1420 ps (runs/2026-12-23-pktbuf-full-1420ps-start, frozen at commit c1530d0) | slow-corner WNS -133.3 ps (9.4% of the period, in the window), TNS -46,146.8 ps, 459 failing endpoints a mode; hold, slew, capacitance and fanout clean; 0 router violations; 80,406 cells at 66.0% |
 | full-size no-edit rerun and noise (same record) | WNS -130.4 ps, TNS -44,125.8 ps; hold noise -9.9 ps at the 1st percentile, setup -7.7 ps |
-| full-size tool run at 1420 ps (runs/2026-12-23-pktbuf-full-1420ps-teco, engine of commit 53c0219) | 9 of 11 bars met (tool time 28.9 minutes); setup missed, 87% of the start's TNS left after 4 commits on one endpoint; prediction error -2.3 to +4.0 ps |
-| setup pass by batches at full size (runs/2026-12-23-pktbuf-full-1420ps-batches, tool of commit a7a0072, derived margins) | 11 of 11 bars met: setup TNS -46,146.8 to -7,307.2 ps judged (16% left), hold, slew and capacitance zero, area +0.02%, tool 28.7 minutes |
-| reduced block at two queues (runs/2026-12-23-pktbuf-small-1150ps-batches, CI rehearsal of 95ea46b) | binding bars met; 73% of its setup TNS left; CI 39.6 min, and 44.2 min for d5385b5 |
-| release run from a clean checkout (commit b493303's flow, started 07:31) | open: the tree step was running at the end of the session; it resumes from the stage cache |
-| full-size tool chain, rehearsed on a weakened 1480 ps route (runs/2026-12-22-pktbuf-full-1480ps-rehearsal, commit 610b09e) | 9 of 11 bars met (tool time 29.0 minutes); setup missed, 48% of the start's TNS left; prediction error -13.0 to +3.9 ps for setup; rerun noise -10.6 ps at the 1st percentile of hold |
+| setup pass by batches at full size (runs/2026-12-23-pktbuf-full-1420ps-batches, tool of commit a7a0072) | 11 of 11 bars met: setup TNS 16% left, with the same change list as the release run; its route destroyed 5,460 nets |
+| full-size tool run before the batches (runs/2026-12-23-pktbuf-full-1420ps-teco, engine of commit 53c0219) | 9 of 11 bars met; setup missed, 87% of the start's TNS left |
+| reduced block at two queues (runs/2026-12-23-pktbuf-small-1150ps-batches, CI rehearsal of 95ea46b) | binding bars met; 73% of its setup TNS left |
+| reduced block at four queues (runs/2026-12-22-pktbuf-small-1150ps-ci, commit 610b09e) and a 1000 ps study start (runs/2026-12-22-pktbuf-small-1000ps-setup-study) | earlier configurations; 49% and 46.5% of setup TNS left |
+| full-size tool chain on a weakened 1480 ps route (runs/2026-12-22-pktbuf-full-1480ps-rehearsal, commit 610b09e) | 9 of 11 bars met; setup missed, 48% left |
 | testbench | 8 of 8 runs pass on both configurations |
 | planted faults | 3 drawn (legalizer, acceptance rule, block constraints); caught in CI |
 
 ## Known issues
 
-1. The release run from a clean checkout (`make pktbuf-full`, then `make pktbuf-eco-full`) was
-   started at 07:31 from commit b493303 and was in the tree step's repair when this session
-   ended; its stages resume from the content-keyed cache. Its figures are not yet recorded.
-2. The full-size start took about 8 hours of flow (4.9 in the tree step's repair on 5 cores
-   beside other flows, 2.5 in global routing with its repair), and where the tree step's repair
+1. Release 2.0 is not built: neither the header parser nor the packet buffer's netlist drop with
+   two more queues exists yet, so the tool has been judged on one block.
+2. The full-size start takes 6 to 8 hours of flow: 3 h 29 min in the tree step's repair and
+   1 h 59 min in global routing with its repair on 12 cores in the release run, and 4 h 53 min and
+   2 h 30 min on 5 cores beside other flows for the frozen start. Where the tree step's repair
    stops is not smooth in the period: -34.3 ps at 1480 ps, -201 ps at 1400 ps and -98.6 ps at
-   1420 ps, which then ended at -133.3 ps judged (runs/2026-12-22-pktbuf-period-candidates). A
-   rebuild from a clean checkout takes as long.
+   1420 ps, which then ended at -133.3 ps judged (runs/2026-12-22-pktbuf-period-candidates).
 3. The full block synthesizes to 62,501 cells in the flow (48,359 without buffers and
    inverters) against a planned 45,000, and the floorplan adds about 9,000 tie cells, one per
-   set pin of the asynchronous-reset flops. The reduced block is 12,731 cells against a planned
-   5,000, because the ingress CRC, buffer manager, FIFO and register bus do not scale with the
-   queue count.
+   set pin of the asynchronous-reset flops. The reduced block is 7,445 synthesized cells against a
+   planned 5,000, because the ingress CRC, buffer manager, FIFO and register bus do not scale with
+   the queue count.
 4. The comment on the flow SDC's table of clock periods gives a cause (the generated clock's
    period read as 0) that was seen only through signoff's sdc check, which failed before the
    table and passes with it. A plain OpenSTA session read the period correctly either way. The
@@ -104,13 +130,14 @@ derived margins in the packet buffer's configuration (d0fd83c), and change docum
    SDC took signoff's helpers from `SIGNOFF_SDC_TCL` (b493303), so its key is that of the flow
    inputs of c1530d0, and the full-size tool runs on it are made from a checkout with those flow
    and judge files and the tool of the commit they name.
-5. The setup bar is met at full size (16% of the start's TNS left, runs/2026-12-23-pktbuf-full-1420ps-batches)
-   but missed on the reduced block (73% left), whose two failing endpoints run through cells
-   that are mostly SLVT at their largest size already. The size batches gain little at full size
-   (88 members in 4 of 36 batches): most halves of eight gained nothing, since the endpoints
-   behind them keep other paths as slow, and one upsize cost 794 ps of TNS, most likely a larger
-   size that is slower at its load. Settling a size batch's nets to the master's pi model made
-   the predicted TNS about 350 ps more pessimistic (R25). Leakage rose 12.1%.
+5. The setup bar is met at full size (9% of the start's TNS left in the release run, 16% with the
+   same change list when the ECO route still destroyed a Vt step's nets) but missed on the
+   reduced block (73% left), whose two failing endpoints run through cells that are mostly SLVT
+   at their largest size already. The size batches gain little at full size (88 members in 4 of
+   36 batches): most halves of eight gained nothing, since the endpoints behind them keep other
+   paths as slow, and one upsize cost 794 ps of TNS, most likely a larger size that is slower at
+   its load. Settling a size batch's nets to the master's pi model made the predicted TNS about
+   350 ps more pessimistic (R25). Leakage rose 12.1%.
 6. The Steiner estimator's fit is poor on short nets (median error 21% in capacitance and 67% in
    Elmore delay on the reduced block), because a fit through the origin ignores pin-access vias.
    Touched nets use only its ratios, so the error matters mostly for split and new nets.
@@ -121,10 +148,11 @@ derived margins in the packet buffer's configuration (d0fd83c), and change docum
    The packet buffer has no region.
 9. The engine proves setup_headroom from the hold need alone. A point whose smallest delay cell
    breaks setup is reported as no_gain, which counts as a failure of the run, not as a proof.
-10. CI runs over its 20-minute aim: 37.2 minutes in a clean-clone run of the reduced block at
-    two queues, 39.6 and 44.2 in rehearsals beside full-size runs. Detailed routing is on the
-    critical path three times (the start, the ECO route and the matched reference, about 12 and
-    2 x 6 minutes), and the reference waits for the ECO route's list of destroyed nets.
+10. CI meets its 20-minute aim only with the machine's 15 cores (19.1 minutes for commit
+    7e98b20). With `CORES=4` a clean-clone run took 37.2 minutes, and 39.6 and 44.2 beside
+    full-size runs. Detailed routing is on the critical path three times (the start, the ECO route
+    and the matched reference, about 12 and 2 x 6 minutes at 4 cores), and the reference waits for
+    the ECO route's list of destroyed nets.
 11. At full size a setup trial is slow: a fan-out query took 7.2 s on average in the slow-corner
     worker of the 1420 ps run (198 queries, 1,432 s of a 1,628 s pass), with two timer threads
     a worker, because a trial on the deficit update re-times a cone that reaches most failing
@@ -162,5 +190,8 @@ derived margins in the packet buffer's configuration (d0fd83c), and change docum
 23. The reduced block keeps every unit, mode, clock gate and dont-touch net pattern, but at
     4-entry FIFOs its Gray-pointer synchronizers are 3 bits wide, so four of the full block's
     synchronizer nets have no counterpart there.
-24. The ECO route that keeps a Vt step's wires (d5385b5) ran on the reduced block in CI only; the
-    full-size record's route destroyed 5,460 nets and used the DRT-1231 retry (c9db8bc) once.
+24. An ECO route of the full block took 34 minutes on 9 cores in the release run although it
+    destroyed only 368 nets: pin access takes about 3 minutes and the router's first two
+    iterations about 6 minutes each over the whole die, and a DRT-1231 stop on an untouched reset
+    pin made the script start once more. The route is outside the tool's 30 minutes, but it sets
+    the pace of a full-size judgment.

@@ -1,3 +1,5 @@
+<!-- written by flow/bars.py (the bars step of make pktbuf-eco-full) -->
+
 | bar | target | measured | met |
 |---|---|---|---|
 | hold | 0 in every scene, bar listed unfixable endpoints | 0 violations, 0 listed unfixable, 0 others | yes |
