@@ -88,7 +88,8 @@ made says so.
      - medium
      - A release run from a clean checkout takes about four hours, more than the budget counted.
      - Every stage is one cached make step, and the DRT-1231 retry is part of the ECO route.
-     - The full-size release run from a clean checkout (not run yet)
+     - The release run from a clean checkout: 8 h 19 min of stage time, resumed from the stage
+       cache across two sessions, with one DRT-1231 retry in its ECO route (its run record)
    * - R11
      - medium
      - Planted faults run one after another take about an hour beyond the clean CI run.

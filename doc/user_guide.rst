@@ -670,7 +670,10 @@ Limits
 The README's known issues list every open limit with its figures. These matter most to a block
 owner.
 
-* The setup bar (70% of the slow-corner TNS cut) is not met on the packet buffer at either size.
+* The setup bar (70% of the slow-corner TNS cut) is met on the packet buffer at full size (9% of
+  the start's TNS left in the release run) but not on the reduced block (73% left).
+* At full size the tool's setup prediction was 13.5 to 17.2 ps pessimistic on every endpoint it
+  left failing: it predicted a TNS of -9,086 ps and the judge found -3,940 ps.
 * ``left`` and the report's scene figures are the tool's own prediction. Only the judged result
   after the ECO route counts.
 * The regions of a database are not read, so an inserted cell could land inside one.
