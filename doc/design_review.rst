@@ -3,9 +3,9 @@ Design review of teco
 =====================
 
 The plan was reviewed by reading it against the requirements, and a second reading added R12 to
-R15. The setup pass by batches was read the same way, which gave R29 to R33. Every finding below is
-in the design as it stands. A row whose covering run has not been
-made says so.
+R15. The setup pass by batches was read the same way, which gave R29 to R33, and the release
+run's prediction error gave R34. Every finding but R34 is fixed in the design as it stands. A row
+whose covering run has not been made says so.
 
 .. list-table::
    :header-rows: 1
@@ -310,3 +310,17 @@ made says so.
        steps, and re-times are counted per step.
      - ``test_batch_rule.py`` drop-then-split tests; re-times per step in the batch pass at full
        size
+   * - R34
+     - high
+     - The release run's prediction was 13.5 to 17.2 ps pessimistic on every endpoint left failing
+       at SS. OpenSTA's replacement of a cell by an equivalent one (every Vt swap) re-maps the
+       timing arcs that leave the cell's input pins only, so the output-to-output arc of a half
+       or full adder (HAxp5, FAx1: CON to SN) keeps the old Vt's table in the tool's timer. On
+       the deficit paths one swapped HAxp5 kept 33.4 ps where a fresh session gives 20.6 ps, and
+       12.8 ps of the error on each of the 313 endpoints is that arc. At FF the RVT and SLVT
+       tables of that arc differ by 3 to 8 ps, so a swap to a faster Vt predicts hold that much
+       too high.
+     - None yet: no timer command re-maps those arcs short of rebuilding the whole timing graph,
+       after which a trial session timed the endpoint as unconstrained. Listed in the README's known issues; the 12 ps hold margin holds
+       the error seen so far (1st percentile -8.0 ps at FF in the release run).
+     - The release run (its run record); not covered by a test

@@ -90,8 +90,9 @@ reduced block (runs/2026-12-23-user-guide-trial), and CI passes in 19.1 minutes 
 
 Open: release 2.0's header parser and the packet buffer's netlist drop with two more queues are
 not built; the reduced block misses the setup bar (73% of its TNS left), which CI records but does
-not hold it to; the tool's setup prediction is about 15 ps pessimistic on the full block's slow
-paths; and the known issues below.
+not hold it to; the tool's timer keeps a stale table on the adders' output-to-output arcs after a
+Vt swap, which made its setup prediction about 15 ps pessimistic on the full block's slow paths
+(known issue 25); and the known issues below.
 
 ### Runs
 
@@ -195,3 +196,11 @@ paths; and the known issues below.
     iterations about 6 minutes each over the whole die, and a DRT-1231 stop on an untouched reset
     pin made the script start once more. The route is outside the tool's 30 minutes, but it sets
     the pace of a full-size judgment.
+25. The tool's timer keeps the old Vt's table on the output-to-output arc of a half or full adder
+    (HAxp5, FAx1: CON to SN) after a Vt swap, because OpenSTA re-maps only the arcs that leave
+    input pins when it replaces a cell by an equivalent one (design review R34). In the release
+    run this made the prediction 12.8 ps pessimistic on all 313 endpoints left failing (one
+    swapped HAxp5 on the deficit paths), out of 13.5 to 17.2 ps in all. At FF the two tables of
+    that arc differ by 3 to 8 ps, so a swap to a faster Vt predicts hold that much too high; the
+    12 ps hold margin has held it so far. Not fixed.
+

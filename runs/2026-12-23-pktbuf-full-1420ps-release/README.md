@@ -108,6 +108,19 @@ func:TT          hold     4394       0   -7.33   -4.09   -0.14    3.88    5.24  
 
 The hold error's 1st percentile at FF (-8.0 ps) stays inside the 12 ps hold margin.
 
+The 313 endpoints were traced afterwards, on the path to u_sched.deficit[72] (predicted -47.6 ps,
+judged -33.9 ps). Replaying the change list on the start and timing it with the start's SPEF in a
+fresh session gives -34.7 ps, so routing and extraction account for under 1 ps there and the rest
+is the tool's own timing. Applying only the Vt swaps gives -35.1 ps in a fresh session and
+-47.9 ps in a worker set up as the tool sets it up. The one stage that differs is a swapped half
+adder (_109566_, HAxp5, RVT to SLVT), whose CON to SN arc takes 33.4 ps in the worker against
+20.6 ps fresh at the same slew and load: OpenSTA re-maps only the arcs leaving input pins when it
+replaces a cell by an equivalent one, so that output-to-output arc kept the RVT table. It accounts
+for 12.8 ps on every one of the 313 endpoints. Of the rest, judged minus the replay is 0.6 to
+4.3 ps (median 2.7 ps), of the size the matched reference shows, and the replay minus the
+prediction beyond the arc is under 1.3 ps. The design review (R34) and the README's known issues list
+it; it is not fixed.
+
 ## Excerpts
 
 signoff on the ECO result (slack fails on the setup left, as the start's did):
