@@ -66,7 +66,7 @@ figures come from the release run (runs/2026-12-23-pktbuf-full-1420ps-release): 
 that built the full-size start with `make pktbuf-full` from commit b493303 and ran
 `make pktbuf-eco-full` at commit 7e98b20, resuming from the stage cache across two sessions. The
 flow inputs of both commits are those of the frozen 1420 ps start (commit c1530d0), and the run
-rebuilt that start to the byte.
+rebuilt that start to the byte. The commits after 7e98b20 change documents and run records only.
 
 ### Release 1.0
 
