@@ -47,13 +47,15 @@ changes.
     make test
 
 runs tests/ci.py, the command CI runs through .ci/run. It runs the unit tests, the freeze check
-and its self-test, the testbench on both configurations, the reduced block through the stock
-flow and the judge, the workers' start-up figures against fresh OpenSTA sessions, the tool, the
-ECO route, the matched reference and the bars, and the planted faults, side by side where their
-inputs allow, and prints its wall time. CI's own run of commit 7e98b20 on this machine (15 cores,
-the default `CORES`) passed in 19.1 minutes. Clean-clone rehearsals with an empty HOME and
-`CORES=4` took 37.2 minutes, and 39.6 and 44.2 minutes beside full-size runs. The reduced block meets every
-bar that CI holds it to (runs/2026-12-23-pktbuf-small-1150ps-batches).
+and its self-test, the testbench on both configurations, the reduced block through the stock flow
+and the judge, the workers' start-up figures against fresh OpenSTA sessions, the tool, the ECO
+route, the matched reference and the bars, and the planted faults, side by side where their inputs
+allow, and prints its wall time. CI's own run of commit 7e98b20 on this machine (15 cores, the
+default `CORES`) passed in 19.1 minutes, and a clean-clone rehearsal of commit 1c2fb47 with an
+empty HOME in 22.5 minutes (the reduced flow 14.9, the unit tests 7.0, the tool's chain 7.6).
+Clean-clone rehearsals with an empty HOME and `CORES=4` took 37.2 minutes, and 39.6 and 44.2
+minutes beside full-size runs. The reduced block meets every bar that CI holds it to
+(runs/2026-12-23-pktbuf-small-1150ps-batches).
 
 The full-size targets are best run one at a time: a detailed route of the full block takes about
 20 to 24 GB, and two side by side with the flows ran the machine out of memory. `CORES` sets the
@@ -149,11 +151,12 @@ Vt swap, which made its setup prediction about 15 ps pessimistic on the full blo
    The packet buffer has no region.
 9. The engine proves setup_headroom from the hold need alone. A point whose smallest delay cell
    breaks setup is reported as no_gain, which counts as a failure of the run, not as a proof.
-10. CI meets its 20-minute aim only with the machine's 15 cores (19.1 minutes for commit
-    7e98b20). With `CORES=4` a clean-clone run took 37.2 minutes, and 39.6 and 44.2 beside
-    full-size runs. Detailed routing is on the critical path three times (the start, the ECO route
-    and the matched reference, about 12 and 2 x 6 minutes at 4 cores), and the reference waits for
-    the ECO route's list of destroyed nets.
+10. CI is near its 20-minute aim only with the machine's 15 cores: 19.1 minutes in CI for commit
+    7e98b20, 22.5 minutes in a clean-clone rehearsal of commit 1c2fb47. With `CORES=4` a
+    clean-clone run took 37.2 minutes, and 39.6 and 44.2 beside full-size runs. Detailed routing
+    is on the critical path three times (the start, the ECO route and the matched reference, about
+    12 and 2 x 6 minutes at 4 cores), and the reference waits for the ECO route's list of
+    destroyed nets.
 11. At full size a setup trial is slow: a fan-out query took 7.2 s on average in the slow-corner
     worker of the 1420 ps run (198 queries, 1,432 s of a 1,628 s pass), with two timer threads
     a worker, because a trial on the deficit update re-times a cone that reaches most failing
