@@ -3,7 +3,7 @@ PYTHON ?= python3
 
 FLOW_DIR := tests/cases/pktbuf/flow
 RTL_LIST := tests/cases/pktbuf/rtl/files.f
-BLOCKS := pktbuf_full pktbuf_small
+BLOCKS := pktbuf_full pktbuf_small pktbuf_q34
 # periods.tcl is left out of the key: the flow takes its period from INGRESS_PERIOD_PS alone.
 # Each block's key also leaves out the files named after the other blocks, so that the reduced
 # block's own settings can change without sending the full block back to synthesis.
@@ -21,6 +21,7 @@ export SIGNOFF_SDC_TCL
 period_in_list = $(shell sed -n 's/.*$(1) \([0-9][0-9]*\).*/\1/p' $(FLOW_DIR)/periods.tcl)
 PERIOD_pktbuf_full ?= $(call period_in_list,pktbuf_full)
 PERIOD_pktbuf_small ?= $(call period_in_list,pktbuf_small)
+PERIOD_pktbuf_q34 ?= $(call period_in_list,pktbuf_q34)
 period = $(if $(PERIOD),$(PERIOD),$(PERIOD_$(1)))
 
 export CORES
@@ -35,6 +36,7 @@ define start_rule
 $(2)-start:
 	$(PYTHON) flow/stage.py --block $(2) --stage start-p$(call period,$(1)) \
 	  $(addprefix --input ,$(call own_flow_inputs,$(1))) --input-list $(RTL_LIST) $(call own_rtl_excludes,$(1)) \
+	  $(addprefix --input ,$(EXTRA_RTL_$(1))) \
 	  --env BLOCK=$(1) --env INGRESS_PERIOD_PS=$(call period,$(1)) \
 	  --output 'results/asap7/$(1)/base/[1-6]_*.odb' --output 'results/asap7/$(1)/base/6_final.*' \
 	  -- flow/orfs.sh $(1) {out} $(ORFS_TARGETS)
@@ -52,10 +54,15 @@ $(2)-spef: $(2)-start
 	  -- openroad -exit -no_splash flow/write_spef.tcl
 endef
 
+# The drop's top is not in files.f, whose content is part of the 32-queue start's key
+EXTRA_RTL_pktbuf_q34 := tests/cases/pktbuf/rtl/pktbuf_q34.sv
+
 $(eval $(call start_rule,pktbuf_full,pktbuf))
+$(eval $(call start_rule,pktbuf_q34,pktbuf_q34))
 $(eval $(call start_rule,pktbuf_small,pktbuf_small))
 $(eval $(call spef_rule,pktbuf_full,pktbuf))
 $(eval $(call spef_rule,pktbuf_small,pktbuf_small))
+$(eval $(call spef_rule,pktbuf_q34,pktbuf_q34))
 
 include flow/eco.mk
 

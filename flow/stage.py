@@ -107,6 +107,9 @@ def run(args):
     inputs = collect_inputs(args.input, args.input_list, args.exclude)
     command = args.command
     key = stage_key(inputs, command, environment)
+    if args.key_only:
+        print(key)
+        return 0
 
     folder = ROOT / "build" / args.block / args.stage
     manifest_path = folder / "manifest.json"
@@ -159,6 +162,8 @@ def main():
     parser.add_argument("--block", required=True)
     parser.add_argument("--stage", required=True)
     parser.add_argument("--input", action="append", default=[], help="input file")
+    parser.add_argument("--key-only", action="store_true",
+                        help="print the stage's key and run nothing")
     parser.add_argument("--input-list", action="append", default=[],
                         help="file list whose entries are inputs too")
     parser.add_argument("--exclude", action="append", default=[],
