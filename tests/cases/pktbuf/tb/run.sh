@@ -8,7 +8,8 @@ only=${2:-}
 case "$config" in
   small) top=pktbuf_small; sizes="-DTB_QUEUES=2 -DTB_CLASS_BITS=2 -DTB_CELLS=64 -DTB_CELL_WORDS=4" ;;
   full) top=pktbuf_full; sizes="-DTB_QUEUES=32 -DTB_CLASS_BITS=8 -DTB_CELLS=256 -DTB_CELL_WORDS=8" ;;
-  *) echo "usage: $0 small|full [run-name]" >&2; exit 2 ;;
+  q34) top=pktbuf_q34; sizes="-DTB_QUEUES=34 -DTB_CLASS_BITS=8 -DTB_CELLS=256 -DTB_CELL_WORDS=8" ;;
+  *) echo "usage: $0 small|full|q34 [run-name]" >&2; exit 2 ;;
 esac
 
 tb_dir=$(cd "$(dirname "$0")" && pwd)
@@ -35,7 +36,7 @@ runs=(
 # packets of random traffic in each round
 case "$config" in
   small) length="+packets=4000" ;;
-  full) length="+packets=6000" ;;
+  full|q34) length="+packets=6000" ;;
 esac
 
 # SELECTION
@@ -60,6 +61,8 @@ for cell_file in INVBUF AO OA SIMPLE; do
   ls "$cells"/asap7sc7p5t_${cell_file}_RVT_TT_*.v >> "$sources"
 done
 ls "$case_dir"/sim/*.v >> "$sources"
+# the drop's top is kept out of files.f
+if [ "$config" = q34 ]; then echo "$rtl_dir/pktbuf_q34.sv" >> "$sources"; fi
 
 # C++ at -O2 and no -march, so every machine builds the same code
 verilator --cc --exe --build -j "$jobs" \
