@@ -21,7 +21,7 @@ export SIGNOFF_SDC_TCL
 period_in_list = $(shell sed -n 's/.*$(1) \([0-9][0-9]*\).*/\1/p' $(FLOW_DIR)/periods.tcl)
 PERIOD_pktbuf_full ?= $(call period_in_list,pktbuf_full)
 PERIOD_pktbuf_small ?= $(call period_in_list,pktbuf_small)
-PERIOD_pktbuf_q34 ?= $(call period_in_list,pktbuf_q34)
+PERIOD_pktbuf_q34 ?= $(shell sed -n 's/.*pktbuf_q34 \([0-9][0-9]*\).*/\1/p' tests/cases/pktbuf/drop/periods.tcl)
 period = $(if $(PERIOD),$(PERIOD),$(PERIOD_$(1)))
 
 export CORES

@@ -11,11 +11,15 @@ LISTS = sorted((ROOT / "freeze").glob("*.sha256"))
 FROZEN = {
     "pktbuf": ["tests/cases/pktbuf/rtl", "tests/cases/pktbuf/flow"],
     "pktbuf_small": ["tests/cases/pktbuf/rtl", "tests/cases/pktbuf/flow"],
+    "pktbuf_q34": ["tests/cases/pktbuf/rtl", "tests/cases/pktbuf/flow", "tests/cases/pktbuf/drop"],
 }
 # Each block's list leaves out the other block's own top and settings
+DROP = ["tests/cases/pktbuf/rtl/pktbuf_q34.sv", "tests/cases/pktbuf/flow/pktbuf_q34.mk"]
 LEFT_OUT = {
-    "pktbuf": ["tests/cases/pktbuf/rtl/pktbuf_small.sv", "tests/cases/pktbuf/flow/pktbuf_small.mk"],
-    "pktbuf_small": ["tests/cases/pktbuf/rtl/pktbuf_full.sv", "tests/cases/pktbuf/flow/pktbuf_full.mk"],
+    "pktbuf": ["tests/cases/pktbuf/rtl/pktbuf_small.sv", "tests/cases/pktbuf/flow/pktbuf_small.mk", *DROP],
+    "pktbuf_small": ["tests/cases/pktbuf/rtl/pktbuf_full.sv", "tests/cases/pktbuf/flow/pktbuf_full.mk", *DROP],
+    "pktbuf_q34": ["tests/cases/pktbuf/rtl/pktbuf_full.sv", "tests/cases/pktbuf/flow/pktbuf_full.mk",
+                   "tests/cases/pktbuf/rtl/pktbuf_small.sv", "tests/cases/pktbuf/flow/pktbuf_small.mk"],
 }
 
 
