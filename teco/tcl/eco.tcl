@@ -17,6 +17,9 @@ namespace eval ::eco {
 
     # Set by the worker once a timer is loaded, and left at 0 by the replay
     variable timer 0
+
+    # Masters with a timing arc between two output pins, by name
+    variable output_arcs [dict create]
 }
 
 # LOOK-UPS
@@ -139,10 +142,13 @@ proc ::eco::undo {} {
         set args [lassign $record kind]
         switch -- $kind {
             swap {
-                lassign $args name master
+                lassign $args name master_name
                 set inst [find_inst $name]
+                set master [find_master $master_name]
+                set trial_master [$inst getMaster]
                 lappend affected {*}[inst_nets $inst]
-                if {![$inst swapMaster [find_master $master]]} { error "undo: cannot swap $name back to $master" }
+                if {![$inst swapMaster $master]} { error "undo: cannot swap $name back to $master_name" }
+                if {[needs_rebuild $trial_master $master]} { rebuild $name }
             }
             place {
                 lassign $args name x y orient status
@@ -256,9 +262,77 @@ proc ::eco::swap {name master_name} {
     if {$old eq $master_name} return
     if {![$inst swapMaster $master]} { error "cannot swap $name from $old to $master_name" }
     lappend journal [list swap $name $old]
+    if {[needs_rebuild $old_master $master]} { set inst [rebuild $name] }
     if {![same_pins $old_master $master]} { touch [inst_nets $inst] }
     reannotate [inst_nets $inst]
     return
+}
+
+# OpenSTA swaps an equivalent cell by re-mapping only the arcs that leave its input pins, so an arc
+# between two outputs (CON to SN of a half or full adder) would keep the old master's table. Such a
+# cell is therefore made anew where a timer is loaded. The replay does not time, so it only swaps.
+proc ::eco::needs_rebuild {old_master master} {
+    variable timer
+    if {!$timer} { return 0 }
+    return [expr {[output_arc $old_master] || [output_arc $master]}]
+}
+
+proc ::eco::output_arc {master} {
+    variable output_arcs
+    set name [$master getName]
+    if {![dict exists $output_arcs $name]} {
+        set found 0
+        set cell [sta::find_liberty_cell $name]
+        if {$cell ne "NULL"} {
+            foreach arc_set [$cell timing_arc_sets] {
+                foreach arc [$arc_set timing_arcs] {
+                    set from [$master findMTerm [[$arc from] name]]
+                    if {$from ne "NULL" && [$from getIoType] eq "OUTPUT"} { set found 1 }
+                }
+            }
+        }
+        dict set output_arcs $name $found
+    }
+    return [dict get $output_arcs $name]
+}
+
+# The cell keeps its name, master, place, region and connections. Its pins leave the extracted
+# networks of their nets when it is destroyed, so those nets read their SPEF sections again, after
+# which the timer times the whole block at its next update. A net that the tool has touched keeps
+# the tool's annotation, since its SPEF no longer fits it.
+proc ::eco::rebuild {name} {
+    variable extraction_command
+    variable touched
+    set inst [find_inst $name]
+    set master [$inst getMaster]
+    lassign [$inst getLocation] x y
+    set orient [$inst getOrient]
+    set status [$inst getPlacementStatus]
+    set source [$inst getSourceType]
+    set dont_touch [$inst isDoNotTouch]
+    set region [$inst getRegion]
+    set module [$inst getModule]
+    set links {}
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL"} { lappend links [[$iterm getMTerm] getName] [$iterm getNet] }
+    }
+
+    odb::dbInst_destroy $inst
+    set inst [odb::dbInst_create [block] $master $name $region 0 $module]
+    if {$inst eq "NULL"} { error "cannot make $name again" }
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    $inst setPlacementStatus $status
+    $inst setSourceType $source
+    foreach {pin net} $links { [$inst findITerm $pin] connect $net }
+    $inst setDoNotTouch $dont_touch
+
+    set extracted {}
+    foreach net [inst_nets $inst] {
+        if {![dict exists $touched $net]} { lappend extracted $net }
+    }
+    if {[info exists extraction_command] && [llength $extracted]} { {*}$extraction_command $extracted }
+    return $inst
 }
 
 # OpenSTA drops the pi model of a net when a load cell on it is replaced, so the tool's own

@@ -152,6 +152,7 @@ proc q::load {} {
     set_cmd_units -time ps -capacitance fF -resistance kohm
     set ::eco::timer 1
     set ::eco::restore_command q::restore_extracted
+    set ::eco::extraction_command q::read_sections
     sta::worst_slack_cmd max
 }
 
