@@ -27,6 +27,7 @@ STEPS = [
     Step("bench_small", ["tests/cases/pktbuf/tb/run.sh", "small"], minutes=10),
     Step("bench_full", ["tests/cases/pktbuf/tb/run.sh", "full"], minutes=15),
     Step("bench_q34", ["tests/cases/pktbuf/tb/run.sh", "q34"], minutes=15),
+    Step("bench_hdrparse", ["tests/cases/hdrparse/tb/run.sh"], minutes=10),
     Step("flow_small", ["make", "pktbuf_small-spef"], minutes=60),
     Step("judge_start_small", ["make", "pktbuf_small-judge-start"], after=["flow_small"], minutes=15),
     Step("worker_match_small", ["make", "pktbuf_small-worker-match"], after=["flow_small"], minutes=15),

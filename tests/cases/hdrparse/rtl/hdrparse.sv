@@ -68,7 +68,6 @@ module hdrparse #(
   hdrparse_sync #(.RESET_VAL(1'b1)) u_meta_down_sync (
     .clk   (line_clk),
     .rst_n (line_reset_n),
-    .clear (1'b0),
     .d     (~meta_rst_n),
     .q     (path_clear)
   );
@@ -76,7 +75,6 @@ module hdrparse #(
   hdrparse_sync #(.RESET_VAL(1'b1)) u_csr_down_sync (
     .clk   (line_clk),
     .rst_n (line_reset_n),
-    .clear (1'b0),
     .d     (~csr_rst_n),
     .q     (handshake_clear)
   );

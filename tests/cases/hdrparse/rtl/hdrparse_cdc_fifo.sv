@@ -45,7 +45,6 @@ module hdrparse_cdc_fifo #(
   hdrparse_sync #(.WIDTH(AW+1)) u_read_sync (
     .clk   (write_clk),
     .rst_n (write_rst_n),
-    .clear (1'b0),
     .d     (read_gray),
     .q     (read_gray_seen)
   );
@@ -75,7 +74,6 @@ module hdrparse_cdc_fifo #(
   hdrparse_sync #(.WIDTH(AW+1)) u_write_sync (
     .clk   (read_clk),
     .rst_n (read_rst_n),
-    .clear (1'b0),
     .d     (write_gray),
     .q     (write_gray_seen)
   );

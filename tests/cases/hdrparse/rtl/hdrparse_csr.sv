@@ -28,7 +28,6 @@ module hdrparse_csr (
   hdrparse_sync u_answer_sync (
     .clk   (clk),
     .rst_n (rst_n),
-    .clear (1'b0),
     .d     (answer_toggle),
     .q     (answer_seen)
   );

@@ -67,11 +67,12 @@ module hdrparse_lookup #(
   );
 
   // LOOKUP STAGE
-  logic                     s4_valid;
-  logic [119:0]             s4_key;
-  logic [31:0]              s4_hash;
-  logic [TCAM_ENTRIES-1:0]  s4_match;
-  logic [127:0]             s4_fields;   // record bits 159:32 before the lookups
+  logic                          s4_valid;
+  logic [119:0]                  s4_key;
+  logic [31:0]                   s4_hash;
+  logic [TCAM_ENTRIES-1:0]       s4_match;
+  logic [TCAM_ENTRIES-1:0][3:0]  s4_class;    // entry classes at the edge of the match
+  logic [127:0]                  s4_fields;   // record bits 159:32 before the lookups
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) s4_valid <= 1'b0;
@@ -84,6 +85,7 @@ module hdrparse_lookup #(
     s4_key    <= key;
     s4_hash   <= hash;
     s4_match  <= tcam_match;
+    s4_class  <= tcam_class;
     s4_fields <= {in_dest_port, in_source_port, in_ttl, in_protocol, in_outer_tci,
                   in_l4_offset, 8'(in_len), in_dscp, 1'b0, in_errors,
                   1'b0, in_l4_type, in_l3_type, in_vlans, 1'b0, in_extension, in_fragment, in_long,
@@ -180,7 +182,7 @@ module hdrparse_lookup #(
     s5_entry_valid <= rule_valid_bits[s4_hash[6:0]];
     s5_tcam_hit    <= tcam_hit;
     s5_tcam_index  <= tcam_index;
-    s5_tcam_class  <= tcam_class[tcam_index];
+    s5_tcam_class  <= s4_class[tcam_index];
     s5_fields      <= s4_fields;
   end
 

@@ -20,11 +20,17 @@ module hdrparse_output (
 );
 
   logic at_start;     // next beat starts a packet
+  logic record_held;  // record head belongs to the first beat on the port
   logic take;
 
-  assign take       = beat_valid && (!meta_valid || meta_ready) && (!at_start || record_valid);
-  assign beat_pop   = take;
-  assign record_pop = take && at_start;
+  // The record stays in the FIFO until its first beat is taken, because its read
+  // pointer returns the record slot to the line port. A first beat behind a
+  // one-beat packet therefore waits a cycle for the next record.
+  assign record_held = meta_valid && meta_sop;
+  assign take        = beat_valid && (!meta_valid || meta_ready) &&
+                       (!at_start || (record_valid && !record_held));
+  assign beat_pop    = take;
+  assign record_pop  = record_held && meta_ready;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -66,12 +66,14 @@ module hdrparse_regs #(
   hdrparse_sync u_request_sync (
     .clk   (clk),
     .rst_n (rst_n),
-    .clear (clear),
     .d     (request_toggle),
     .q     (request_seen)
   );
 
-  assign start = (request_seen != answer_toggle) && !rule_request && !answer_due;
+  // The clear holds the access back instead of clearing the synchronizer. The bus
+  // reset keeps request_toggle low for longer than the clear takes to arrive, so
+  // the synchronizer has flushed to 0 by the time the clear ends.
+  assign start = !clear && (request_seen != answer_toggle) && !rule_request && !answer_due;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -5,8 +5,9 @@ module hdrparse_rst_sync (
   output logic rst_n
 );
 
-  logic first_stage;
-  logic second_stage;
+  // Both stage nets keep their names through synthesis for the flow's dont-touch list
+  (* keep *) logic first_stage;
+  (* keep *) logic second_stage;
 
   always_ff @(posedge clk or negedge arst_n) begin
     if (!arst_n) begin

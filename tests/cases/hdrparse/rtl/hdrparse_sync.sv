@@ -5,19 +5,17 @@ module hdrparse_sync #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
-  input  logic             clear,     // synchronous, to RESET_VAL
   input  logic [WIDTH-1:0] d,
   output logic [WIDTH-1:0] q
 );
 
-  logic [WIDTH-1:0] first_stage;
-  logic [WIDTH-1:0] second_stage;
+  // Both stage nets keep their names through synthesis, and nothing may sit
+  // between the stages, because the first stage's net is dont-touch in the flow.
+  (* keep *) logic [WIDTH-1:0] first_stage;
+  (* keep *) logic [WIDTH-1:0] second_stage;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      first_stage  <= {WIDTH{RESET_VAL}};
-      second_stage <= {WIDTH{RESET_VAL}};
-    end else if (clear) begin
       first_stage  <= {WIDTH{RESET_VAL}};
       second_stage <= {WIDTH{RESET_VAL}};
     end else begin
