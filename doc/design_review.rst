@@ -4,8 +4,9 @@ Design review of teco
 
 The plan was reviewed by reading it against the requirements, and a second reading added R12 to
 R15. The setup pass by batches was read the same way, which gave R29 to R33, and the release
-run's prediction error gave R34. Every finding but R34 is fixed in the design as it stands. A row
-whose covering run has not been made says so.
+run's prediction error gave R34. The plan for the second release was read the same way, which gave
+R35 to R39. Every finding is fixed in the design as it stands. A row whose covering run has not
+been made says so.
 
 .. list-table::
    :header-rows: 1
@@ -320,7 +321,40 @@ whose covering run has not been made says so.
        12.8 ps of the error on each of the 313 endpoints is that arc. At FF the RVT and SLVT
        tables of that arc differ by 3 to 8 ps, so a swap to a faster Vt predicts hold that much
        too high.
-     - None yet: no timer command re-maps those arcs short of rebuilding the whole timing graph,
-       after which a trial session timed the endpoint as unconstrained. Listed in the README's known issues; the 12 ps hold margin holds
-       the error seen so far (1st percentile -8.0 ps at FF in the release run).
-     - The release run (its run record); not covered by a test
+     - No timer command re-maps those arcs short of rebuilding the whole timing graph, after which
+       a trial session timed the endpoint as unconstrained. A worker therefore destroys a cell whose
+       old or new master has an arc between two outputs after the swap, and makes it again under
+       its name, place and connections, so that every arc of it is built from the new master. Its
+       nets read their SPEF sections again, and the tool's annotations are put back. An undo does
+       the same. Such a trial costs one whole-block timing, and its undo another.
+     - ``tests/unit/test_swap_arcs.py`` (every arc of every multi-output master the engine may
+       choose, after a swap in each direction at every corner, against a fresh session); the
+       full-size prediction error is to be recorded again in a later run (not run yet)
+   * - R36
+     - high
+     - In a tightened case a statistics counter bit is already below the hold margin (Q_i through
+       XOR_i to D_i), and XOR_i is on the bit's failing carry path. A Vt batch speeds XOR_i and
+       takes the bit from -3 to -6 ps, within the 5 ps worsening tolerance and with no repair,
+       since only endpoints the batch took below the margin got one. Later batches fill the
+       counter's rows, and the hold pass lists the bit as no_room.
+     - A batch's hold debt is every hold endpoint below the margin whose slack the batch reduced,
+       those already below it included, and its repair covers the whole need. Where no repair has
+       room, the members on the endpoint's short paths leave the batch; where none lies on them,
+       the batch is refused. The hold and DRV batches carry the same debt rule, and their own
+       rule lets no endpoint below the margin lose slack. The survey's debt prediction counts a
+       cell already below the margin with the whole delay its step removes.
+     - ``tests/unit/test_hold_batches.py`` (a counter-shaped netlist with the bit below the margin,
+       with and without room); the tightened full-size runs of both blocks (not run yet)
+   * - R37
+     - high
+     - The tightened case adds hundreds to thousands of hold endpoints and a few hundred slew and
+       capacitance pins to a run that spent 26.9 of its 30 minutes on setup. One transaction per
+       violation at 7 to 9 s a whole-block re-time fits 67 to 86 hold trials in ten minutes.
+     - The DRV and hold passes repair in batches chosen from one timing state: members whose reach
+       or nets do not meet, legalized in turn, timed once in every scene, committed or undone
+       whole, with drop-then-split down to single members. The batch size divides the violations
+       left by a quarter of the re-times the time left holds (8 to 256 members). Setup may not
+       break the guard, nothing else worsens beyond the tolerance, and the area stays within the
+       budget. The report gives re-times, batches, splits, members and seconds per pass.
+     - ``tests/unit/test_hold_batches.py``; the tightened full-size runs of both blocks under 30
+       minutes, with re-times per pass in their records (not run yet)

@@ -136,6 +136,20 @@ JSON, and ``KIND`` is ``setup`` or ``hold``. ``q::cone`` gives the endpoints in 
 given pins with their setup and hold slack, which is how a trial is measured without a full
 report.
 
+A worker swaps most cells in place, but not one whose old or new master has a timing arc between
+two of its output pins. Of the masters the engine may choose, HAxp5 and FAx1 have one, from CON to
+SN, in every flavor. OpenSTA replaces a cell by an equivalent one by re-mapping only the arcs that
+leave its input pins, so that arc would keep the old master's table, and in the release run one
+swapped half adder kept 33.4 ps where a fresh session gave 20.6 ps. The worker therefore destroys
+such a cell after the swap and makes it again under the same name, with the new master, place,
+orientation, region and connections, so that the timer builds every arc of it from the new
+master. A destroyed pin leaves the extracted network of its net, so each net of the cell reads its
+SPEF section again, and the tool's annotations are then put back as after any swap. A net that the
+tool has touched is not read again, since its annotation stands for it. An undo of the swap does
+the same. Reading SPEF makes the timer time the whole block at the next query rather than the
+cone of the edit, so a trial that swaps such a cell costs one whole-block timing and its undo
+another. The replay only swaps the master, since it does not time.
+
 Change list
 -----------
 
@@ -247,6 +261,14 @@ run leaves nothing half written. The inputs are never written.
        ``reason``, ``figures`` and, for hold, ``unfixable`` (true or false)
    * - ``predicted``
      - predicted setup and hold slack per scene for every endpoint within two stages of an edit
+   * - ``passes``
+     - per pass (``load``, ``drv``, ``setup``, ``hold``, ``check``): ``seconds``, ``retimes``,
+       ``trials``, ``batches_tried``, ``batches_committed``, ``splits``, ``members_committed`` and
+       ``repairs_committed`` (Hold and DRV batches)
+   * - ``repair_batches``
+     - for ``drv`` and ``hold`` where their batches ran: ``step`` (``accepted``, ``refused``,
+       ``dropped``, ``left``, ``splits``, ``members``, ``repairs``, ``no_room``,
+       ``removed_for_hold``, ``retimes``, ``seconds``), ``batches``, ``sizes`` and ``hold_repairs``
 
 Reason codes
 ------------
@@ -278,7 +300,10 @@ short paths, from the endpoint pin back to the first register or port, is ruled 
 ``setup_headroom``, ``no_room``, ``dont_touch``, ``clock_gating``, ``clock_net``, ``port_path`` or
 ``macro_pin``, each with its own figures. ``figures`` then lists every point. A hold endpoint left
 for ``no_gain``, ``area_budget``, ``time_budget`` or ``not_run`` is a failure of the run.
-The judge checks each claim again from the report alone. It waives an endpoint only when
+A claim is proved again on the final netlist before the report is written, with the structural
+rules, the setup headroom and room for the narrowest delay cell within the window and the
+displacement cap, since a later edit can open a point. The judge checks each claim again from the
+report alone. It waives an endpoint only when
 ``paths_complete`` is true, the points list is not empty, every point carries a proof code, and
 every ``setup_headroom`` point shows a setup slack less the guard below the hold need.
 
@@ -362,9 +387,12 @@ Fix engine
 ==========
 
 The engine works in rounds of four passes, DRV, setup, hold and check, and stops when a whole
-round commits nothing or the time budget ends. Each pass takes its violations from the workers,
-worst first, makes a few candidates for each, tries them as transactions, and commits the best
-one that the acceptance rule allows. A trial is timed in every scene before the next choice.
+round commits nothing or the time budget ends. The DRV and hold passes first repair their
+violations in batches (Hold and DRV batches), and the setup pass first works in batches of its own
+(Setup pass by batches). What the batches leave goes to a search of one violation at a time. The
+search takes the violations from the workers, worst first, makes a few candidates for each, tries
+them as transactions, and commits the best one that the acceptance rule allows. A trial is timed
+in every scene before the next choice.
 Endpoints that share a path share candidates, so a candidate tried since the last commit is
 judged again for the next endpoint from its measured cone rather than timed again. Setup
 candidates rank by the guarded TNS they gain, averaged over the setup scenes, so an edit on a
@@ -465,22 +493,39 @@ the size batches 40, every timing counted, each also within the setup time. A si
 first take their extracted reduction and the block is timed once more, which counts too
 (Setup candidates gives the reason).
 
-A faster flavor or a larger cell speeds the short paths through it too, so a batch can take hold
-endpoints below the margin. Their repair belongs to the batch. Once the batch is timed, each such
-endpoint gets a delay cell on a point of its short paths, nearest the endpoint first, where the
-point's setup slack in every setup scene less the guard is at least the
-slow-to-fast delay ratio that the survey measured (2.5 until measured), times the larger of the
-need and the delay cell's own delay. The delay cell is the smallest of the configured masters whose
-delay covers the need and 1 ps more, legalized in the open transaction, and the batch with its repairs is timed again, up to two rounds. Each repair's gain
-calibrates its master's delay. Where an endpoint has no such point, only the batch members on its
-short paths below the margin leave the batch, never its whole fan-in, since on a counter or a
+A faster flavor or a larger cell speeds the short paths through it too, so a batch can reduce the
+hold slack of endpoints below the margin. The batch's hold debt is every hold endpoint below the
+margin at a hold corner whose slack the batch reduced, by more than 0.001 ps, whether it was above
+the margin before or already below it. Its repair belongs to the batch. Once the batch is timed,
+each endpoint in debt gets a delay cell on a point of its short paths, nearest the endpoint first,
+where the point's setup slack in every setup scene less the guard is at least the slow-to-fast
+delay ratio that the survey measured (2.5 until measured), times the larger of the need and the
+delay cell's own delay. The need is the margin less the endpoint's slack now, so a repair covers
+a shortfall that the endpoint had before the batch as well. The delay cell is the smallest of the
+configured masters whose delay covers the need and 1 ps more, legalized in the open transaction,
+and the batch with its repairs is timed again, up to two rounds. The gain of a repair on the
+endpoint pin itself calibrates its master's delay. A repair on a branch does not, because the
+endpoint's other short paths can hold its gain below the cell's delay.
+
+Where debt is left after the repair rounds, the batch members on the short paths below the margin
+of the endpoints still in debt leave the batch, never their whole fan-in, since on a counter or a
 deficit register that fan-in is the failing carry chain itself, and the batch is built and timed
-again without them. Hold debt is never left to a later pass.
+again without them. Where no member lies on those paths, the batch is refused with those endpoints
+as its culprits. Hold debt is never left to a later pass, so a batch cannot deepen a hold failure
+that the hold pass would later find without room. A counter bit whose short path already sits
+below the margin and whose XOR is on its failing carry path thus either gets its delay cell with
+the batch or keeps its XOR out of it.
+
+The members' area counts against the area left to the setup pass, and their repairs' area
+against the whole budget left, which the hold reservation holds for them.
 
 The hold reservation is set from the survey, not only from the hold slacks of the start, which on
 the packet buffer are all above the margin. For each cone cell the hold slack at its output, less
-the fast-corner delay that its step removes, is compared with the margin. The shortfalls are summed
-and divided by the smallest delay cell's delay, rounded up. One cell for every hundred cone cells,
+the fast-corner delay that its step removes, is compared with the margin. The cell's debt is its
+shortfall below the margin after the step less the shortfall it has already, which the reservation
+counts with the hold endpoints below the margin. A cell whose output is already below the margin
+therefore owes the whole delay its step removes. The debts are summed and divided by the smallest
+delay cell's delay, rounded up. One cell for every hundred cone cells,
 rounded up, is added as a floor. The reservation is estimated again after every batch.
 
 The stop rule is checked before each batch and each endpoint: once the predicted setup-corner TNS
@@ -549,6 +594,110 @@ timer's own reduction of the extracted network. On the reduced block at 1000 ps,
 1,523 nets of the failing paths' cells their own reduction with no edit cost 99 ps of TNS. Before
 an endpoint's trials, the nets that its resizes and buffers will annotate therefore take their
 extracted reduction, as an undo gives them in any case, so that a trial compares like with like.
+
+Hold and DRV batches
+--------------------
+
+A tightened sign-off case brings hundreds to thousands of hold endpoints and a few hundred pins
+over a slew or capacitance limit, and a full-size re-time takes 7 to 9 s, so one transaction for
+each violation would fit only 67 to 86 of them in ten minutes. The DRV and hold passes therefore
+repair in batches, with the transaction, the hold debt repairs and the drop-then-split of the
+setup pass by batches. A batch takes one repair for each of its members from one timing state. Its
+members are legalized in turn, each against the placement that the earlier ones left, and the
+batch is timed once over every endpoint and DRV pin of every scene, given its hold debt repairs,
+and committed whole or undone whole. Batches follow one another until no violation is left to
+them, and the search of one violation at a time then takes the rest.
+
+A hold member is an endpoint below the hold margin at a hold corner, taken worst first with the
+scene where it is worst, unless the search tried it at its present slack and found nothing. Its
+repair is a delay cell chosen as a setup batch chooses a hold debt repair: the nearest point of
+its short paths with the setup headroom given there, and the smallest configured master whose
+delay covers the need and 1 ps more. The points behind it are kept, in order, for a member that
+finds no room. A delay cell's reach is the set of endpoints whose
+arrival it moves. For a cell on the endpoint pin it is that endpoint. For a cell on a branch it is
+every endpoint fed by the loads it takes, through combinational cells up to registers, ports and
+macros. A branch whose walk passes 2,000 pins is not offered in a batch.
+
+A DRV member is the worst pin over a limit on one net, nets worst first by their excess over the
+limit, with the scene where it is worst. Its repairs are, in order:
+
+* the driver's smallest upsize whose drive is at least 1.1 times its own drive times the
+  overload ratio (the value over the limit, the worst over the scenes), where the driver may be
+  resized and the check is slew or capacitance;
+* a buffer of the first configured buffer master for the farther half of the net's movable loads,
+  then one for all of them;
+* the driver's largest upsize, where no upsize covers the ratio.
+
+A pin over a fanout limit takes the buffers only. A member's claim is every net its repairs touch:
+all nets of a resized driver, and the net a buffer splits.
+
+Members are chosen so that they do not interact. A hold member joins a batch only where its reach
+meets no other member's, and a DRV member only where its claim meets no other member's. A hold
+member that has no room at its first point takes the next one whose reach keeps clear of the other
+members. Members are taken from the first twice the batch size of the violations left, and join
+while the area of their first repairs fits the area left to the pass, up to the batch size. The
+batch size is the smaller of the size set by the re-time cost and the cap set by the batches
+before:
+
+* size by cost = the violations left (endpoints, or nets for DRV) divided by a quarter of the
+  re-times that the time left holds, or by one where that quarter is less, rounded up, kept
+  between 8 and 256 members and no more than the violations left;
+* the re-times that the time left holds are the seconds left divided by the median of the last
+  eight re-times of the run (the upper of the two middle ones), or by 10 s before the first;
+* the seconds left are the time left in the run for the hold pass, and for the DRV pass the time
+  left less the third kept for hold while any hold endpoint is below the margin;
+* the cap is 256 at the start of a pass. After a batch, with its drops and halves, it is half the
+  members that batch held (down to one) where fewer than half of them were committed, twice as
+  many (up to 256) where every one was, and otherwise as many.
+
+A batch whose members mostly fail costs more timings in its halves than its members would alone,
+which the cap stops.
+
+The first timing of every batch so fits in a quarter of the re-times left, and the rest is left to
+the repair rounds, drops, splits and the search that follows. A refused batch of 64 with one
+culprit costs at most 1 + 2 log2(64) = 13 more re-times.
+
+A pass's batches start from a full reading of every endpoint and DRV pin where an edit or an undo
+came after the last one. Before each batch the nets that its members' first repairs would touch
+take their extracted reduction and the block is timed once, as before a size batch. An undo leaves a touched net with
+that reduction, so a refused batch then leaves the timer where the batch found it, and its drops
+and halves are judged against the same state.
+
+A hold or DRV batch is accepted when, in every scene:
+
+* no setup endpoint at or above the setup guard falls below it;
+* no setup endpoint below the guard falls more than the worsening tolerance below its start slack;
+* setup TNS grows by no more than what is left of the scene's allowance for hold and DRV edits
+  (Acceptance rule), which the batch then spends;
+* no hold endpoint at or above the hold margin falls below it, and none below the margin loses
+  more than 0.001 ps;
+* hold TNS does not grow;
+* no DRV violation appears or grows;
+
+and each member's own target gains at least 0.5 ps (the hold slack of its endpoint in its scene,
+or the excess of its pin over the limit), within the area left to the pass. A pin that no longer
+appears in the DRV table has no excess left.
+
+A refused batch first loses the members that its culprits name, and is timed once more. A member
+is named when the cell it edits or inserts, or for an inserted cell the driver of its net, lies in
+the fan-in of a culprit endpoint, or when the cell it edits or inserts loads a net of that fan-in.
+For a pin over a limit, the cells on its net count as well. A member whose own target gained less
+than 0.5 ps is named itself. If the batch is still refused, it is split in halves, each timed,
+down to single members. A batch in which no member had room is not timed and not split.
+
+A member leaves the batches for the search of one violation at a time when it is refused alone,
+when none of its points offered has room, when it leaves a batch for hold debt without a repair,
+when it has been dropped twice, or after 8 committed batches. An endpoint or pin with no repair to
+offer goes there at once. The search alone proves a hold endpoint unfixable (Reason codes): the
+batches' headroom rule asks for more than the proof, so a point that the batches pass over is no
+proof. A hold endpoint that the batches leave is listed as unfixable only by the search or at
+the end of the run, with the figures of every point.
+
+The report gives, for each pass, the seconds, the re-times (every timing of the block after an
+edit, every single trial and every full reading of the endpoints), the single trials, the batches
+timed, committed and split, and the members and hold debt repairs committed. For the hold and
+DRV batches it gives accepted, refused, dropped and left members, the batch sizes chosen and every
+hold debt repair.
 
 Acceptance rule
 ---------------

@@ -8,6 +8,7 @@ from dataclasses import dataclass, field
 from teco import changes
 from teco.spef import canonical
 from teco.accept import Acceptor, SceneState, cost, rank, tns, tns_growth
+from teco.repair_pass import RepairBatches
 from teco.setup_pass import SEARCH_TRIALS_PER_CHOICE, SEARCH_TRIALS_PER_ENDPOINT, SetupBatches
 
 # ASAP7 names: flavor suffix slow to fast, size family before the drive
@@ -17,6 +18,8 @@ SIZE = re.compile(r"^(?P<family>.+?)x(?P<drive>\d*p?\d+[A-Za-z]*)$")
 POWER_PINS = {"VDD", "VSS", "VPWR", "VGND"}
 
 PASSES = ("drv", "setup", "hold", "check")
+PASS_FIGURES = ("retimes", "trials", "batches_tried", "batches_committed", "splits", "members_committed",
+                "repairs_committed")
 PROOF_CODES = ("setup_headroom", "no_room", "dont_touch", "clock_gating", "clock_net", "port_path", "macro_pin")
 
 # Engine settings, not configuration keys
@@ -45,6 +48,9 @@ HOLD_COMMITS_PER_ENDPOINT = 8
 HOLD_BRANCH_POINTS = 4
 PROOF_PATHS = 16
 ASSUMED_DELAY_PS = 10.0
+# Re-time cost until one is measured, and how many recent timings its median takes
+ASSUMED_RETIME_S = 10.0
+RETIME_SAMPLES = 8
 ENDPOINT_LIMIT = 1000000
 
 
@@ -259,6 +265,8 @@ class Netlist:
         self.ports = {}
         self.offsets = {}
         self.journal = None
+        # Counts every change of connections, undos included, so a cache keyed by it never goes stale
+        self.version = 0
         for entry in dump["insts"]:
             flags = set(entry.get("flags", []))
             if "filler" in flags or any(fnmatch.fnmatchcase(entry["master"], glob) for glob in fillers):
@@ -431,8 +439,10 @@ class Netlist:
             self.insts[load_inst].pins[load_pin] = new_net
         self.add_pin_name(name, in_pin)
         self.add_pin_name(name, out_pin)
+        self.version += 1
 
         def undo():
+            self.version += 1
             for load_inst, load_pin in moved:
                 self.insts[load_inst].pins[load_pin] = net
             self.nets[net].pins = old_pins
@@ -625,6 +635,14 @@ class Engine:
         self.hold_reserve_area = 0.0
         self.delay_ps = {}
         self.seconds = {name: 0.0 for name in PASSES}
+        self.current_pass = "load"
+        self.pass_figures = {name: {key: 0 for key in PASS_FIGURES} for name in ("load",) + PASSES}
+        self.retime_seconds = []
+        self.repair_batches = {}
+        # Every commit, undo and restored annotation counts, and engine.current holds every endpoint
+        # of the block while the count is that of its last whole reading
+        self.timing_version = 0
+        self.whole_state_version = None
         self.edit_counts = {"swap": 0, "resize": 0, "insert": 0, "move": 0}
         self.pass_counts = {name: {"swap": 0, "resize": 0, "insert": 0, "move": 0, "commits": 0} for name in PASSES}
         self.reasons = {}
@@ -661,11 +679,30 @@ class Engine:
     def time_left(self):
         return self.deadline - self.clock()
 
+    # RE-TIMES
+    def note_retime(self, seconds, trial=False):
+        """One timing of the block after an edit, or one full read of its endpoints, charged to
+        the pass that runs."""
+        figures = self.pass_figures[self.current_pass]
+        figures["retimes"] += 1
+        if trial:
+            figures["trials"] += 1
+        self.retime_seconds.append(max(0.0, seconds))
+
+    def retime_cost(self):
+        recent = sorted(self.retime_seconds[-RETIME_SAMPLES:])
+        if not recent:
+            return ASSUMED_RETIME_S
+        return recent[len(recent) // 2]
+
     # STATE
     def refresh(self):
+        begun = self.clock()
         setup = self.timer.endpoints("setup")
         hold = self.timer.endpoints("hold")
         drv = self.timer.drv()
+        self.note_retime(self.clock() - begun)
+        self.whole_state_version = self.timing_version
         self.current = {scene: SceneState(dict(setup.get(scene, {})), dict(hold.get(scene, {})),
                                           dict(drv.get(scene, {})))
                         for scene in self.scenes}
@@ -728,12 +765,14 @@ class Engine:
                     self.time_out = True
                     break
                 begun = self.clock()
+                self.current_pass = name
                 count = getattr(self, f"pass_{name}")()
                 self.seconds[name] += self.clock() - begun
                 self.log(f"round {self.rounds} pass {name} commits {count}")
                 committed += count
             if committed == 0 or self.time_out:
                 break
+        self.current_pass = "check"
         self.final = self.refresh()
         self.leakage["end"] = self.read_leakage()
         self.explain()
@@ -791,7 +830,7 @@ class Engine:
 
     # PASSES
     def pass_drv(self):
-        committed = 0
+        committed = self.repair_batch_stage("drv")
         targets = {}
         for scene in self.scenes:
             for key, amount in self.current[scene].drv.items():
@@ -860,11 +899,24 @@ class Engine:
         return committed
 
     def setup_time_left(self):
-        reserve = self.config.minutes * 60.0 * HOLD_TIME_SHARE if self.any_violation("hold", self.hold_scenes()) else 0.0
-        return self.time_left() > reserve
+        return self.time_left() > self.hold_time_reserve()
+
+    def hold_time_reserve(self):
+        return self.config.minutes * 60.0 * HOLD_TIME_SHARE if self.any_violation("hold", self.hold_scenes()) else 0.0
+
+    def repair_batch_stage(self, kind):
+        """Hold or DRV repairs in batches, before the search of one violation at a time takes
+        what they leave."""
+        stage = self.repair_batches.get(kind)
+        if stage is None:
+            stage = self.repair_batches[kind] = RepairBatches(self, kind)
+        return stage.run()
+
+    def slow_ratio(self):
+        return self.batch_pass.slow_ratio if self.batch_pass is not None else None
 
     def pass_hold(self):
-        committed = 0
+        committed = self.repair_batch_stage("hold")
         for slack, endpoint, scene in self.violations("hold", self.hold_scenes()):
             if self.time_left() <= 0.0:
                 self.time_out = True
@@ -1468,7 +1520,9 @@ class Engine:
 
     def hold_points(self, endpoint, scene):
         """Insertion points of every short path to the endpoint, nearest the endpoint first."""
-        paths = self.timer.paths(scene, endpoint, "hold", PROOF_PATHS)
+        return self.hold_points_of(endpoint, self.timer.paths(scene, endpoint, "hold", PROOF_PATHS))
+
+    def hold_points_of(self, endpoint, paths):
         short = [path for path in paths if float(path.get("slack", 0.0)) < self.margins.hold_ps]
         complete = len(paths) < PROOF_PATHS
         points = []
@@ -1732,13 +1786,16 @@ class Engine:
             after, touched = cached
         else:
             self.trials += 1
+            begun = self.clock()
             try:
                 touched = self.open(plan, strict=False)
                 after = self.measure(self.timing_pins(plan.nets + ([plan.new_net] if plan.new_net else [])), strict=False)
             except TrialError as error:
+                self.note_retime(self.clock() - begun, trial=True)
                 self.undo()
                 self.log(f"trial {plan.ident} {kind} {target[0]} {target[1]} | {plan.candidate.name} | reject worker {error}")
                 return Outcome(plan, False, f"worker {error}")
+            self.note_retime(self.clock() - begun, trial=True)
             self.trial_cache = {item: value for item, value in self.trial_cache.items() if item[0] == self.commits}
             self.trial_cache[key] = (after, touched)
         before = restrict(before_all, after)
@@ -1864,6 +1921,7 @@ class Engine:
         self.open_outcome = outcome
 
     def undo(self):
+        self.timing_version += 1
         annotated = set(self.trial_nets) if self.annotated else set()
         unsure = set(self.trial_nets) - annotated
         self.timer.broadcast("eco::undo")
@@ -1878,7 +1936,7 @@ class Engine:
         for net in sorted(net for net in unsure if net not in owned and net in self.netlist.nets):
             self.timer.broadcast(f"q::restore_extracted {changes.tcl_word(net)}")
 
-    def restore_extracted(self, nets):
+    def restore_extracted(self, nets, strict=True):
         """Nets that the trial annotated and that the tool does not own get their extracted
         reduction back, in a transaction of its own."""
         if not self.master_restores:
@@ -1887,6 +1945,7 @@ class Engine:
         nets = sorted(net for net in nets if net not in owned and net in self.netlist.nets)
         if not nets:
             return
+        self.timing_version += 1
         commands = {}
         for scene in self.scenes:
             lines = ["eco::begin restore"]
@@ -1894,13 +1953,14 @@ class Engine:
                 pi, elmore = self.parasitics.annotation(net, self.corner[scene])
                 lines.append(parasitics_command(net, pi, elmore))
             commands[scene] = lines + ["eco::commit"]
-        self.timer.each(commands)
+        self.timer.each(commands, strict)
         # The timer now holds these as annotations, which must follow later edits of their cells
         self.restored.update(nets)
 
     def commit(self, outcome, pass_name):
         plan = outcome.plan
         self.timer.broadcast("eco::commit")
+        self.timing_version += 1
         self.placement.commit()
         self.netlist.commit()
         self.parasitics.commit()
@@ -2002,7 +2062,8 @@ class Engine:
                     reason = Left("not_run", {"hold_corners": self.config.hold_corners})
                 else:
                     reason = self.reasons.get(("hold", endpoint))
-                    if reason is None and not self.time_out:
+                    # A claim is proved again on the final netlist, since later edits can open a point
+                    if (reason is None and not self.time_out) or (reason is not None and reason.unfixable):
                         self.prove_hold(endpoint, scene)
                         reason = self.reasons.get(("hold", endpoint))
                     reason = reason or self.default_reason("hold")
@@ -2027,15 +2088,29 @@ class Engine:
         return Left("not_run", {"rounds": self.rounds, "commits": self.commits})
 
     def prove_hold(self, endpoint, scene):
+        """Rulings of every point without a trial: the structural rules, setup headroom, and room
+        for the narrowest delay cell within the window and the displacement cap."""
         need = self.margins.hold_ps - self.current[scene].hold[endpoint]
         points, complete, _ = self.hold_points(endpoint, scene)
         setup = self.point_setup(points)
         rulings = {}
         for point in points:
-            ruling = self.rule_point(point, need, scene, setup)
+            ruling = self.rule_point(point, need, scene, setup) or self.rule_room(point, endpoint)
             if ruling is not None:
                 rulings[point] = ruling
         self.record_hold_reason(endpoint, scene, need, points, complete, rulings)
+
+    def rule_room(self, point, endpoint):
+        masters = self.delay_masters()
+        if not masters:
+            return None
+        narrowest = min(masters, key=lambda master: (self.library.width(master), master))
+        pin = self.netlist.split(point)
+        x, y = self.netlist.pin_place(*pin)
+        if self.placement.place_insert("teco_probe", self.library.width(narrowest), x, y) is not None:
+            return None
+        probe = Candidate(f"probe {point}", "insert", master=narrowest, x=x, y=y, point=point)
+        return Left("no_room", self.room_figures(probe))
 
 
 def entry(scene, kind, endpoint, slack, reason):

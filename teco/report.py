@@ -11,6 +11,7 @@ SUMMARY_KEYS = {"wns_ps": ("wns_ps", "wns"), "tns_ps": ("tns_ps", "tns"),
                 "slew_violations": ("slew_violations",), "cap_violations": ("cap_violations",),
                 "fanout_violations": ("fanout_violations",)}
 PASS_NAMES = ("load", "drv", "setup", "hold", "check", "write")
+TIMED_PASSES = ("load", "drv", "setup", "hold", "check")
 
 
 def scene_summary(reply):
@@ -47,6 +48,9 @@ def build(engine, seconds, estimator):
     edits["search"] = {"seconds": round(engine.search_seconds, 2), "trials": engine.search_trials,
                        "commits": engine.search_commits}
     batches = engine.batch_pass.figures_for_report() if engine.batch_pass is not None else None
+    passes = {name: dict(engine.pass_figures[name], seconds=round(seconds.get(name, engine.seconds.get(name, 0.0)), 2))
+              for name in TIMED_PASSES}
+    repair_batches = {kind: stage.figures_for_report() for kind, stage in sorted(engine.repair_batches.items())}
     return {
         "version": VERSION,
         "tool_version": __version__,
@@ -63,6 +67,8 @@ def build(engine, seconds, estimator):
         "left": engine.left,
         "predicted": predicted,
         "setup_batches": batches,
+        "passes": passes,
+        "repair_batches": repair_batches,
         "leakage": engine.leakage,
     }
 
@@ -109,6 +115,8 @@ def text(report):
             lines.append(f"  {name}: {counts['commits']} commits, {counts['swap']} swaps, {counts['resize']} "
                          f"resizes, {counts['insert']} inserts, {counts['move']} moves")
     lines += batch_lines(report.get("setup_batches"), edits.get("search"))
+    lines += repair_lines(report.get("repair_batches"))
+    lines += pass_lines(report.get("passes"))
     leakage = report.get("leakage") or {}
     if leakage.get("start") and leakage.get("end"):
         start, end = leakage["start"], leakage["end"]
@@ -171,6 +179,31 @@ def batch_lines(batches, search):
         lines.append(f"hold repairs in batches: {len(repairs)} delay cells, "
                      f"{sum(item['pushed'] for item in repairs)} cells pushed, "
                      f"{sum(1 for item in repairs if item['halo_segment'])} in segments cut by a halo")
+    return lines
+
+
+def repair_lines(stages):
+    lines = []
+    for kind, figures in sorted((stages or {}).items()):
+        step = figures["step"]
+        lines.append(f"{kind} batches: {step['accepted']} accepted ({step['members']} members, {step['repairs']} hold "
+                     f"repairs), {step['refused']} refused, {step['dropped']} members dropped, {step['splits']} "
+                     f"splits, {step['left']} left to the search, {step['retimes']} re-times, {step['seconds']:.1f} s")
+    return lines
+
+
+def pass_lines(passes):
+    if not passes:
+        return []
+    lines = [f"{'pass':6s} {'seconds':>8s} {'re-times':>8s} {'trials':>6s} {'batches':>7s} {'committed':>9s} "
+             f"{'splits':>6s} {'members':>7s} {'repairs':>7s}"]
+    for name in TIMED_PASSES:
+        row = passes.get(name)
+        if row is None:
+            continue
+        lines.append(f"{name:6s} {row['seconds']:8.1f} {row['retimes']:8d} {row['trials']:6d} {row['batches_tried']:7d} "
+                     f"{row['batches_committed']:9d} {row['splits']:6d} {row['members_committed']:7d} "
+                     f"{row['repairs_committed']:7d}")
     return lines
 
 

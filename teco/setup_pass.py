@@ -18,6 +18,8 @@ HOLD_REPAIR_ROUNDS = 2
 HOLD_FLOOR_SHARE = 0.01
 # Extra hold slack asked of a repair over the need, for the timer's slew coupling
 HOLD_REPAIR_EXTRA_PS = 1.0
+# Paths read for each endpoint in hold debt
+HOLD_DEBT_PATHS = 16
 # Slow-to-fast delay ratio where the survey could not measure one
 ASSUMED_SLOW_RATIO = 2.5
 # Delay a Vt step removes, as a share of the stage delay, where the what-if measured none
@@ -26,29 +28,496 @@ SEARCH_TRIALS_PER_CHOICE = 12
 SEARCH_TRIALS_PER_ENDPOINT = 24
 
 
-class SetupBatches:
-    """The setup pass by batches: survey, Vt batches, size batches. Each batch is one transaction
-    with its hold repairs, timed over the whole block and committed or undone whole."""
+def new_step():
+    return {"seconds": 0.0, "retimes": 0, "accepted": 0, "refused": 0, "members": 0, "dropped": 0, "splits": 0,
+            "no_room": 0, "left": 0}
 
-    def __init__(self, engine):
+
+class BatchTransactions:
+    """Batches of edits chosen from one timing state. A batch is one transaction: its members are
+    planned and legalized in turn, timed over the whole block, given delay cells for the hold debt
+    they make, and committed or undone whole."""
+
+    def __init__(self, engine, pass_name):
         self.engine = engine
+        self.pass_name = pass_name
         self.netlist = engine.netlist
         self.library = engine.library
         self.margins = engine.margins
         self.timer = engine.timer
         self.fanin_cache = {}
+        self.fanin_version = None
+        self.slow_ratio = ASSUMED_SLOW_RATIO
+        self.repairs = []
+        self.removed_for_hold = 0
+        self.batches = []
+        # Keys of the batch being planned, for members whose choice depends on the others
+        self.group = []
+        self.last_removed = set()
+
+    # FAN-IN
+    def fanin(self, endpoint, within=None):
+        """Cells in the combinational fan-in of an endpoint pin, its launching registers included."""
+        return self.fanin_nets(endpoint, within)[0]
+
+    def fanin_nets(self, endpoint, within=None):
+        """The fan-in's cells and the nets between them. The cache follows the netlist's
+        connections, which an inserted cell changes inside an open batch."""
+        if self.fanin_version != self.netlist.version:
+            self.fanin_cache = {}
+            self.fanin_version = self.netlist.version
+        key = endpoint
+        if within is None and key in self.fanin_cache:
+            return self.fanin_cache[key]
+        found = set()
+        pin = self.netlist.split(endpoint)
+        if pin is None:
+            return found, set()
+        frontier = [self.netlist.net_of(*pin)]
+        seen = set()
+        while frontier:
+            net = frontier.pop()
+            if net is None or net in seen or net not in self.netlist.nets:
+                continue
+            seen.add(net)
+            if "clock" in self.netlist.nets[net].flags:
+                continue
+            driver = self.netlist.driver(net)
+            if not driver or driver[0] is None:
+                continue
+            inst = driver[0]
+            if within is not None and inst not in within:
+                continue
+            if inst in found:
+                continue
+            found.add(inst)
+            cell = self.netlist.insts[inst]
+            if "sink" in cell.flags:
+                continue
+            for name in self.library.inputs(cell.master):
+                frontier.append(cell.pins.get(name))
+        result = (found, seen)
+        if within is None:
+            self.fanin_cache[key] = result
+        return result
+
+    # TRANSACTIONS
+    def open_members(self, ident, keys, options, step):
+        """Plan, legalize and apply every member in one open transaction, in order, each against
+        the placement that the earlier members left. A member takes the first of its options that
+        has room, and a member without room is left out. Returns the plans by key, every plan and
+        the edits, or None where a worker refused."""
+        from teco.engine import TrialError
+        engine = self.engine
+        engine.placement.begin()
+        engine.netlist.begin()
+        engine.parasitics.begin()
+        engine.timer.broadcast(f"eco::begin {ident}")
+        engine.open_outcome = object()
+        engine.trial_nets = set()
+        engine.annotated = False
+        chosen = {}
+        plans = []
+        edits = []
+        commands = []
+        for key in keys:
+            plan = None
+            offered = False
+            for candidate in options(key):
+                offered = True
+                plan = engine.plan(candidate, ident)
+                if plan is not None:
+                    break
+            if plan is None:
+                if offered:
+                    step["no_room"] += 1
+                    self.left_without_room(key)
+                continue
+            for edit in plan.edits:
+                engine.apply(edit, plan)
+                commands.append(changes.command(edit))
+            chosen[key] = plan
+            plans.append(plan)
+            edits.extend(plan.edits)
+        try:
+            if commands:
+                engine.timer.each({scene: commands for scene in engine.scenes}, strict=False)
+            self.annotate(plans)
+        except TrialError as error:
+            engine.log(f"batch {ident} refused by a worker: {error}")
+            engine.undo()
+            return None
+        return chosen, plans, edits
+
+    def left_without_room(self, key):
+        pass
+
+    def annotate(self, plans):
+        from teco.engine import Plan, Candidate
+        affected = sorted({inst for plan in plans for inst in plan.affected} |
+                          {plan.new_inst for plan in plans if plan.new_inst})
+        whole = Plan(Candidate("batch", "batch"), 0, [], affected, [], 0.0, 0.0)
+        return self.engine.annotate(whole, strict=False)
+
+    def add_repair(self, plans, edits, candidate, ident):
+        from teco.engine import TrialError
+        engine = self.engine
+        plan = engine.plan(candidate, ident)
+        if plan is None:
+            return None
+        commands = []
+        for edit in plan.edits:
+            engine.apply(edit, plan)
+            commands.append(changes.command(edit))
+        try:
+            engine.timer.each({scene: commands for scene in engine.scenes}, strict=False)
+        except TrialError:
+            return None
+        plans.append(plan)
+        edits.extend(plan.edits)
+        return plan
+
+    def measure(self, step=None):
+        """Every endpoint and DRV pin of every scene: one re-time."""
+        engine = self.engine
+        begun = engine.clock()
+        setup = self.timer.endpoints("setup")
+        hold = self.timer.endpoints("hold")
+        drv = self.timer.drv()
+        engine.note_retime(engine.clock() - begun)
+        if step is not None:
+            step["retimes"] += 1
+        return {scene: SceneState(dict(setup.get(scene, {})), dict(hold.get(scene, {})), dict(drv.get(scene, {})))
+                for scene in engine.scenes}
+
+    def settle_nets(self, candidates, step):
+        """Plan the candidates in the master alone, give every net they would touch that the tool
+        does not own its extracted reduction, as an undo leaves it, and time the block again.
+        Returns the count of nets settled."""
+        from teco.engine import TrialError
+        engine = self.engine
+        if not engine.master_restores:
+            return 0
+        engine.placement.begin()
+        engine.netlist.begin()
+        engine.parasitics.begin()
+        engine.trial_nets = set()
+        for candidate in candidates:
+            plan = engine.plan(candidate, "settle")
+            if plan is None:
+                continue
+            for edit in plan.edits:
+                engine.apply(edit, plan)
+        nets = set(engine.trial_nets)
+        engine.parasitics.rollback()
+        engine.netlist.rollback()
+        engine.placement.rollback()
+        engine.trial_nets = set()
+        owned = engine.parasitics.touched
+        nets = sorted(net for net in nets if net in self.netlist.nets and net not in owned
+                      and net not in engine.restored and not self.netlist.nets[net].flags & {"clock", "special"}
+                      and self.netlist.driver(net))
+        if not nets:
+            return 0
+        try:
+            engine.restore_extracted(nets, strict=False)
+        except TrialError as error:
+            # The nets go back to their extracted network, as after an undo that stopped midway
+            engine.log(f"batch settle refused by a worker: {error}")
+            for net in nets:
+                engine.timer.broadcast(f"q::restore_extracted {changes.tcl_word(net)}")
+            return 0
+        engine.settled += len(nets)
+        engine.current = self.measure(step)
+        engine.whole_state_version = engine.timing_version
+        step["settled"] = step.get("settled", 0) + len(nets)
+        summary = engine.timer.summary()
+        for scene in engine.scenes:
+            engine.tns[scene] = {"setup": float(summary[scene]["tns_ps"]), "hold": float(summary[scene]["hold_tns_ps"])}
+        return len(nets)
+
+    # ONE BATCH
+    def transact(self, keys, options, step, judge, label):
+        """One batch as a transaction: members, then hold repairs, each round timed over the
+        whole block; committed whole or undone whole."""
+        engine = self.engine
+        removed = self.last_removed = set()
+        counted = False
+        while True:
+            wanted = [key for key in keys if key not in removed]
+            if not wanted:
+                return Verdict(False, "no members left after hold removals")
+            ident = engine.commits + 1
+            self.group = wanted
+            opened = self.open_members(ident, wanted, options, step)
+            if opened is None:
+                return Verdict(False, "worker refused the batch")
+            chosen, plans, edits = opened
+            if not chosen:
+                engine.undo()
+                return Verdict(False, "no member had room", no_room=True)
+            after = self.measure(step)
+            if not counted:
+                engine.pass_figures[self.pass_name]["batches_tried"] += 1
+                counted = True
+            repaired = []
+            short = {}
+            for _ in range(HOLD_REPAIR_ROUNDS):
+                debt = self.hold_debt(engine.current, after)
+                if not debt:
+                    break
+                added, found = self.repair(debt, plans, edits, ident)
+                repaired += added
+                short.update(found)
+                if not added:
+                    break
+                self.annotate(plans)
+                after = self.measure(step)
+                self.calibrate(added, after)
+            debt = self.hold_debt(engine.current, after)
+            if debt:
+                # Debt left: the members on its short paths leave the batch, never the endpoint's
+                # whole fan-in, which on a counter is the failing carry chain itself
+                cells = set()
+                for name, (slack, scene) in sorted(debt.items()):
+                    if name not in short:
+                        short[name] = self.short_cells(self.timer.paths(scene, name, "hold", HOLD_DEBT_PATHS))
+                    cells |= short[name]
+                blocked = [key for key, plan in chosen.items() if self.member_cells(key, plan) & cells]
+                if blocked:
+                    engine.undo()
+                    removed.update(blocked)
+                    self.removed_for_hold += len(blocked)
+                    engine.log(f"batch {ident}: {len(blocked)} members on short paths without a repair leave the batch")
+                    continue
+                verdict = Verdict(False, f"hold_debt {len(debt)} endpoints below the margin lose slack",
+                                  culprits={(scene, "hold", name): "hold_debt" for name, (_, scene) in debt.items()})
+            else:
+                verdict = judge(chosen, plans, after, repaired)
+            if not verdict.accepted:
+                verdict.named = self.named_keys(verdict.culprits, wanted, chosen)
+                engine.log(f"batch {ident} {label} {len(wanted)} members refused: {verdict.reason}, gain "
+                           f"{verdict.gain:.2f} ({len(verdict.culprits)} culprits, {len(verdict.named)} members named) "
+                           f"at {engine.clock() - engine.started:.0f} s")
+                engine.undo()
+                return verdict
+            self.commit_batch(ident, label, chosen, plans, edits, after, repaired)
+            engine.log(f"batch {ident} {label} {len(chosen)} members, {len(repaired)} hold repairs accepted: "
+                       f"{verdict.reason} at {engine.clock() - engine.started:.0f} s")
+            return verdict
+
+    # HOLD DEBT
+    def hold_debt(self, before, after):
+        """Hold endpoints below the margin whose slack the open batch reduced, with their worst
+        scene, those below the margin before it included."""
+        return batches.hold_debt(before, after, self.engine.hold_scenes(), self.margins.hold_ps)
+
+    def repair(self, debt, plans, edits, ident):
+        """A delay cell for each endpoint in debt, on a point with setup headroom in every setup
+        scene, legalized in the open transaction. Returns the repairs and, for every endpoint in
+        debt, the cells on its short paths below the margin."""
+        engine = self.engine
+        added = []
+        short = {}
+        for name, (slack, scene) in sorted(debt.items(), key=lambda item: (item[1][0], item[0])):
+            need = self.margins.hold_ps - slack + HOLD_REPAIR_EXTRA_PS
+            paths = self.timer.paths(scene, name, "hold", HOLD_DEBT_PATHS)
+            short[name] = self.short_cells(paths)
+            placed = None
+            for candidate in self.repair_options(name, scene, need, paths):
+                placed = self.add_repair(plans, edits, candidate, ident)
+                if placed is not None:
+                    break
+            if placed is not None:
+                added.append(self.repair_record(name, scene, slack, need, placed))
+        return added, short
+
+    def short_cells(self, paths):
+        return {stage["inst"] for path in paths if float(path.get("slack", 0.0)) < self.margins.hold_ps
+                for stage in self.engine.stages(path) if stage["inst"]}
+
+    def repair_options(self, endpoint, scene, need, paths, setup=None):
+        """Delay cells for one hold endpoint, on the points of its short paths nearest the endpoint
+        first, where no rule rules the point out and its setup slack in every setup scene less the
+        guard covers the slow-to-fast ratio times the larger of the need and the cell's own delay."""
+        engine = self.engine
+        points, _, _ = engine.hold_points_of(endpoint, paths)
+        if setup is None:
+            setup = engine.point_setup(points)
+        master = self.delay_master(engine.delay_masters(), need)
+        if master is None:
+            return
+        slow = self.slow_ratio * max(need, engine.delay_ps.get(master, batches_assumed_delay()))
+        for point in points:
+            pin = self.netlist.split(point)
+            if pin is None or engine.point_rule(*pin) is not None:
+                continue
+            slacks = [value for key, value in setup.get(point, {}).items()
+                      if engine.corner[key] == engine.config.setup_corner]
+            if not slacks or min(slacks) - self.margins.setup_guard_ps < slow:
+                continue
+            loads = (point,) if point == endpoint else tuple(engine.branch_loads(point, need, scene))
+            candidate = engine.delay_candidate(master, point, loads)
+            if candidate is not None:
+                yield candidate
+
+    def calibrate(self, added, after):
+        """Each repair's gain on its endpoint, as the delay of its master at the hold corner. Only
+        a cell on the endpoint pin counts, since on a branch the endpoint's other short paths cap
+        the gain below the cell's delay, which the setup headroom of later repairs must cover."""
+        for record in added:
+            if record["point"] != record["endpoint"]:
+                continue
+            value = after[record["scene"]].hold.get(record["endpoint"])
+            if value is not None and value > record["slack_ps"]:
+                self.engine.delay_ps[record["master"]] = round(value - record["slack_ps"], 3)
+
+    def delay_master(self, masters, need):
+        if not masters:
+            return None
+        delays = {master: self.engine.delay_ps.get(master, batches_assumed_delay()) for master in masters}
+        enough = [master for master in masters if delays[master] >= need]
+        if enough:
+            return min(enough, key=lambda master: (self.library.area(master), master))
+        return max(masters, key=lambda master: (delays[master], master))
+
+    def repair_record(self, endpoint, scene, slack, need, plan):
+        legalization = plan.legalization
+        pushed = len(legalization.moves) if legalization is not None else 0
+        return {"endpoint": endpoint, "scene": scene, "slack_ps": round(slack, 3), "need_ps": round(need, 3),
+                "cell": plan.new_inst, "master": plan.candidate.master, "point": plan.candidate.point,
+                "displacement_um": round(plan.displacement_um, 3), "pushed": pushed,
+                "halo_segment": self.engine.placement.halo_cut(plan.new_inst)}
+
+    # CULPRITS
+    def member_cells(self, key, plan):
+        """The cells through which a member changes timing: the cell it edits, the cell it
+        inserts and, for an insert, the driver whose load it changes."""
+        loading = self.loading_cells(key, plan)
+        if plan is not None and plan.candidate.action == "insert" and plan.candidate.net in self.netlist.nets:
+            driver = self.netlist.driver(plan.candidate.net)
+            if driver and driver[0] is not None:
+                loading.add(driver[0])
+        return loading
+
+    def loading_cells(self, key, plan):
+        """The member's cells whose input pins it changes: the edited or the inserted cell."""
+        if plan is None:
+            return {key} if key in self.netlist.insts else set()
+        return {name for name in (plan.candidate.inst, plan.new_inst) if name}
+
+    def named_keys(self, culprits, keys, chosen):
+        """Members named by the culprits of a refusal, in member order: a member with a cell in
+        the culprits' fan-in, or whose edited or inserted cell loads a net of it. A member whose
+        own target did not gain is named directly."""
+        cells, nets = self.culprit_cells(culprits)
+        direct = {name for (_, check, name) in culprits if check == "target"}
+        named = []
+        for key in keys:
+            plan = chosen.get(key)
+            if key in direct or self.member_cells(key, plan) & cells or \
+                    any(self.loads_any(inst, nets) for inst in self.loading_cells(key, plan)):
+                named.append(key)
+        return named
+
+    def culprit_cells(self, culprits):
+        """Cells in the fan-in of the endpoints that broke the rule, and for a pin over a limit
+        the cells on its net too, with the nets of that fan-in."""
+        cells = set()
+        nets = set()
+        for (scene, check, name) in culprits:
+            if check == "target":
+                continue
+            if check == "drv":
+                # DRV keys name the check before the pin
+                name = name.split(" ", 1)[-1]
+                pin = self.netlist.split(name)
+                if pin is None:
+                    continue
+                net = self.netlist.net_of(*pin)
+                if net in self.netlist.nets:
+                    cells.update(inst for inst, _ in self.netlist.nets[net].pins if inst is not None)
+            found, seen = self.fanin_nets(name)
+            cells |= found
+            nets |= seen
+        return cells, nets
+
+    def loads_any(self, inst, nets):
+        cell = self.netlist.insts.get(inst)
+        return cell is not None and any(cell.pins.get(pin) in nets for pin in self.library.inputs(cell.master))
+
+    def culprit_members(self, culprits, members):
+        """Members in the fan-in of the endpoints that broke the rule; for a pin over a limit, the
+        members on its net and in its fan-in. A member that loads a net of the fan-in slows it
+        through its input capacitance, so it is named too."""
+        cells, nets = self.culprit_cells(culprits)
+        return [member for member in members if member in cells or self.loads_any(member, nets)]
+
+    # COMMIT
+    def commit_batch(self, ident, label, chosen, plans, edits, after, repaired):
+        from teco.engine import Plan, Candidate
+        engine = self.engine
+        engine.timer.broadcast("eco::commit")
+        engine.placement.commit()
+        engine.netlist.commit()
+        engine.parasitics.commit()
+        engine.open_outcome = None
+        engine.commits += 1
+        engine.changes.add(ident, edits)
+        engine.acceptor.commit(engine.current, after)
+        area = sum(plan.area for plan in plans)
+        engine.area_used += area
+        engine.current = after
+        engine.timing_version += 1
+        engine.whole_state_version = engine.timing_version
+        summary = engine.timer.summary()
+        for scene in engine.scenes:
+            engine.tns[scene] = {"setup": float(summary[scene].get("tns_ps", tns(after[scene].setup))),
+                                 "hold": float(summary[scene].get("hold_tns_ps", tns(after[scene].hold)))}
+        counts = engine.pass_counts[self.pass_name]
+        for plan in plans:
+            for edit in plan.edits:
+                name = edit[0]
+                if name == "swap":
+                    name = plan.candidate.action if edit[1] == plan.candidate.inst else "swap"
+                engine.edit_counts[name] += 1
+                counts[name] += 1
+        counts["commits"] += 1
+        figures = engine.pass_figures[self.pass_name]
+        figures["batches_committed"] += 1
+        figures["members_committed"] += len(chosen)
+        figures["repairs_committed"] += len(repaired)
+        affected = sorted({inst for plan in plans for inst in plan.affected} |
+                          {plan.new_inst for plan in plans if plan.new_inst})
+        engine.note_predicted(Plan(Candidate("batch", "batch"), ident, edits, affected, [], area, 0.0), after)
+        engine.check_netcap(sorted(engine.trial_nets))
+        engine.before_cache = {}
+        self.repairs.extend(repaired)
+        self.committed(ident, label, chosen, area, repaired)
+        engine.log(f"commit {ident} {self.pass_name} batch {label} area {area:.3f} used {engine.area_used:.3f}")
+
+    def committed(self, ident, label, chosen, area, repaired):
+        self.batches.append({"ident": ident, "kind": label, "members": len(chosen), "repairs": len(repaired),
+                             "area_um2": round(area, 4)})
+
+    def note_log(self, log):
+        """A drop-then-split run's batches in the pass figures."""
+        self.engine.pass_figures[self.pass_name]["splits"] += log.splits
+
+
+class SetupBatches(BatchTransactions):
+    """The setup pass by batches: survey, Vt batches, size batches. Each batch is one transaction
+    with its hold repairs, timed over the whole block and committed or undone whole."""
+
+    def __init__(self, engine):
+        super().__init__(engine, "setup")
         self.survey_table = None
         self.cells = {}
         self.removed_share = {}
-        self.slow_ratio = ASSUMED_SLOW_RATIO
-        self.steps = {name: {"seconds": 0.0, "retimes": 0, "accepted": 0, "refused": 0, "members": 0,
-                             "dropped": 0, "splits": 0, "no_room": 0, "left": 0}
-                      for name in ("survey", "vt", "size")}
-        self.repairs = []
-        self.removed_for_hold = 0
+        self.steps = {name: new_step() for name in ("survey", "vt", "size")}
         self.reservation = []
-        self.batches = []
         self.vt_left = set()
+        self.kind = "vt"
 
     # SURVEY
     def cone_pins(self):
@@ -158,47 +627,6 @@ class SetupBatches:
         for inst, count in counts.items():
             cells[inst]["behind"] = count
 
-    def fanin(self, endpoint, within=None):
-        """Cells in the combinational fan-in of an endpoint pin, its launching registers included."""
-        return self.fanin_nets(endpoint, within)[0]
-
-    def fanin_nets(self, endpoint, within=None):
-        """The fan-in's cells and the nets between them."""
-        key = (endpoint, within is not None)
-        if within is None and key in self.fanin_cache:
-            return self.fanin_cache[key]
-        found = set()
-        pin = self.netlist.split(endpoint)
-        if pin is None:
-            return found
-        frontier = [self.netlist.net_of(*pin)]
-        seen = set()
-        while frontier:
-            net = frontier.pop()
-            if net is None or net in seen or net not in self.netlist.nets:
-                continue
-            seen.add(net)
-            if "clock" in self.netlist.nets[net].flags:
-                continue
-            driver = self.netlist.driver(net)
-            if not driver or driver[0] is None:
-                continue
-            inst = driver[0]
-            if within is not None and inst not in within:
-                continue
-            if inst in found:
-                continue
-            found.add(inst)
-            cell = self.netlist.insts[inst]
-            if "sink" in cell.flags:
-                continue
-            for name in self.library.inputs(cell.master):
-                frontier.append(cell.pins.get(name))
-        result = (found, seen)
-        if within is None:
-            self.fanin_cache[key] = result
-        return result
-
     def table(self, cells):
         flavors = {}
         steps = {}
@@ -228,8 +656,10 @@ class SetupBatches:
         if opened is None:
             return {}
         plans, edits, area = opened
+        timed = engine.clock()
         summary = engine.timer.summary()
         after_hold = engine.timer.endpoints("hold")
+        engine.note_retime(engine.clock() - timed)
         pins = [self.cells[inst]["pin"] for inst in members if inst in self.cells]
         records = self.figures(pins)
         fast = [scene for scene in engine.hold_scenes() if engine.corner[scene] != engine.config.setup_corner]
@@ -347,334 +777,55 @@ class SetupBatches:
     def open_batch(self, ident, members, kind):
         """Plan, legalize and apply every member in one open transaction, in order. A member
         without room is left out. Returns the member plans, the edits and the area, or None."""
-        from teco.engine import Candidate, TrialError
-        engine = self.engine
-        engine.placement.begin()
-        engine.netlist.begin()
-        engine.parasitics.begin()
-        engine.timer.broadcast(f"eco::begin {ident}")
-        engine.open_outcome = object()
-        engine.trial_nets = set()
-        engine.annotated = False
-        plans = []
-        edits = []
-        area = 0.0
-        commands = []
-        for inst in members:
-            master = self.member_master(inst, kind)
-            if master is None:
-                continue
-            action = "swap" if kind == "vt" else "resize"
-            candidate = Candidate(f"{action} {inst} {master}", action, inst=inst, master=master)
-            plan = engine.plan(candidate, ident)
-            if plan is None:
-                self.steps[kind if kind in self.steps else "vt"]["no_room"] += 1
-                continue
-            for edit in plan.edits:
-                engine.apply(edit, plan)
-                commands.append(changes.command(edit))
-            plans.append(plan)
-            edits.extend(plan.edits)
-            area += plan.area
-        try:
-            if commands:
-                engine.timer.each({scene: commands for scene in engine.scenes}, strict=False)
-            self.annotate(plans)
-        except TrialError as error:
-            engine.log(f"batch {ident} refused by a worker: {error}")
-            engine.undo()
+        opened = self.open_members(ident, members, lambda inst: self.member_options(inst, kind),
+                                   self.steps[kind if kind in self.steps else "vt"])
+        if opened is None:
             return None
-        return plans, edits, area
+        chosen, plans, edits = opened
+        return plans, edits, sum(plan.area for plan in plans)
 
-    def annotate(self, plans):
-        from teco.engine import Plan, Candidate
-        affected = sorted({inst for plan in plans for inst in plan.affected} |
-                          {plan.new_inst for plan in plans if plan.new_inst})
-        whole = Plan(Candidate("batch", "batch"), 0, [], affected, [], 0.0, 0.0)
-        return self.engine.annotate(whole, strict=False)
-
-    def add_repair(self, plans, edits, candidate, ident):
-        from teco.engine import TrialError
-        engine = self.engine
-        plan = engine.plan(candidate, ident)
-        if plan is None:
-            return None
-        commands = []
-        for edit in plan.edits:
-            engine.apply(edit, plan)
-            commands.append(changes.command(edit))
-        try:
-            engine.timer.each({scene: commands for scene in engine.scenes}, strict=False)
-        except TrialError:
-            return None
-        plans.append(plan)
-        edits.extend(plan.edits)
-        return plan
-
-    def measure(self):
-        setup = self.timer.endpoints("setup")
-        hold = self.timer.endpoints("hold")
-        drv = self.timer.drv()
-        return {scene: SceneState(dict(setup.get(scene, {})), dict(hold.get(scene, {})), dict(drv.get(scene, {})))
-                for scene in self.engine.scenes}
+    def member_options(self, inst, kind):
+        from teco.engine import Candidate
+        master = self.member_master(inst, kind)
+        if master is None:
+            return []
+        action = "swap" if kind == "vt" else "resize"
+        return [Candidate(f"{action} {inst} {master}", action, inst=inst, master=master)]
 
     def settle(self, members, kind, step):
         """Give the nets that the batch will annotate their extracted reduction first, and time
         the block again, so that the batch is judged like for like. The master's pi model runs
         slower than the timer's own reduction of the extracted network (design review R25), and a
         size batch re-annotates every net of its members and of the neighbors it moves."""
-        from teco.engine import Candidate
-        engine = self.engine
-        if not engine.master_restores:
-            return
-        engine.placement.begin()
-        engine.netlist.begin()
-        engine.parasitics.begin()
-        engine.trial_nets = set()
-        for inst in members:
-            master = self.member_master(inst, kind)
-            if master is None:
-                continue
-            action = "swap" if kind == "vt" else "resize"
-            plan = engine.plan(Candidate(f"{action} {inst} {master}", action, inst=inst, master=master), "settle")
-            if plan is None:
-                continue
-            for edit in plan.edits:
-                engine.apply(edit, plan)
-        nets = set(engine.trial_nets)
-        engine.parasitics.rollback()
-        engine.netlist.rollback()
-        engine.placement.rollback()
-        engine.trial_nets = set()
-        owned = engine.parasitics.touched
-        nets = sorted(net for net in nets if net in self.netlist.nets and net not in owned
-                      and net not in engine.restored and not self.netlist.nets[net].flags & {"clock", "special"}
-                      and self.netlist.driver(net))
-        if not nets:
-            return
-        engine.restore_extracted(nets)
-        engine.settled += len(nets)
-        engine.current = self.measure()
-        step["retimes"] += 1
-        step["settled"] = step.get("settled", 0) + len(nets)
-        summary = engine.timer.summary()
-        for scene in engine.scenes:
-            engine.tns[scene] = {"setup": float(summary[scene]["tns_ps"]), "hold": float(summary[scene]["hold_tns_ps"])}
-        engine.log(f"settled {len(nets)} nets before a {kind} batch: " + " ".join(
-            f"{scene} tns {engine.tns[scene]['setup']:.1f}" for scene in engine.setup_scenes()))
+        options = [self.member_options(inst, kind) for inst in members]
+        count = self.settle_nets([items[0] for items in options if items], step)
+        if count:
+            self.engine.log(f"settled {count} nets before a {kind} batch: " + " ".join(
+                f"{scene} tns {self.engine.tns[scene]['setup']:.1f}" for scene in self.engine.setup_scenes()))
 
     # ONE BATCH
     def try_batch(self, members, kind, step):
         """One batch as a transaction: members, then hold repairs, each round timed over the
         whole block; committed whole or undone whole."""
-        engine = self.engine
-        removed = set()
         if kind == "size":
             self.settle(members, kind, step)
-        while True:
-            wanted = [inst for inst in members if inst not in removed]
-            if not wanted:
-                return Verdict(False, "no members left after hold removals")
-            ident = engine.commits + 1
-            opened = self.open_batch(ident, wanted, kind)
-            if opened is None:
-                return Verdict(False, "worker refused the batch")
-            plans, edits, area = opened
-            if not plans:
-                engine.undo()
-                return Verdict(False, "no member had room")
-            after = self.measure()
-            step["retimes"] += 1
-            repaired = []
-            short = set()
-            for _ in range(HOLD_REPAIR_ROUNDS):
-                debt = self.hold_debt(engine.current, after)
-                if not debt:
-                    break
-                added, blocked = self.repair(debt, plans, edits, ident, [plan.candidate.inst for plan in plans])
-                repaired += added
-                short.update(blocked)
-                if not added:
-                    break
-                self.annotate(plans)
-                after = self.measure()
-                step["retimes"] += 1
-                self.calibrate(added, after)
-            debt = self.hold_debt(engine.current, after)
-            if debt and short:
-                # No repair for these endpoints: the members on their short paths leave the batch
-                engine.undo()
-                removed.update(short)
-                self.removed_for_hold += len(short)
-                engine.log(f"batch {ident}: {len(short)} members on short paths without a repair leave the batch")
-                continue
-            area_total = sum(plan.area for plan in plans)
-            verdict = batches.judge_batch(engine.current, after, engine.acceptor.start, self.margins,
-                                          engine.setup_scenes(), max(0.0, area_total), engine.area_left("setup"))
-            if not verdict.accepted:
-                verdict.named = self.culprit_members(verdict.culprits, wanted)
-                engine.log(f"batch {ident} {kind} {len(wanted)} members refused: {verdict.reason}, gain "
-                           f"{verdict.gain:.2f} ({len(verdict.culprits)} culprits, {len(verdict.named)} members named) "
-                           f"at {engine.clock() - engine.started:.0f} s")
-                engine.undo()
-                return verdict
-            self.commit(ident, kind, plans, edits, after, repaired)
-            engine.log(f"batch {ident} {kind} {len(plans)} members, {len(repaired)} hold repairs accepted: "
-                       f"{verdict.reason} at {engine.clock() - engine.started:.0f} s")
-            return verdict
+        self.kind = kind
+        return self.transact(members, lambda inst: self.member_options(inst, kind), step, self.judge, kind)
 
-    def hold_debt(self, before, after):
-        """Hold endpoints that the open batch took below the margin, or worse than the tolerance
-        allows, with their worst scene."""
+    def judge(self, chosen, plans, after, repaired):
+        """The batch rule. The members' area counts against the area left to the setup pass, and
+        their hold repairs' against the whole budget left, which the hold reservation holds."""
         engine = self.engine
-        found = {}
-        for scene in engine.hold_scenes():
-            old = before[scene].hold
-            start = engine.acceptor.start.get(scene, SceneState()).hold
-            for name, value in after[scene].hold.items():
-                if value >= self.margins.hold_ps:
-                    continue
-                was = old.get(name)
-                if was is None or value >= was:
-                    continue
-                if was < self.margins.hold_ps and value >= start.get(name, was) - self.margins.worsen_ps:
-                    continue
-                if name not in found or value < found[name][0]:
-                    found[name] = (value, scene)
-        return found
+        members = set(map(id, chosen.values()))
+        repairs_area = sum(max(0.0, plan.area) for plan in plans if id(plan) not in members)
+        total = max(0.0, sum(plan.area for plan in plans))
+        area_left = min(engine.area_left("hold"), engine.area_left("setup") + repairs_area)
+        return batches.judge_batch(engine.current, after, engine.acceptor.start, self.margins,
+                                   engine.setup_scenes(), total, area_left)
 
-    def repair(self, debt, plans, edits, ident, members):
-        """A delay cell for each endpoint in debt, on a point with setup headroom in every setup
-        scene, legalized in the open transaction. Returns the repairs and the members on the
-        short paths of endpoints that have no repair."""
-        engine = self.engine
-        added = []
-        blocked = set()
-        masters = engine.delay_masters()
-        for name, (slack, scene) in sorted(debt.items(), key=lambda item: (item[1][0], item[0])):
-            need = self.margins.hold_ps - slack + HOLD_REPAIR_EXTRA_PS
-            points, _, _ = engine.hold_points(name, scene)
-            paths = engine.timer.paths(scene, name, "hold", 16)
-            short_cells = [[stage["inst"] for stage in engine.stages(path) if stage["inst"]]
-                           for path in paths if float(path.get("slack", 0.0)) < self.margins.hold_ps]
-            setup = engine.point_setup(points)
-            placed = None
-            for point in points:
-                pin = self.netlist.split(point)
-                if pin is None or engine.point_rule(*pin) is not None:
-                    continue
-                master = self.delay_master(masters, need)
-                if master is None:
-                    break
-                # The delay cell's own delay at the setup corner must fit in the point's slack
-                slow = self.slow_ratio * max(need, self.engine.delay_ps.get(master, batches_assumed_delay()))
-                slacks = [value for key, value in setup.get(point, {}).items()
-                          if engine.corner[key] == engine.config.setup_corner]
-                if not slacks or min(slacks) - self.margins.setup_guard_ps < slow:
-                    continue
-                loads = (point,) if point == name else tuple(engine.branch_loads(point, need, scene))
-                candidate = engine.delay_candidate(master, point, loads)
-                if candidate is None:
-                    continue
-                plan = self.add_repair(plans, edits, candidate, ident)
-                if plan is None:
-                    continue
-                placed = plan
-                break
-            if placed is None:
-                blocked.update(batches.short_path_members(members, short_cells))
-                continue
-            added.append(self.repair_record(name, scene, slack, need, placed))
-        return added, blocked
-
-    def calibrate(self, added, after):
-        """Each repair's gain on its endpoint, as the delay of its master at the hold corner."""
-        for record in added:
-            value = after[record["scene"]].hold.get(record["endpoint"])
-            if value is not None and value > record["slack_ps"]:
-                self.engine.delay_ps[record["master"]] = round(value - record["slack_ps"], 3)
-
-    def delay_master(self, masters, need):
-        if not masters:
-            return None
-        delays = {master: self.engine.delay_ps.get(master, batches_assumed_delay()) for master in masters}
-        enough = [master for master in masters if delays[master] >= need]
-        if enough:
-            return min(enough, key=lambda master: (self.library.area(master), master))
-        return max(masters, key=lambda master: (delays[master], master))
-
-    def repair_record(self, endpoint, scene, slack, need, plan):
-        legalization = plan.legalization
-        pushed = len(legalization.moves) if legalization is not None else 0
-        return {"endpoint": endpoint, "scene": scene, "slack_ps": round(slack, 3), "need_ps": round(need, 3),
-                "cell": plan.new_inst, "master": plan.candidate.master, "point": plan.candidate.point,
-                "displacement_um": round(plan.displacement_um, 3), "pushed": pushed,
-                "halo_segment": self.engine.placement.halo_cut(plan.new_inst)}
-
-    def culprit_members(self, culprits, members):
-        """Members in the fan-in of the endpoints that broke the rule; for a pin over a limit, the
-        members on its net and in its fan-in."""
-        wanted = set(members)
-        named = set()
-        nets = set()
-        for (scene, check, name) in culprits:
-            if check == "drv":
-                # DRV keys name the check before the pin
-                name = name.split(" ", 1)[-1]
-                pin = self.netlist.split(name)
-                if pin is None:
-                    continue
-                net = self.netlist.net_of(*pin)
-                if net in self.netlist.nets:
-                    named.update(inst for inst, _ in self.netlist.nets[net].pins if inst in wanted)
-            cells, seen = self.fanin_nets(name)
-            named.update(cells & wanted)
-            nets.update(seen)
-        # A member that loads a net of the fan-in slows it through its input capacitance
-        for inst in wanted - named:
-            cell = self.netlist.insts[inst]
-            if any(cell.pins.get(pin) in nets for pin in self.library.inputs(cell.master)):
-                named.add(inst)
-        return [member for member in members if member in named]
-
-    def commit(self, ident, kind, plans, edits, after, repaired):
-        engine = self.engine
-        engine.timer.broadcast("eco::commit")
-        engine.placement.commit()
-        engine.netlist.commit()
-        engine.parasitics.commit()
-        engine.open_outcome = None
-        engine.commits += 1
-        engine.changes.add(ident, edits)
-        engine.acceptor.commit(engine.current, after)
-        area = sum(plan.area for plan in plans)
-        engine.area_used += area
-        engine.current = after
-        summary = engine.timer.summary()
-        for scene in engine.scenes:
-            engine.tns[scene] = {"setup": float(summary[scene].get("tns_ps", tns(after[scene].setup))),
-                                 "hold": float(summary[scene].get("hold_tns_ps", tns(after[scene].hold)))}
-        counts = engine.pass_counts["setup"]
-        for plan in plans:
-            for edit in plan.edits:
-                name = edit[0]
-                if name == "swap":
-                    name = plan.candidate.action if edit[1] == plan.candidate.inst else "swap"
-                engine.edit_counts[name] += 1
-                counts[name] += 1
-        counts["commits"] += 1
-        affected = sorted({inst for plan in plans for inst in plan.affected} |
-                          {plan.new_inst for plan in plans if plan.new_inst})
-        from teco.engine import Plan, Candidate
-        engine.note_predicted(Plan(Candidate("batch", "batch"), ident, edits, affected, [], area, 0.0), after)
-        engine.check_netcap(sorted(engine.trial_nets))
-        engine.before_cache = {}
-        self.repairs.extend(repaired)
-        members = sum(1 for plan in plans if plan.candidate.action != "insert")
-        self.steps[kind]["members"] += members
-        self.batches.append({"ident": ident, "kind": kind, "members": members,
-                             "repairs": len(repaired), "area_um2": round(area, 4)})
-        engine.log(f"commit {ident} setup batch {kind} area {area:.3f} used {engine.area_used:.3f}")
+    def committed(self, ident, label, chosen, area, repaired):
+        super().committed(ident, label, chosen, area, repaired)
+        self.steps[label]["members"] += len(chosen)
 
     # STEPS
     def run(self):
@@ -703,6 +854,7 @@ class SetupBatches:
         step["splits"] += log.splits
         step["left"] += len(log.left)
         step["seconds"] += self.engine.clock() - begun
+        self.note_log(log)
         self.reserve_again()
         return log
 
