@@ -696,8 +696,8 @@ the end of the run, with the figures of every point.
 The report gives, for each pass, the seconds, the re-times (every timing of the block after an
 edit, every single trial and every full reading of the endpoints), the single trials, the batches
 timed, committed and split, and the members and hold debt repairs committed. For the hold and
-DRV batches it gives accepted, refused, dropped and left members, the batch sizes chosen and every
-hold debt repair.
+DRV batches it gives the timings accepted and refused (halves included), the members dropped and
+left, the batch sizes chosen and every hold debt repair.
 
 Acceptance rule
 ---------------
