@@ -64,7 +64,33 @@ $(eval $(call spef_rule,pktbuf_full,pktbuf))
 $(eval $(call spef_rule,pktbuf_small,pktbuf_small))
 $(eval $(call spef_rule,pktbuf_q34,pktbuf_q34))
 
+# The header parser's start and SPEF
+-include flow/hdrparse.mk
+
 include flow/eco.mk
+
+# JUDGING AND THE TOOL, BY CASE
+# A case is a block file and the start that it judges. A tightened case reads its block's SDC
+# overlay and shares the block's start and no-edit rerun.
+$(eval $(call eco_rules,pktbuf,tests/cases/pktbuf/pktbuf_full.block.toml,build/pktbuf/start-p$(call period,pktbuf_full)))
+$(eval $(call eco_rules,pktbuf_small,tests/cases/pktbuf/pktbuf_small.block.toml,build/pktbuf_small/start-p$(call period,pktbuf_small)))
+$(eval $(call eco_rules,pktbuf_q34,tests/cases/pktbuf/pktbuf_q34.block.toml,build/pktbuf_q34/start-p$(call period,pktbuf_q34)))
+$(eval $(call eco_rules,pktbuf_tight,tests/cases/pktbuf/pktbuf_tight.block.toml,build/pktbuf/start-p$(call period,pktbuf_full)))
+$(eval $(call eco_rules,pktbuf_small_tight,tests/cases/pktbuf/pktbuf_small_tight.block.toml,build/pktbuf_small/start-p$(call period,pktbuf_small)))
+
+# flow/hdrparse.mk gives hdrparse-start and hdrparse-spef and sets PERIOD_hdrparse
+ifneq ($(wildcard flow/hdrparse.mk),)
+$(eval $(call eco_rules,hdrparse,tests/cases/hdrparse/hdrparse.block.toml,build/hdrparse/start-p$(call period,hdrparse)))
+$(eval $(call eco_rules,hdrparse_tight,tests/cases/hdrparse/hdrparse_tight.block.toml,build/hdrparse/start-p$(call period,hdrparse)))
+endif
+
+# CI holds the reduced block to the bars that its size can show; setup is recorded. Every other
+# case is held to every bar.
+BINDING_pktbuf_small ?= hold,max slew,max capacitance,legality,logic
+BINDING_pktbuf_small_tight ?= $(BINDING_pktbuf_small)
+
+pktbuf-full: pktbuf-judge-start pktbuf-judge-rerun
+pktbuf-eco-full: pktbuf-bars
 
 # TESTS
 .PHONY: test freeze-check

@@ -3,9 +3,23 @@ import json
 import sys
 from pathlib import Path
 
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+import block as block_file  # noqa: E402
+
 
 def load(path):
     return json.loads(Path(path).read_text())
+
+
+def scene_problem(name, table, scenes):
+    """Why a judged table does not hold exactly the block's scenes, or an empty string."""
+    missing = [scene for scene in scenes if scene not in table]
+    extra = sorted(set(table) - set(scenes))
+    if missing:
+        return f"the {name} table has no {', '.join(missing)}"
+    if extra:
+        return f"the {name} table has {', '.join(extra)}, which the block file does not name"
+    return ""
 
 
 def check_status(report, name):
@@ -142,16 +156,28 @@ def main():
     parser.add_argument("--start-signoff", required=True)
     parser.add_argument("--eco-signoff", required=True)
     parser.add_argument("--teco", required=True, help="teco report.json")
-    parser.add_argument("--setup-corner", default="SS")
+    parser.add_argument("--block", required=True, help="block file, which gives the modes, corners and setup corner")
     parser.add_argument("--unfixable", type=int, default=5)
     parser.add_argument("--minutes", type=float, default=30)
     parser.add_argument("--binding", default="", help="comma-separated bars that set the exit status")
     parser.add_argument("--out", required=True, help="bars.md and bars.json are written here")
     args = parser.parse_args()
 
-    rows = bars(load(Path(args.start) / "table.json"), load(Path(args.reference) / "table.json"),
-                load(Path(args.eco) / "table.json"), args.eco, load(args.start_signoff), load(args.eco_signoff),
-                load(args.teco), args.setup_corner, {"unfixable": args.unfixable, "minutes": args.minutes})
+    try:
+        block = block_file.load(args.block)
+    except block_file.BlockError as error:
+        print(f"bars: {error}")
+        return 1
+    tables = {name: load(Path(folder) / "table.json")
+              for name, folder in (("start", args.start), ("reference", args.reference), ("eco", args.eco))}
+    for name, table in tables.items():
+        problem = scene_problem(name, table, block.scenes())
+        if problem:
+            print(f"bars: {problem}")
+            return 1
+    rows = bars(tables["start"], tables["reference"], tables["eco"], args.eco, load(args.start_signoff),
+                load(args.eco_signoff), load(args.teco), block.setup_corner,
+                {"unfixable": args.unfixable, "minutes": args.minutes})
     out = Path(args.out)
     out.mkdir(parents=True, exist_ok=True)
     (out / "bars.json").write_text(json.dumps(rows, indent=1) + "\n")

@@ -4,6 +4,9 @@ import math
 import sys
 from pathlib import Path
 
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+import block as block_file  # noqa: E402
+
 
 def read_endpoints(path):
     slacks = {}
@@ -47,6 +50,7 @@ def main():
     parser.add_argument("first", help="sta_table.py output folder of the first run")
     parser.add_argument("second", help="sta_table.py output folder of the second run")
     parser.add_argument("--json", required=True)
+    parser.add_argument("--block", help="block file; every scene it names must be in both folders")
     args = parser.parse_args()
 
     result = {}
@@ -54,6 +58,16 @@ def main():
     if not first_files:
         print(f"noise: no endpoint slacks in {args.first}")
         return 1
+    if args.block:
+        try:
+            scenes = block_file.load(args.block).scenes()
+        except block_file.BlockError as error:
+            print(f"noise: {error}")
+            return 1
+        found = sorted(path.stem.removeprefix("endpoints_").replace("_", "/", 1) for path in first_files)
+        if found != sorted(scenes):
+            print(f"noise: {args.first} holds the scenes {' '.join(found)}, the block file names {' '.join(scenes)}")
+            return 1
     for path in first_files:
         other = Path(args.second) / path.name
         if not other.exists():

@@ -8,6 +8,7 @@ from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 import asap7_libs  # noqa: E402
+import block as block_file  # noqa: E402
 
 SCRIPT = r"""
 catch {suppress_message STA 1212}
@@ -30,7 +31,7 @@ set ::env(SIGNOFF_CORNER) {CORNER}
 set ::SIGNOFF_MODE {MODE}
 set ::SIGNOFF_CORNER {CORNER}
 cd {ROOT}
-source {SDC}
+foreach sdc_file {SDC} { source $sdc_file }
 foreach clock [all_clocks] { if {![$clock is_virtual]} { set_propagated_clock $clock } }
 sta::set_analysis_type_cmd on_chip_variation
 sta::set_recovery_removal_checks_enabled 1
@@ -76,10 +77,12 @@ KEYS = ["wns", "tns", "whs", "ths", "setup_violations", "hold_violations", "slew
         "cap_violations", "fanout_violations", "endpoints"]
 
 
-def run_scene(netlist, top, mode, sdc, corner, spef, endpoints, log_dir):
+def run_scene(netlist, top, macros, mode, sdc_files, corner, spef, endpoints, log_dir):
     script = SCRIPT
-    replace = {"{LIBS}": "{" + " ".join(asap7_libs.libs(corner)) + "}", "{NETLIST}": str(Path(netlist).resolve()), "{TOP}": top,
-               "{MODE}": mode, "{CORNER}": corner, "{SDC}": str(Path(sdc).resolve()), "{SPEF}": str(Path(spef).resolve()),
+    replace = {"{LIBS}": "{" + " ".join(asap7_libs.libs(corner, macros)) + "}", "{NETLIST}": str(Path(netlist).resolve()),
+               "{TOP}": top, "{MODE}": mode, "{CORNER}": corner,
+               "{SDC}": "{" + " ".join("{" + str(Path(file).resolve()) + "}" for file in sdc_files) + "}",
+               "{SPEF}": str(Path(spef).resolve()),
                "{ENDPOINTS}": endpoints or "", "{ROOT}": str(Path(__file__).resolve().parent.parent)}
     for key, value in replace.items():
         script = script.replace(key, str(value))
@@ -119,23 +122,45 @@ def run_scene(netlist, top, mode, sdc, corner, spef, endpoints, log_dir):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--netlist", required=True)
-    parser.add_argument("--top", required=True)
-    parser.add_argument("--mode", action="append", required=True, help="NAME=SDC")
+    parser.add_argument("--block", help="block file, which gives the top, each mode's SDC with the overlay, and the corners")
+    parser.add_argument("--top", help="top module, without --block")
+    parser.add_argument("--mode", action="append", default=[],
+                        help="NAME=SDC without --block; a mode given again reads its files in order")
     parser.add_argument("--spef", action="append", required=True, help="CORNER=SPEF")
     parser.add_argument("--out", required=True, help="folder for table.json, logs and endpoint slacks")
     parser.add_argument("--jobs", type=int, default=6)
     args = parser.parse_args()
 
+    spefs = dict(item.split("=", 1) for item in args.spef)
+    if args.block:
+        if args.top or args.mode:
+            parser.error("--block gives the top and the modes")
+        try:
+            block = block_file.load(args.block)
+        except block_file.BlockError as error:
+            parser.error(str(error))
+        top = block.top
+        modes = {mode: [block_file.ROOT / file for file in block.sdc_files(mode)] for mode in block.modes}
+        if sorted(spefs) != sorted(block.corners):
+            parser.error(f"SPEF for {' '.join(sorted(spefs))}, but the block's corners are {' '.join(block.corners)}")
+    else:
+        if not args.top or not args.mode:
+            parser.error("--top and --mode are needed without --block")
+        top = args.top
+        modes = {}
+        for item in args.mode:
+            mode, _, sdc = item.partition("=")
+            modes.setdefault(mode, []).append(sdc)
+    macros = asap7_libs.macros_in(args.netlist)
+
     out = Path(args.out)
     out.mkdir(parents=True, exist_ok=True)
-    modes = dict(item.split("=", 1) for item in args.mode)
-    spefs = dict(item.split("=", 1) for item in args.spef)
     jobs = {}
     with concurrent.futures.ThreadPoolExecutor(args.jobs) as pool:
-        for mode, sdc in modes.items():
+        for mode, sdc_files in modes.items():
             for corner, spef in spefs.items():
                 endpoints = out / f"endpoints_{mode}_{corner}.tsv"
-                jobs[(mode, corner)] = pool.submit(run_scene, args.netlist, args.top, mode, sdc, corner, spef,
+                jobs[(mode, corner)] = pool.submit(run_scene, args.netlist, top, macros, mode, sdc_files, corner, spef,
                                                    endpoints, out)
     table = {f"{mode}/{corner}": job.result() for (mode, corner), job in sorted(jobs.items())}
     (out / "table.json").write_text(json.dumps(table, indent=1, sort_keys=True) + "\n")

@@ -300,10 +300,12 @@ foreach lib {{{libs}}} {{ read_liberty $lib }}
 read_verilog {{{verilog}}}
 link_design {{{top}}}
 set ::clock_tree_built 1
-puts "@@sdc"
-if {{[catch {{read_sdc {{{sdc}}}}} message]}} {{
-    puts "@@error $message"
-    exit 1
+foreach file {{{sdc}}} {{
+    puts "@@sdc $file"
+    if {{[catch {{read_sdc $file}} message]}} {{
+        puts "@@error $message"
+        exit 1
+    }}
 }}
 puts "@@done"
 exit 0
@@ -322,9 +324,11 @@ def top_module(verilog):
 
 def check_sdc_mode(config, mode, top, folder):
     corner = next(corner for scene_mode, corner in config.scenes if scene_mode == mode)
+    files = config.sdc[mode]
     script = Path(folder) / f"sdc_{mode}.tcl"
     script.write_text(SDC_SCRIPT.format(libs=" ".join(str(file) for file in config.liberty[corner]),
-                                        verilog=config.verilog, top=top, sdc=config.sdc[mode]))
+                                        verilog=config.verilog, top=top,
+                                        sdc=" ".join("{" + str(file) + "}" for file in files)))
     environment = dict(os.environ, SIGNOFF_MODE=mode, SIGNOFF_CORNER=corner)
     try:
         result = subprocess.run(["sta", "-no_init", "-no_splash", "-exit", str(script)], stdout=subprocess.PIPE,
@@ -332,17 +336,19 @@ def check_sdc_mode(config, mode, top, folder):
     except FileNotFoundError:
         raise InputError(f"sdc.{mode}: sta is not installed, so the SDC cannot be checked") from None
     output = result.stdout
-    where = f"sdc.{mode} {config.sdc[mode]}"
-    if "@@sdc" not in output:
+    if "@@sdc " not in output:
         lines = output.strip().splitlines()
-        raise InputError(f"{where}: the netlist or Liberty did not load ({' '.join(lines[-2:]) or 'no message'})")
-    reading = output.split("@@sdc", 1)[1]
-    for line in reading.splitlines():
-        if line.startswith("@@error"):
+        raise InputError(f"sdc.{mode}: the netlist or Liberty did not load ({' '.join(lines[-2:]) or 'no message'})")
+
+    # Each message is charged to the file being read when it appeared
+    where = f"sdc.{mode}"
+    for line in output[output.index("@@sdc "):].splitlines():
+        if line.startswith("@@sdc "):
+            where = f"sdc.{mode} {line[6:].strip()}"
+        elif line.startswith("@@error"):
             raise InputError(f"{where}: {line[8:].strip()}")
-    faults = [line for line in reading.splitlines() if SDC_FAULT.match(line) and not line.startswith("@@")]
-    if faults:
-        raise InputError(f"{where}: {faults[0].strip()}")
+        elif SDC_FAULT.match(line) and not line.startswith("@@"):
+            raise InputError(f"{where}: {line.strip()}")
     if result.returncode != 0 or "@@done" not in output:
         lines = output.strip().splitlines()
         raise InputError(f"{where}: the timer stopped ({' '.join(lines[-2:]) or 'no message'})")

@@ -88,11 +88,8 @@ def load(path, minutes=None, jobs=None, out=None):
             raise InputError(f"{where}: spef.{corner} must name one file, it names {len(found)}")
         spef[corner] = found[0]
     sdc = {}
-    for mode, file in sorted(section(where, table, "sdc").items()):
-        found = files_of(where, f"sdc.{mode}", file, folder)
-        if len(found) != 1:
-            raise InputError(f"{where}: sdc.{mode} must name one file, it names {len(found)}")
-        sdc[mode] = found[0]
+    for mode, files in sorted(section(where, table, "sdc").items()):
+        sdc[mode] = sdc_files(where, mode, files, folder)
     if not liberty or not sdc:
         raise InputError(f"{where}: liberty and sdc need one entry each at least")
 
@@ -155,7 +152,8 @@ def load(path, minutes=None, jobs=None, out=None):
         cap_sites=int(values["cap_sites"]), window_rows=int(values["window_rows"]),
         area_growth=float(values["area_growth"]), minutes=float(values["minutes"]), margins=margins,
         jobs=int(jobs or 0), out=Path(out) if out else None)
-    config.inputs = sorted({config.odb, config.verilog, *config.lef, *spef.values(), *sdc.values(),
+    config.inputs = sorted({config.odb, config.verilog, *config.lef, *spef.values(),
+                            *(file for files in sdc.values() for file in files),
                             *(file for files in liberty.values() for file in files)})
     return config
 
@@ -205,6 +203,22 @@ def files_of(where, key, value, folder):
             if not os.path.isfile(pattern):
                 raise InputError(f"{where}: {key} file {pattern} not found")
             found.append(Path(pattern))
+    if not found:
+        raise InputError(f"{where}: {key} names no file")
+    return found
+
+
+def sdc_files(where, mode, value, folder):
+    """A mode's SDC files in the order they are read, such as the mode's own and an overlay after it."""
+    key = f"sdc.{mode}"
+    found = []
+    for item in string_list(where, key, value):
+        files = files_of(where, key, item, folder)
+        if len(files) != 1:
+            raise InputError(f"{where}: {key} entry {item} must name one file, it names {len(files)}")
+        if files[0] in found:
+            raise InputError(f"{where}: {key} names {files[0]} twice")
+        found.append(files[0])
     if not found:
         raise InputError(f"{where}: {key} names no file")
     return found

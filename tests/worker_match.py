@@ -30,7 +30,7 @@ def main():
             workers = pool.broadcast("q::summary")
         command = [sys.executable, str(ROOT / "flow" / "sta_table.py"), "--netlist", str(config.verilog),
                    "--top", top_of(config.verilog), "--out", str(Path(scratch) / "sta")]
-        command += [item for mode, sdc in sorted(config.sdc.items()) for item in ("--mode", f"{mode}={sdc}")]
+        command += [item for mode, files in sorted(config.sdc.items()) for sdc in files for item in ("--mode", f"{mode}={sdc}")]
         command += [item for corner, spef in sorted(config.spef.items()) for item in ("--spef", f"{corner}={spef}")]
         done = subprocess.run(command, capture_output=True, text=True, timeout=3600)
         if done.returncode != 0:

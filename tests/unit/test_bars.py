@@ -104,7 +104,20 @@ def write_table(folder, table, slacks=None):
         (folder / f"endpoints_{mode}_{corner}.tsv").write_text("\n".join(lines) + "\n")
 
 
-def judge(tmp_path, case, *options):
+def write_block(folder, setup_corner="SS"):
+    lines = ['top = "pktbuf_small"', 'signoff = "signoff/pktbuf_small.toml"',
+             f"corners = [{', '.join(f'{chr(34)}{corner}{chr(34)}' for corner in CORNERS)}]",
+             f'setup_corner = "{setup_corner}"', 'fillers = ["TAPCELL*", "FILLER*", "DECAP*"]']
+    for mode in MODES:
+        lines += ["", "[[mode]]", f'name = "{mode}"', f'sdc = "tests/cases/pktbuf/flow/{mode}.sdc"']
+    folder.mkdir(parents=True, exist_ok=True)
+    path = folder / "case.block.toml"
+    path.write_text("\n".join(lines) + "\n")
+    return path
+
+
+def judge(tmp_path, case, *options, setup_corner="SS"):
+    block = write_block(tmp_path, setup_corner)
     write_table(tmp_path / "start", case.start, hold_slacks())
     write_table(tmp_path / "reference", case.reference, hold_slacks())
     write_table(tmp_path / "eco", case.eco, case.slacks)
@@ -116,7 +129,7 @@ def judge(tmp_path, case, *options):
                "--eco", str(tmp_path / "eco"),
                "--start-signoff", str(tmp_path / "start_signoff.json"),
                "--eco-signoff", str(tmp_path / "eco_signoff.json"),
-               "--teco", str(tmp_path / "teco.json"), "--out", str(tmp_path / "bars"), *options]
+               "--teco", str(tmp_path / "teco.json"), "--block", str(block), "--out", str(tmp_path / "bars"), *options]
     run = subprocess.run(command, capture_output=True, text=True, timeout=120)
     rows = None
     bars_json = tmp_path / "bars" / "bars.json"
@@ -300,9 +313,9 @@ def test_setup_tns_at_other_corners_is_not_the_setup_bar(tmp_path):
     assert run.returncode == 0
 
 
-def test_setup_corner_option_moves_the_setup_bar(tmp_path):
+def test_setup_corner_of_the_block_file_moves_the_setup_bar(tmp_path):
     case = Case()
-    run, rows = judge(tmp_path, case, "--setup-corner", "TT", "--binding", "setup")
+    run, rows = judge(tmp_path, case, "--binding", "setup", setup_corner="TT")
     setup_rows = [name for name in rows if name.startswith("setup")]
     assert setup_rows and all("TT" in name for name in setup_rows)
     # TT goes from -100 to -30 ps, 30% of the start
@@ -453,6 +466,15 @@ def test_missing_scene_in_the_eco_table_fails(tmp_path):
     del case.eco["derived/TT"]
     run, _ = judge(tmp_path, case)
     assert run.returncode != 0
+    assert "eco table has no derived/TT" in run.stdout
+
+
+def test_scene_that_the_block_does_not_name_fails(tmp_path):
+    case = Case()
+    case.start["scan/SS"] = figures()
+    run, rows = judge(tmp_path, case)
+    assert run.returncode != 0 and rows is None
+    assert "scan/SS" in run.stdout
 
 
 def test_missing_table_fails(tmp_path):
@@ -465,6 +487,7 @@ def test_missing_table_fails(tmp_path):
                "--eco", str(tmp_path / "first" / "eco"),
                "--start-signoff", str(tmp_path / "first" / "start_signoff.json"),
                "--eco-signoff", str(tmp_path / "first" / "eco_signoff.json"),
-               "--teco", str(tmp_path / "first" / "teco.json"), "--out", str(tmp_path / "again")]
+               "--teco", str(tmp_path / "first" / "teco.json"), "--block", str(tmp_path / "first" / "case.block.toml"),
+               "--out", str(tmp_path / "again")]
     run = subprocess.run(command, capture_output=True, text=True, timeout=120)
     assert run.returncode != 0

@@ -55,7 +55,7 @@ def toml_list(items):
     return "[" + ", ".join(json.dumps(str(item)) for item in items) + "]"
 
 
-def write_config(folder, extra="", libraries=None):
+def write_config(folder, extra="", libraries=None, sdc='"constraint.sdc"'):
     libraries = libraries or {corner: liberty(corner) for corner in CORNERS}
     text = "\n".join([
         'odb = "tiny.odb"', 'verilog = "tiny.v"', f"lef = {toml_list(lef())}",
@@ -64,7 +64,7 @@ def write_config(folder, extra="", libraries=None):
         extra, "",
         "[liberty]", *(f"{corner} = {toml_list(files)}" for corner, files in sorted(libraries.items())), "",
         "[spef]", 'slow = "slow.spef"', 'fast = "fast.spef"', "",
-        "[sdc]", 'func = "constraint.sdc"', "",
+        "[sdc]", f"func = {sdc}", "",
         "[masters]",
         f"delay = {toml_list(f'HB{size}xp67_ASAP7_75t_R' for size in range(1, 5))}",
         'buffer = ["BUFx2_ASAP7_75t_R", "BUFx4_ASAP7_75t_R"]', "",
@@ -262,3 +262,66 @@ def test_unknown_configuration_key(inputs):
 def test_missing_input_file(inputs):
     (inputs / "fast.spef").unlink()
     run_bad(inputs, r"spef\.fast", "not found")
+
+
+# SDC OF A MODE IN SEVERAL FILES
+# An overlay that uses the first file's period, so it reads only after it, and raises the hold uncertainty
+OVERLAY = """\
+set_clock_uncertainty -hold [expr {0.02 * $period + 1}] [get_clocks clk]
+"""
+
+
+def test_overlay_is_read_after_the_modes_sdc(inputs):
+    (inputs / "overlay.sdc").write_text(OVERLAY)
+    write_config(inputs, sdc='["constraint.sdc", "overlay.sdc"]')
+    result = teco("check", inputs / "teco.toml", "--jobs", JOBS)
+    assert result.returncode == 0, result.stderr[-3000:]
+    assert "pass every check" in result.stdout
+
+
+def test_overlay_read_first_fails(inputs):
+    (inputs / "overlay.sdc").write_text(OVERLAY)
+    write_config(inputs, sdc='["overlay.sdc", "constraint.sdc"]')
+    run_bad(inputs, r"sdc\.func \S*overlay\.sdc", "period")
+
+
+def test_overlay_with_unknown_object(inputs):
+    (inputs / "overlay.sdc").write_text("set_max_transition 40 [get_pins no_such_cell/Y]\n")
+    write_config(inputs, sdc='["constraint.sdc", "overlay.sdc"]')
+    message = run_bad(inputs, r"sdc\.func \S*overlay\.sdc", "no_such_cell")
+    assert "constraint.sdc:" not in message
+
+
+@pytest.mark.parametrize("sdc, words", [
+    ("[]", ["sdc.func names no file"]),
+    ('["constraint.sdc", "constraint.sdc"]', ["twice"]),
+    ('["*.sdc"]', ["must name one file, it names 2"]),
+    ('["constraint.sdc", "missing.sdc"]', ["sdc.func", "missing.sdc", "not found"]),
+])
+def test_bad_sdc_list(inputs, sdc, words):
+    (inputs / "overlay.sdc").write_text(OVERLAY)
+    write_config(inputs, sdc=sdc)
+    run_bad(inputs, *map(re.escape, words))
+
+
+def test_worker_times_with_the_overlay(inputs):
+    sys.path.insert(0, str(ROOT))
+    from teco import config as config_io
+    from teco.workers import Worker
+
+    (inputs / "overlay.sdc").write_text(OVERLAY)
+    write_config(inputs, sdc='["constraint.sdc", "overlay.sdc"]')
+    config = config_io.load(inputs / "teco.toml")
+    assert [path.name for path in config.sdc["func"]] == ["constraint.sdc", "overlay.sdc"]
+    summaries = {}
+    for name, files in (("own", config.sdc["func"][:1]), ("overlay", config.sdc["func"])):
+        worker = Worker(f"func:fast:{name}", config.odb, config.liberty["fast"], files, config.spef["fast"], "func",
+                        "fast", fillers=config.fillers, request_seconds=300)
+        try:
+            worker.wait_loaded()
+            summaries[name] = worker.call("q::summary")
+        finally:
+            worker.close()
+    # 5 ps in the SDC, 0.02 * 950 + 1 = 20 ps in the overlay
+    assert summaries["own"]["worst_hold_ps"] - summaries["overlay"]["worst_hold_ps"] == pytest.approx(15.0, abs=0.01)
+

@@ -63,7 +63,7 @@ rename ::sta::set_clock_latency_cmd ::sta::real_clock_latency_cmd
 proc ::sta::set_clock_latency_cmd {clock pin args} {
     if {$pin eq "NULL"} { ::sta::real_clock_latency_cmd $clock $pin {*}$args }
 }
-source $sdc
+foreach file $sdc { source $file }
 foreach clock [all_clocks] { if {![$clock is_virtual]} { set_propagated_clock $clock } }
 sta::set_analysis_type_cmd on_chip_variation
 sta::set_recovery_removal_checks_enabled 1
@@ -101,7 +101,7 @@ def sta_figures(tiny, scene, folder):
     mode, _, corner = scene.partition(":")
     script = Path(folder) / f"{mode}-{corner}.tcl"
     values = {"libraries": tcl_list(tiny.liberty[corner]), "netlist": tcl_word(tiny.verilog), "top": "tiny",
-              "spef": tcl_word(tiny.spef[corner]), "sdc": tcl_word(tiny.sdc[mode])}
+              "spef": tcl_word(tiny.spef[corner]), "sdc": tcl_list(tiny.sdc[mode])}
     script.write_text("".join(f"set {key} {value}\n" for key, value in values.items()) + STA_SCRIPT)
     done = subprocess.run(["sta", "-no_init", "-no_splash", "-exit", str(script)], capture_output=True, text=True,
                           timeout=STA_SECONDS)
