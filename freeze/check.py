@@ -10,7 +10,7 @@ ROOT = Path(__file__).resolve().parent.parent
 LISTS = sorted((ROOT / "freeze").glob("*.sha256"))
 FROZEN = {
     "pktbuf": ["tests/cases/pktbuf/rtl", "tests/cases/pktbuf/flow"],
-    "pktbuf_small": ["tests/cases/pktbuf/rtl", "tests/cases/pktbuf/flow"],
+    "pktbuf_small": ["tests/cases/pktbuf/rtl", "tests/cases/pktbuf/flow", "tests/cases/pktbuf/tight_small.sdc"],
     "pktbuf_q34": ["tests/cases/pktbuf/rtl", "tests/cases/pktbuf/flow", "tests/cases/pktbuf/drop"],
 }
 # Each block's list leaves out the other block's own top and settings
@@ -79,6 +79,9 @@ def self_test():
                 source = ROOT / entry
                 if source.is_dir():
                     shutil.copytree(source, copy / entry, dirs_exist_ok=True)
+                elif source.is_file():
+                    (copy / entry).parent.mkdir(parents=True, exist_ok=True)
+                    shutil.copy2(source, copy / entry)
         clean = [fault for listing in sorted((copy / "freeze").glob("*.sha256")) for fault in check(copy, listing)]
         if clean:
             print("freeze self-test: the unchanged copy fails:", *clean, sep="\n  ")
