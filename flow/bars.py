@@ -85,13 +85,16 @@ def bars(start, reference, eco, eco_folder, start_signoff, eco_signoff, teco, se
     waived = failing & unfixable
     left = failing - unfixable
     count = sum(scene["hold_violations"] for scene in eco.values())
-    measured = f"{count} violations, {len(waived)} listed unfixable, {len(left)} others"
+    # The limit counts endpoints: a listed endpoint fails in every scene where its short paths do
+    waived_endpoints = {endpoint for _, endpoint in waived}
+    measured = (f"{count} violations, {len(waived)} listed unfixable on {len(waived_endpoints)} endpoints, "
+                f"{len(left)} others")
     refused = sorted(key for key in unproved if key in failing)
     if refused:
         scene, endpoint = refused[0]
         measured += f", {len(refused)} unfixable claims without proof ({scene} {endpoint}: {unproved[refused[0]]})"
     row("hold", "0 in every scene, bar listed unfixable endpoints", measured,
-        len(left) == 0 and len(waived) <= limits["unfixable"] and count == len(failing))
+        len(left) == 0 and len(waived_endpoints) <= limits["unfixable"] and count == len(failing))
 
     # ELECTRICAL
     slew = sum(scene["slew_violations"] for scene in eco.values())

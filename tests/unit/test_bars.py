@@ -212,6 +212,21 @@ def test_more_unfixable_endpoints_than_allowed_miss_the_bar(tmp_path):
     assert run.returncode == 1
 
 
+def test_the_unfixable_limit_counts_endpoints_not_scenes(tmp_path):
+    case = Case()
+    left = []
+    for pin in ENDPOINTS[:2]:
+        for scene in ("func/FF", "derived/FF", "func/TT"):
+            case.fail_hold(scene, pin)
+            left.append(left_hold(scene.replace("/", ":"), pin))
+    case.teco = teco_report(left=left)
+    for limit, expected in (("2", True), ("1", False)):
+        folder = tmp_path / limit
+        folder.mkdir()
+        run, rows = judge(folder, case, "--binding", "hold", "--unfixable", limit)
+        assert met(rows, "hold") == expected, rows["hold"]
+
+
 def test_hold_failure_listed_but_not_unfixable_misses_the_bar(tmp_path):
     case = Case()
     case.fail_hold("func/FF", "core/q_reg_1/D")
