@@ -330,6 +330,25 @@ been made says so.
      - ``tests/unit/test_swap_arcs.py`` (every arc of every multi-output master the engine may
        choose, after a swap in each direction at every corner, against a fresh session); the
        full-size prediction error is to be recorded again in a later run (not run yet)
+   * - R35
+     - high
+     - An overlay that lowers max capacitance and max transition on the whole design puts hundreds
+       of leaf clock buffers, SRAM output pins and ports over the limit. The tool may touch none of
+       them, and the slew and capacitance bar is zero with no list, so the tightened case fails
+       whatever the tool does.
+     - The timer takes a slew limit on the design, a port or a clock's data path only, and never
+       checks a capacitance limit set on a pin. Each limit is therefore set by value, on the design
+       or on every clock's data path, above every net the tool may not change and below a few that
+       it may. ``flow/overlay_histograms.py`` sorts the start's nets by kind and stops on any slew
+       or capacitance violator that is not on a changeable net. Each block's specification counts
+       in advance the dont-touch hold endpoints that can only be listed.
+     - The reduced block's overlay and its violator table (packet buffer specification, section
+       Tightened sign-off case), where an overlay of 30 fF and 150 ps on the whole design was
+       refused for violators on clock nets, an SRAM pin's net and register outputs; the reduced
+       start judged with the overlay. The 32-queue and parser overlays are not made, and neither
+       are their full-size runs, so the 32-queue tightened case stops at its block check. Open: the
+       reduced overlay fails six synchronizer endpoints that can only be listed, in 22 scene
+       entries, and the hold bar waives at most five
    * - R36
      - high
      - In a tightened case a statistics counter bit is already below the hold margin (Q_i through
@@ -358,3 +377,30 @@ been made says so.
        budget. The report gives re-times, batches, splits, members and seconds per pass.
      - ``tests/unit/test_hold_batches.py``; the tightened full-size runs of both blocks under 30
        minutes, with re-times per pass in their records (not run yet)
+   * - R38
+     - medium
+     - CI's reduced block comes from the same flow with its 20 ps hold repair, so its start has no
+       hold, slew or capacitance violation, and the DRV pass, the hold pass and delay-cell
+       legalization never act in CI. A planted fault on one of their lines changes no output and
+       cannot be caught.
+     - CI runs the reduced block a second time with its own tightened overlay, on the same start
+       and no-edit rerun, held to the hold, slew, capacitance, legality and logic bars, with the
+       tool's planted faults included.
+     - The overlay, its block file and the case's make rules (``make pktbuf_small_tight-bars``) are
+       built. The planted faults F4 and F5, on the hold and DRV batch code, are caught by
+       ``tests/unit/test_hold_batches.py`` and the batch rule tests. CI running the tightened case
+       is being wired now, so no CI log holds it yet, and no fault caught by that run is shown yet
+       (not run yet)
+   * - R39
+     - medium
+     - The release 1.0 stages take longer than a working day (R10), and the second release adds
+       about 16 h in series, since one detailed route of the full block fills the memory. An
+       interruption restarts the stage it cuts, and the tree stage alone took 3 h 29 min. The
+       drop's start is only 8.7 ps inside the window, and a sixth queue-index bit adds a select
+       level on paths that already fail, so a new period is likely, at about 6 h a candidate.
+     - The plan states the totals over three or four working days, begins a stage only when its
+       recorded time fits in the working time left, and screens the drop's candidate periods on the
+       tree step's figures before routing one.
+     - Stage times are kept beside every start (``stage_times.tsv``) and in each run record, the
+       release run's among them. The drop's period screening is running, and its period-candidate
+       record is not written yet (not run yet)

@@ -30,7 +30,9 @@ configuration names every input. A relative path counts from the configuration f
    * - ``spef.<corner>``
      - SPEF of the start at that corner
    * - ``sdc.<mode>``
-     - SDC of one mode
+     - SDC of one mode, one file or a list of files that the SDC check and each worker of the
+       mode read in order in one session (the mode's own SDC and then a sign-off overlay, for
+       example); each entry names exactly one file, and no file may be named twice
    * - ``scenes``
      - list of ``mode:corner`` pairs, one worker each
    * - ``setup_corner``, ``hold_corners``

@@ -3,7 +3,7 @@ teco user guide
 ================
 
 teco repairs the timing of a routed and extracted ASAP7 block after the stock flow has finished.
-It reads the routed database, its netlist, Liberty for every corner, one SDC per mode and one
+It reads the routed database, its netlist, Liberty for every corner, the SDC of each mode and one
 SPEF per corner. It then clears max slew and capacitance, hold in every corner and mode, and most
 of the slow-corner setup failures. Its fixes are Vt swaps, resizes, buffers and hold delay cells,
 and each one is legalized as it is made. Neighbors slide along their row segment, within a cap
@@ -104,7 +104,7 @@ list also takes a single string.
 
     [sdc]
     func = "constraints/func.sdc"
-    test = "constraints/test.sdc"
+    test = ["constraints/test.sdc", "constraints/tight.sdc"]
 
     [masters]
     delay = ["HB1xp67_ASAP7_75t_R", "HB2xp67_ASAP7_75t_R", "HB3xp67_ASAP7_75t_R",
@@ -116,14 +116,18 @@ list also takes a single string.
     setup_guard_ps = 10.0
     worsen_ps = 5.0
 
+A mode's SDC may be one file or a list of files, which the tool reads in order. The second file
+of ``test`` above is a sign-off overlay, read after the mode's own SDC (Tightened sign-off case
+below).
+
 The Liberty of a corner must hold every Vt flavor the block may use and every macro, and it
 should be the set that the judge reads, so that the tool and the judge time the same cells.
-``python3 flow/asap7_libs.py SS`` prints that set for one corner: the AO, INVBUF, OA, SIMPLE and
-SEQ groups in RVT, LVT and SLVT, and the packet buffer's SRAMs (our block's own SRAMs go in their
-place). The block's macros can be read from its netlist, for example with ``grep -o
-'fakeram7_[0-9x]*' 6_final.v | sort -u``, and each needs its LEF and its Liberty at every
-corner. We name each file rather than use a broad glob, since the platform folder also holds SRAM
-flavor cells, placeholder flip-flops and a second release of the fast-corner RVT SIMPLE group.
+``python3 flow/asap7_libs.py SS 6_final.v`` prints that set for one corner: the AO, INVBUF, OA,
+SIMPLE and SEQ groups in RVT, LVT and SLVT, and then the Liberty of every master in the netlist
+that has a Liberty file of its own in the platform, which is how the judge finds the SRAMs.
+Without the netlist it prints the standard cells alone. Each macro also needs its LEF. We name
+each file rather than use a broad glob, since the platform folder also holds SRAM flavor cells,
+placeholder flip-flops and a second release of the fast-corner RVT SIMPLE group.
 
 Each corner's SPEF is extracted from the start database by ``flow/write_spef.tcl``, with
 ``SPEF_ODB`` and ``SPEF_DIR`` set in the environment. The ASAP7 platform has one extraction rule
@@ -167,8 +171,9 @@ names under ``[sdc]`` are ours to choose.
      - path
      - none
    * - ``sdc.<mode>``
-     - SDC of one mode, one file (required)
-     - path
+     - SDC of one mode, one file or a list read in order, each entry naming exactly one file
+       (required)
+     - paths
      - none
    * - ``scenes``
      - ``mode:corner`` pairs of a listed SDC and Liberty, one worker each (required)
@@ -269,7 +274,8 @@ ends (about 10 s on the reduced packet buffer, 50 s at full size).
        must be a table``, ``... must be a list of strings``, ``... must be a number``
    * - files
      - ``configuration FILE: liberty.SS file PATH not found``, ``... pattern PATTERN matches no
-       file``, ``... names an unset variable in ITEM``, ``spef.SS must name one file, it names 3``
+       file``, ``... names an unset variable in ITEM``, ``spef.SS must name one file, it names 3``,
+       ``sdc.func names PATH twice``, ``sdc.func entry ITEM must name one file, it names 2``
    * - scenes and corners
      - ``scene func:XX is not mode:corner of a listed sdc and liberty``, ``scene func:FF has no
        spef.FF``, ``scene func:SS listed twice``, ``scenes is empty``, ``setup_corner missing and
@@ -291,14 +297,17 @@ ends (about 10 s on the reduced packet buffer, 50 s at full size).
        at the block's median R fF/um, so the SPEF is stale``
    * - SDC
      - ``sdc.func PATH:`` and the timer's first error, or its first line about an object not
-       found or unknown, ``sdc.func PATH: the netlist or Liberty did not load (...)``,
-       ``sdc.func: sta is not installed, so the SDC cannot be checked``
+       found or unknown, where ``PATH`` is the file of the list that was being read (``sdc.derived
+       .../tight.sdc: Warning 351: tight.sdc line 5, clock 'egr_clk' not found.``), ``sdc.func:
+       the netlist or Liberty did not load (...)``, ``sdc.func: sta is not installed, so the SDC
+       cannot be checked``
 
 Masters that the engine may choose are the listed delay and buffer cells and every size and
 flavor of the families in use, so a family whose LVT sizes lack Liberty at one corner stops the
 run even when no such cell is placed. The SPEF bounds are a fifth and five times the block's
-median capacitance per micron of routed wire, each widened by 0.5 fF. The SDC is read by a plain
-OpenSTA session with ``SIGNOFF_MODE`` and ``SIGNOFF_CORNER`` set to the scene's mode and corner.
+median capacitance per micron of routed wire, each widened by 0.5 fF. The SDC files of a mode
+are read in order by one plain OpenSTA session with ``SIGNOFF_MODE`` and ``SIGNOFF_CORNER`` set
+to the mode and one of its corners, so an overlay may use what the mode's own SDC defined.
 
 Commands
 ========
@@ -344,28 +353,40 @@ What a run does
 ===============
 
 The run loads one worker per scene while the inputs are checked. Each worker is an ``openroad``
-process that holds the database with one corner's Liberty and SPEF and one mode's SDC. The master
-then fits its wire estimator to the SPEF and works in rounds of four passes: DRV, setup, hold and
-a check. It stops when a whole round commits nothing or the time runs out, keeping 5% of the
-budget for writing.
+process that holds the database with one corner's Liberty and SPEF and one mode's SDC files. The
+master then fits its wire estimator to the SPEF and works in rounds of four passes: DRV, setup,
+hold and a check. It stops when a whole round commits nothing or the time runs out, keeping 5%
+of the budget for writing.
 
-Every pass takes its violations worst first and tries a few candidates for each as transactions.
-A trial is legalized, timed in every scene, and accepted only when its target gains at least
-0.5 ps and no other endpoint is pushed past the margins or loses more than ``worsen_ps``. The
-best accepted candidate by gain per cost (added area plus neighbor displacement) is committed,
-and the next choice is made with it in place.
+Each pass first repairs in batches and leaves what the batches cannot take to a search of one
+violation at a time. A batch holds one repair for each of many violations, chosen from one timing
+state so that no two repairs touch the same endpoints or nets. Its members are legalized one after
+another, the block is timed once, and the batch is committed or undone whole. A refused batch
+first loses the members behind the endpoints that broke the rule and, if still refused, is split
+in halves. The search takes its violations worst first and tries a few candidates for each as
+transactions. A trial is legalized, timed in every scene, and accepted only when its target gains
+at least 0.5 ps and no other endpoint is pushed past the margins or loses more than
+``worsen_ps``. The best accepted candidate by gain per cost (added area plus neighbor
+displacement) is committed, and the next choice is made with it in place.
 
 * The DRV pass upsizes the driver or buffers the far loads of each slew, capacitance or fanout
-  violation.
+  violation. Its batches take one net each, worst excess first.
 * The setup pass works on the setup corner. It surveys the cone of the failing endpoints, then
   gives the cells of the worst paths Vt steps toward SLVT and size steps in batches, each batch
   one transaction timed over the whole block with the hold repairs it needs, and then searches
   path by path. It stops once its predicted setup-corner TNS is at most 20% of the start's in
   every mode. Area for the hold cells that hold and the batches will need is set aside, and
   while hold violations remain it leaves a third of the time budget to hold.
-* The hold pass brings every endpoint of the hold corners to ``hold_ps``. It tries a delay cell
-  on the endpoint pin or on a branch whose other loads have setup room, and downsizes or steps
-  toward RVT the cells that only short paths use.
+* The hold pass brings every endpoint of the hold corners to ``hold_ps``. Its batches give each
+  endpoint a delay cell at the nearest point of its short paths that has the setup room, and the
+  search then tries a delay cell on the endpoint pin or on a branch whose other loads have setup
+  room, and downsizes or steps toward RVT the cells that only short paths use.
+
+Batches matter on a block with many hold or DRV violations, where one trial for each would not
+fit the time. A whole-block timing takes about 1.6 s on the reduced packet buffer and 7 to 9 s at
+full size, and a refused batch of 64 with one culprit costs at most 13 more timings. The batch
+size follows the time left, between 8 and 256 members. The specification, section Hold and DRV
+batches, gives the rules in full.
 
 Outputs
 =======
@@ -483,6 +504,15 @@ every violation left with its reason and figures. ``report.json`` holds the same
        ``endpoint``, ``scene``, ``slack_ps``, ``need_ps``, ``cell``, ``master``, ``point``,
        ``displacement_um``, ``pushed``, ``halo_segment``), ``members_removed_for_hold`` and
        ``reservation``; null when nothing failed setup
+   * - ``passes``
+     - per pass (``load``, ``drv``, ``setup``, ``hold``, ``check``): ``seconds``, ``retimes``,
+       ``trials``, ``batches_tried``, ``batches_committed``, ``splits``, ``members_committed``
+       and ``repairs_committed``
+   * - ``repair_batches``
+     - for ``drv`` and ``hold`` where their batches ran: ``step`` (the counts below),
+       ``batches`` (each committed batch's ``ident``, ``kind``, ``members``, ``repairs``,
+       ``area_um2``), ``sizes`` (the batch size chosen each time) and ``hold_repairs`` (each delay
+       cell that a batch took for its hold debt, with the same fields as in ``setup_batches``)
    * - ``leakage``
      - standard-cell and macro leakage in W at the typical corner, at ``start`` and ``end``
        (``cells_w``, ``macro_w``, ``total_w``, ``scene``); null without a typical corner
@@ -491,6 +521,54 @@ every violation left with its reason and figures. ``report.json`` holds the same
 hold endpoint with 3 ps of slack and a 12 ps margin is listed, although the judge does not count
 it). For a slew, capacitance or fanout entry, ``slack_ps`` is the excess over the limit with its
 sign turned, in ps, fF or loads, and ``figures`` holds it again as ``over_limit``.
+
+Hold and DRV batches in the report
+----------------------------------
+
+``passes`` says where the run's time went. A re-time is any timing of the whole block: the
+timing of a batch, of one of its drops or halves, of a single trial, or a full reading of every
+endpoint. At full size each costs 7 to 9 s, so ``retimes`` is the figure to watch. ``trials``
+counts the search's single trials, ``batches_tried`` every batch timed, ``members_committed`` the
+violations repaired in committed batches, and ``repairs_committed`` the delay cells that batches
+took for the hold debt they made.
+
+``repair_batches.hold.step`` and ``repair_batches.drv.step`` count the batches of each pass.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - count
+     - meaning
+   * - ``accepted``, ``refused``
+     - timings of a batch, a drop or a half that were accepted or refused
+   * - ``members``, ``repairs``
+     - members committed, and hold debt repairs committed with them
+   * - ``dropped``
+     - members taken out of a refused batch because an endpoint that broke the rule named them
+   * - ``splits``
+     - refused batches split in halves
+   * - ``left``
+     - members handed to the search, because they were refused alone, had no room at any point
+       offered, left a batch for hold debt without a repair, were dropped twice or had been
+       committed in 8 batches already
+   * - ``no_room``, ``removed_for_hold``
+     - members without a legal place, and members taken out for hold debt without a repair
+   * - ``settled``
+     - nets given their extracted reduction before a batch, so that the batch is judged against
+       the timer's own figures
+   * - ``retimes``, ``seconds``
+     - the pass's batch timings and time
+
+A healthy hold pass commits many members for each re-time. With the hold uncertainty of the
+reduced packet buffer raised to 20 ps, the hold pass committed 65 members in 9 batches of at
+most 8, with 3 delay cells for hold debt, none refused, in 21 re-times and 32 s. Where
+``refused`` and ``splits`` are high, the members hurt each other's endpoints or setup, and each
+half costs a timing. Members in ``left`` go to the search at one trial each, which is slow at
+full size, and endpoints that the search does not reach before the time ends are listed as
+``time_budget``. Members with ``no_room`` point to crowded rows, often segments that end at a
+macro halo. The search works their endpoints again, and one that stays is listed with the room
+figures of each point.
 
 Reason codes
 ------------
@@ -560,7 +638,7 @@ insertion point carries one of ``setup_headroom``, ``no_room``, ``dont_touch``, 
 ``setup_headroom`` where the points differ. A hold endpoint left with ``no_gain``,
 ``area_budget``, ``time_budget`` or ``not_run`` is not unfixable. It is a failure of the run, and
 we look at its points to see which was left open. The judge checks every claim again from the
-report alone, and waives at most five endpoints.
+report alone, and waives at most five, counting an endpoint once in each scene where it fails.
 
 ECO route and judging
 =====================
@@ -604,26 +682,119 @@ The regression bar compares the result against it, since a reroute moves slack o
 nobody edited. A route that stops on DRT-1231 (a pin with no access point) destroys the named
 nets too and routes once more.
 
-``flow/judge.sh SIGNOFF.toml ODB OUT`` judges a routed database in fresh processes. It runs
-signoff's timing, placement, routing, frozen and equivalence checks (``--start`` leaves out the
-frozen one, for the start itself), then times every mode and corner from signoff's own netlist
-and SPEF with ``flow/sta_table.py``. ``OUT/sta`` then holds ``table.json`` and one
-``endpoints_MODE_CORNER.tsv`` per scene with each endpoint's setup and hold slack.
-``JUDGE_START_RUN`` names the start's run for the frozen check, and ``CORES`` its threads.
-``flow/bars.py`` sets the judged start, the reference and the result against the bars and writes
-``bars.md`` and ``bars.json``. Its ``--binding`` bars set its exit status.
+Block file
+----------
+
+The judge knows no block by name. It reads a block file, which names the block's top, its
+signoff configuration, its corners and its modes with their SDC. The packet buffer's are in
+``tests/cases/pktbuf`` (``pktbuf_small.block.toml`` for the reduced block).
+
+.. code-block:: toml
+
+    top = "pktbuf_small"
+    signoff = "signoff/pktbuf_small.toml"
+    corners = ["SS", "TT", "FF"]
+    setup_corner = "SS"
+    fillers = ["TAPCELL*", "FILLER*", "DECAP*"]
+    overlay = "tests/cases/pktbuf/tight_small.sdc"
+
+    [[mode]]
+    name = "func"
+    sdc = "tests/cases/pktbuf/flow/func.sdc"
+
+    [[mode]]
+    name = "derived"
+    sdc = "tests/cases/pktbuf/flow/derived.sdc"
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - key
+     - meaning
+   * - ``top``
+     - top module; the judge stops if signoff times another
+   * - ``signoff``
+     - the block's signoff configuration. Its ``[[mode]]`` tables must name the same modes with
+       the same single SDC file as the block file, without the overlay.
+   * - ``corners``
+     - ASAP7 corner names. ``flow/asap7_libs.py`` builds the Liberty file names from them, and
+       the judge looks for signoff's SPEF under the same names.
+   * - ``setup_corner``
+     - corner of the setup bar
+   * - ``fillers``
+     - fill and tap masters (globs). It is required, but no script reads it yet, and the ECO
+       route fills with its own list of ASAP7 fill cells.
+   * - ``overlay``
+     - optional SDC read after every mode's SDC, by signoff, the judge's table and the tool
+       alike (Tightened sign-off case)
+   * - ``[[mode]]``
+     - one table per mode, with ``name`` (a plain word) and ``sdc`` (one file)
+
+Every file in a block file is named from the top of the repository, and an absolute path is an
+error. The block file itself may lie anywhere. We keep it, its SDC and its overlay in the block's
+folder under ``tests/cases``, because ``flow/block.py inputs`` lists only files inside the
+repository, and the stage cache reruns a judgment only when one of those changes. A file reached
+with ``../`` is read, but a change to it does not rerun anything.
+
+``python3 flow/block.py check BLOCK.block.toml`` reads the block file and its signoff
+configuration and prints one line, or one ``block:`` error with status 2, such as ``block: block
+file ...: overlay /tmp/tight.sdc must be relative to the repository root``. The make rules that
+judge or run the tool run it first. A signoff configuration given where a block file is wanted
+stops with ``unknown key design``.
+
+``flow/block.py teco-config BLOCK.block.toml BASE.toml OUT.toml`` writes the tool's configuration
+from the block's own, with each mode's SDC list taken from the block file and every path made
+absolute.
+
+Judging
+-------
+
+``flow/judge.sh BLOCK.block.toml ODB OUT`` judges a routed database in fresh processes. It runs
+signoff's timing, placement, routing, frozen and equivalence checks (``--start`` after ``OUT``
+leaves out the frozen one, for the start itself), then times every mode and corner from
+signoff's own netlist and SPEF with ``flow/sta_table.py``. With an overlay, signoff runs a
+configuration written into ``OUT`` that adds the overlay after each mode's SDC. ``OUT/sta`` then
+holds ``table.json`` and one ``endpoints_MODE_CORNER.tsv`` per scene with each endpoint's setup
+and hold slack. ``JUDGE_START_RUN`` names the start's run for the frozen check, and ``CORES``
+its threads. signoff's own verdict is kept in ``OUT/signoff/report.json`` for the bars, and a
+failed signoff check does not stop the table, so a start judged with an overlay prints
+``SIGNOFF FAIL`` (slack and electrical) and ``judge: signoff exit 1``, and the script itself ends
+with status 0.
 
 .. code-block:: sh
 
-    python3 flow/bars.py --start judge-start/sta --reference judge-reference/sta --eco judge-eco/sta \
+    CORES=3 flow/judge.sh tests/cases/pktbuf/pktbuf_small_tight.block.toml start/6_final.odb \
+      judge-start --start
+
+``flow/sta_table.py`` can also be run alone, with ``--block`` or with ``--top`` and one
+``--mode NAME=SDC`` for each file. A mode given again reads its files in order, so
+``--mode func=func.sdc --mode func=tight.sdc`` times ``func`` with an overlay. ``--spef
+CORNER=SPEF`` names each corner's SPEF.
+
+``flow/bars.py`` sets the judged start, the reference and the result against the bars and writes
+``bars.md`` and ``bars.json``. It takes the scenes and the setup corner from the block file and
+stops if a table lacks one of the block's scenes or holds one that the block does not name. Its
+``--binding`` bars set its exit status.
+
+.. code-block:: sh
+
+    python3 flow/bars.py --block tests/cases/pktbuf/pktbuf_small.block.toml \
+      --start judge-start/sta --reference judge-reference/sta --eco judge-eco/sta \
       --start-signoff judge-start/signoff/report.json --eco-signoff judge-eco/signoff/report.json \
-      --teco out/report.json --setup-corner SS --unfixable 5 --minutes 30 \
+      --teco out/report.json --unfixable 5 --minutes 30 \
       --binding 'hold,max slew,max capacitance,setup TNS,legality,other counts,DRC,cell area,logic,tool run time' \
       --out bars
 
-For the packet buffer, ``make pktbuf_small-bars`` runs the whole chain on the reduced block, each
-stage cached by the content of its inputs, and ``make pktbuf-eco-full`` does the same at full
-size.
+The hold bar waives a failing endpoint only where the tool's report claims it unfixable with a
+whole proof, and ``--unfixable`` caps the waivers. The cap counts a scene and endpoint pair, not an
+endpoint, so one endpoint that fails at FF and TT in two modes takes four of the five.
+
+A case is a block file and the start it judges. The Makefile gives each case its rules
+(``CASE-judge-start``, ``CASE-teco``, ``CASE-eco``, ``CASE-bars`` and the others), each stage
+cached by the content of its inputs under ``build/CASE``. ``make pktbuf_small-bars`` runs the
+whole chain on the reduced block, ``make pktbuf_small_tight-bars`` the same with its tightened
+overlay on the same start and no-edit rerun, and ``make pktbuf-eco-full`` the chain at full size.
 
 Margins
 =======
@@ -635,9 +806,10 @@ estimate on the nets it did edit. We measure both once per block and per period,
 margins from their 1st percentiles.
 
 1. Judge the start with ``flow/judge.sh ... --start``.
-2. Make the no-edit rerun (``ECO_ALL_SIGNAL=1``) and judge it. ``python3 flow/noise.py
-   START/sta RERUN/sta --json noise.json`` gives, per scene, the percentiles of rerun minus
-   start slack over every endpoint.
+2. Make the no-edit rerun (``ECO_ALL_SIGNAL=1``) and judge it. ``python3 flow/noise.py --block
+   BLOCK.block.toml START/sta RERUN/sta --json noise.json`` gives, per scene, the percentiles of
+   rerun minus start slack over every endpoint. It stops if the start's folder holds other
+   scenes than the block file names, or the rerun's lacks one.
 3. Run the tool with the default margins, take it through the ECO route and judge it.
    ``python3 flow/predict_error.py --teco out/report.json --judged ECO/sta --json error.json``
    gives, per scene, the percentiles of judged minus predicted slack over the endpoints in
@@ -664,6 +836,124 @@ and setup slack by -7.7 ps. The prediction error's 1st percentiles were -1.9 ps 
 margin costs more delay cells and area, and a larger guard makes the setup pass refuse edits
 that leave side paths close to zero.
 
+Tightened sign-off case
+=======================
+
+The stock flow repairs hold and electrical limits before routing, so a start often has no hold,
+slew or capacitance violation left after extraction, and the tool's DRV and hold passes have
+nothing to do on it. A tightened sign-off case gives them work, as a stricter sign-off would. It
+is the same start judged with an SDC overlay that raises each clock's hold uncertainty and
+lowers the max transition and max capacitance. The overlay is named once, in the block file,
+and the judge, signoff and the tool (through ``flow/block.py teco-config``) read it after every
+mode's SDC. A tightened case shares its block's start and no-edit rerun, since neither depends
+on the constraints.
+
+The values come from the start's own histograms, and we set them before the tool is tuned on the
+case. Once chosen, the overlay is frozen with the block's other sign-off inputs (``freeze/``), so
+it cannot be eased later.
+
+Picking the values
+------------------
+
+``flow/overlay_histograms.py`` times every mode and corner of the start in fresh OpenSTA sessions
+and reads the rows, the macro places and the dont-touch marks from the database. It is run first
+with a block file that has no overlay.
+
+.. code-block:: sh
+
+    python3 flow/overlay_histograms.py --block BLOCK.block.toml --odb start/6_final.odb \
+      --netlist start/6_final.v --spef SS=spef/SS.spef --spef TT=spef/TT.spef \
+      --spef FF=spef/FF.spef --dont-touch tests/cases/pktbuf/flow/dont_touch_nets.txt \
+      --out histograms --jobs 3
+
+It writes ``histograms.md`` and ``figures.json`` in about 25 s on the reduced packet buffer.
+``--hold-margin`` (12 ps by default) should be the block's ``hold_ps``, and ``--halo`` the
+clearance the flow left round each macro where the database holds no halo (2 um by default). The
+script stops with status 1 where its own counts differ from the judge's, where a dont-touch
+pattern matches no net, or, with an overlay, where a slew or capacitance violator lies on any net
+but a changeable one.
+
+* Hold. ``set_clock_uncertainty -hold`` replaces the flow's value (10 ps on the packet buffer)
+  rather than adding to it, so a value V raises the uncertainty by R = V - 10 ps. The cumulative
+  table of the fast corner, per capturing clock, gives the effect of R directly: the endpoints
+  below R fail, and those below R + 12 ps fall under the hold margin and become the hold pass's
+  members. The SRAM pins are counted in the ``(macro endpoints)`` row. A clock that exists in one
+  mode only must be found rather than named, or the other mode's SDC check fails with ``clock
+  'egr_clk' not found``. ``tests/cases/pktbuf/tight_small.sdc`` takes the egress clock as the one
+  that is neither of the other two. The judge's table and the histograms stop on a timer error
+  but not on that warning, so only the tool's SDC check shows it.
+* Slew and capacitance. The tables by net kind give, per corner, how many nets of each kind lie
+  above each value and the largest of each kind. A limit must lie above the largest of every kind
+  but ``changeable`` (a clock net, a dont-touch net, a net with a macro pin or a port, a
+  register output and a held driver), since the tool may not change those drivers and the bar allows no listed
+  slew or capacitance violation. The capacitance columns stop at 20 fF, so for the nets near a
+  limit we read the ``max`` column and ``changeable_drivers`` in ``figures.json``, which gives
+  each changeable driver's largest load and slew over the scenes. SRAM and port pins have no slew
+  limit in Liberty and appear in the slew figures only once the overlay sets one.
+
+The script is then run again with the overlay in the block file. It must end with status 0, and
+its table of violations as judged gives the case's counts. An overlay that set 30 fF on the whole
+reduced packet buffer was refused with 28 lines such as ``func/SS: cap over the limit at
+clkbuf_2_2__f_ing_clk_regs/Y, on a clock net``.
+
+Why the limits are set by value
+-------------------------------
+
+The limits would best be set on the nets that the tool may change, but the timer does not allow
+it. It takes a slew limit on the design, a port or a clock's data path only, and refuses a pin
+with ``Error 100: ... unsupported object type Pin``. It accepts a capacitance limit on a pin, but
+never checks it: a 1 fF limit on a driver of 70 fF gave no violation. Both limits are therefore
+set on the whole design (capacitance) or on every clock's data path (slew), and placed by value,
+above every net the tool must leave alone and below a few that it may repair. With propagated
+clocks, a clock's data path takes in the clock tree's pins as well. On the reduced packet buffer
+a slew limit on the design gave the same violators as one on every clock's data path.
+
+A capacitance limit has a hazard of its own. The timer's violator report, which the judge,
+signoff and the tool all count, leaves out a pin that is less than 1 fF over its limit, while
+the full report shows it. ``histograms.md`` lists such pins under ``Pins over a limit in the full
+report that the violator report leaves out``. The tool reads the same violator report and does
+not repair them, and a reroute that adds a fraction of a femtofarad then lists them after the
+ECO. We therefore move the limit until
+no pin of any scene lies within 1 fF above it, with some room below it as well. Loads differ by
+corner (one driver carried 55.5 fF at SS and 64.0 fF at FF), so the check covers every scene.
+
+What can only be listed
+-----------------------
+
+A hold endpoint whose every insertion point is on a dont-touch net, a clock net, a macro pin or
+a port can only be listed as unfixable. On the packet buffer these are the second stages of the
+synchronizers, whose D nets are dont-touch, and in every clock domain the endpoint with the least
+hold slack at the fast corner is one of them. A raise that fails any endpoint of a clock therefore
+fails a synchronizer first. ``histograms.md`` lists the dont-touch endpoints below the margin
+with their worst slack, and ``figures.json`` gives each endpoint's slack per scene. Since the hold
+bar waives at most five scene and endpoint pairs (Judging above), a raise that fails more
+synchronizer pairs than that misses the hold bar whatever the tool does. A slew or capacitance
+violator on a net that the tool may not change cannot even be listed, and the script refuses the
+overlay.
+
+Trying the case
+---------------
+
+Before a tool run, the start is judged with the overlay, and the tool's inputs are checked with
+the overlay in each mode's SDC list.
+
+.. code-block:: sh
+
+    python3 flow/block.py check BLOCK.block.toml
+    CORES=3 flow/judge.sh BLOCK.block.toml start/6_final.odb judge-start --start
+    python3 flow/block.py teco-config BLOCK.block.toml tests/cases/pktbuf/teco.toml tight/teco.toml
+    export TECO_START=$PWD/start/6_final.odb TECO_NETLIST=$PWD/start/6_final.v TECO_SPEF=$PWD/spef
+    python3 -m teco check tight/teco.toml --jobs 3
+
+The packet buffer's own configuration names its start, netlist and SPEF folder through
+``TECO_START``, ``TECO_NETLIST`` and ``TECO_SPEF``, which the make rules set and a run by hand
+must export. The judge's table must give the histograms' counts in every scene. ``python3
+tests/worker_match.py tight/teco.toml`` loads the tool's workers and compares their start-up
+figures with fresh OpenSTA sessions, which shows that the tool times the overlay as the judge
+does. On the reduced packet buffer, with three cores, the judgment took 2.1 minutes, the input
+check 8 s and the worker comparison 42 s. The packet buffer's specification, section Tightened
+sign-off case, gives the reduced block's own overlay with its arithmetic.
+
 Limits
 ======
 
@@ -679,7 +969,12 @@ owner.
 * The regions of a database are not read, so an inserted cell could land inside one.
 * ``verilog`` is used only to link the design for the SDC check. Nothing checks that it matches
   the database, so it must be the netlist written with it.
-* ``flow/eco_route.tcl`` routes on M2 to M7 and fills with ASAP7 cells, and ``flow/judge.sh``
-  times the packet buffer's two modes (``func``, ``derived``) at SS, TT and FF from its SDC
-  folder. A block with other modes needs its own copy of the judge script.
+* ``flow/eco_route.tcl`` routes on M2 to M7 and fills with ASAP7 cells, whatever the block
+  file's ``fillers`` say, and the judge's corners must be ASAP7's.
+* A block needs its own signoff configuration beside its block file, with the same modes.
+* The hold bar waives at most five scene and endpoint pairs. The reduced packet buffer's own
+  overlay fails six synchronizer endpoints that can only be listed, in 22 such pairs (FF and TT,
+  both modes), so its tightened case cannot meet the hold bar as the judge stands.
+* A constraint in an overlay that names an object missing from a mode is reported by the tool's
+  SDC check only. The judge times the mode without it.
 * An input that fails an early check waits for the SDC check before the tool exits.
