@@ -34,12 +34,17 @@ def hold_failures(folder):
         for line in path.read_text().splitlines():
             pin, _, hold = line.split("\t")
             if float(hold) < 0 and abs(float(hold)) < 1e20:
-                failing.add((scene, pin))
+                failing.add((scene, pin_name(pin)))
     return failing
 
 
 # Reason codes that rule a hold insertion point out, as the tool's specification lists them
 PROOF_CODES = {"setup_headroom", "no_room", "dont_touch", "clock_gating", "clock_net", "port_path", "macro_pin"}
+
+
+def pin_name(name):
+    # The tool reports the timer's escaped names (q\[0\]), the judge's table plain ones (q[0])
+    return name.replace("\\", "")
 
 
 def proof_problem(item):
@@ -79,8 +84,8 @@ def bars(start, reference, eco, eco_folder, start_signoff, eco_signoff, teco, se
     for item in claims:
         problem = proof_problem(item)
         if problem:
-            unproved[(item["scene"].replace(":", "/"), item["endpoint"])] = problem
-    unfixable = {(item["scene"].replace(":", "/"), item["endpoint"]) for item in claims} - set(unproved)
+            unproved[(item["scene"].replace(":", "/"), pin_name(item["endpoint"]))] = problem
+    unfixable = {(item["scene"].replace(":", "/"), pin_name(item["endpoint"])) for item in claims} - set(unproved)
     failing = hold_failures(eco_folder)
     waived = failing & unfixable
     left = failing - unfixable
@@ -160,7 +165,8 @@ def main():
     parser.add_argument("--eco-signoff", required=True)
     parser.add_argument("--teco", required=True, help="teco report.json")
     parser.add_argument("--block", required=True, help="block file, which gives the modes, corners and setup corner")
-    parser.add_argument("--unfixable", type=int, default=5)
+    parser.add_argument("--unfixable", type=int, default=5,
+                        help="listed endpoints allowed, unless the block file counts its own")
     parser.add_argument("--minutes", type=float, default=30)
     parser.add_argument("--binding", default="", help="comma-separated bars that set the exit status")
     parser.add_argument("--out", required=True, help="bars.md and bars.json are written here")
@@ -180,7 +186,7 @@ def main():
             return 1
     rows = bars(tables["start"], tables["reference"], tables["eco"], args.eco, load(args.start_signoff),
                 load(args.eco_signoff), load(args.teco), block.setup_corner,
-                {"unfixable": args.unfixable, "minutes": args.minutes})
+                {"unfixable": block.listed_hold_endpoints or args.unfixable, "minutes": args.minutes})
     out = Path(args.out)
     out.mkdir(parents=True, exist_ok=True)
     (out / "bars.json").write_text(json.dumps(rows, indent=1) + "\n")

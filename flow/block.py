@@ -8,7 +8,7 @@ from dataclasses import dataclass
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
-KEYS = ("top", "signoff", "corners", "setup_corner", "fillers", "overlay", "mode")
+KEYS = ("top", "signoff", "corners", "setup_corner", "fillers", "overlay", "listed_hold_endpoints", "mode")
 REQUIRED = ("top", "signoff", "corners", "setup_corner", "fillers", "mode")
 MODE_KEYS = ("name", "sdc")
 # A file sourced by its place beside the sourcing one
@@ -31,6 +31,7 @@ class Block:
     fillers: list
     overlay: str
     modes: dict
+    listed_hold_endpoints: int = 0
 
     def sdc_files(self, mode):
         """Repository paths of a mode's SDC, in the order they are read."""
@@ -68,6 +69,9 @@ def load(path):
     fillers = strings(where, "fillers", table["fillers"])
     signoff = repository_file(where, "signoff", table["signoff"])
     overlay = repository_file(where, "overlay", table["overlay"]) if "overlay" in table else ""
+    listed = table.get("listed_hold_endpoints", 0)
+    if not isinstance(listed, int) or isinstance(listed, bool) or listed < 0:
+        raise BlockError(f"{where}: listed_hold_endpoints must be a count")
 
     entries = table["mode"]
     if not isinstance(entries, list) or not entries or not all(isinstance(entry, dict) for entry in entries):
@@ -88,7 +92,7 @@ def load(path):
             raise BlockError(f"{where}: mode {name} has no sdc")
         modes[name] = repository_file(where, f"mode {name} sdc", entry["sdc"])
     return Block(path=path, top=top, signoff=signoff, corners=corners, setup_corner=setup_corner,
-                 fillers=fillers, overlay=overlay, modes=modes)
+                 fillers=fillers, overlay=overlay, modes=modes, listed_hold_endpoints=listed)
 
 
 def text(where, key, value):

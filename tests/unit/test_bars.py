@@ -212,6 +212,14 @@ def test_more_unfixable_endpoints_than_allowed_miss_the_bar(tmp_path):
     assert run.returncode == 1
 
 
+def test_an_escaped_name_in_the_report_matches_the_plain_name_in_the_table(tmp_path):
+    case = Case()
+    case.fail_hold("func/FF", "core/q_reg_1/D")
+    case.teco = teco_report(left=[left_hold("func:FF", "core/q_reg\\_1/D")])
+    run, rows = judge(tmp_path, case, "--binding", "hold", "--unfixable", "1")
+    assert met(rows, "hold"), rows["hold"]
+
+
 def test_the_unfixable_limit_counts_endpoints_not_scenes(tmp_path):
     case = Case()
     left = []
