@@ -29,15 +29,17 @@ STEPS = [
     Step("bench_q34", ["tests/cases/pktbuf/tb/run.sh", "q34"], minutes=15),
     Step("bench_hdrparse", ["tests/cases/hdrparse/tb/run.sh"], minutes=10),
     Step("flow_small", ["make", "pktbuf_small-spef"], minutes=60),
-    Step("judge_start_small", ["make", "pktbuf_small-judge-start"], after=["flow_small"], minutes=15),
-    Step("worker_match_small", ["make", "pktbuf_small-worker-match"], after=["flow_small"], minutes=15),
+    # The reduced block runs with its tightened sign-off overlay, so that the DRV and hold passes
+    # and inserted cells act in CI. Its no-edit rerun is the reduced block's own.
+    Step("judge_start_small", ["make", "pktbuf_small_tight-judge-start"], after=["flow_small"], minutes=15),
+    Step("worker_match_small", ["make", "pktbuf_small_tight-worker-match"], after=["flow_small"], minutes=15),
     # The tool runs while the start is judged. Its step stops short of the bars, whose make target
     # would judge the start too, in the stage folder that judge_start_small is writing. TECO_MINUTES
     # is part of the tool stage's key, so bars_small passes the same value.
-    Step("eco_small", ["make", "-j3", "TECO_MINUTES=8", "pktbuf_small-judge-eco", "pktbuf_small-judge-reference"],
-         after=["flow_small"], minutes=45),
-    Step("bars_small", ["make", "TECO_MINUTES=8", "pktbuf_small-bars"], after=["judge_start_small", "eco_small"],
-         minutes=5),
+    Step("eco_small", ["make", "-j3", "TECO_MINUTES=8", "pktbuf_small_tight-judge-eco",
+                       "pktbuf_small_tight-judge-reference"], after=["flow_small"], minutes=45),
+    Step("bars_small", ["make", "TECO_MINUTES=8", "pktbuf_small_tight-bars"],
+         after=["judge_start_small", "eco_small"], minutes=5),
     Step("faults", [sys.executable, "tests/faults/run.py"], after=["flow_small"], minutes=20),
 ]
 
