@@ -113,11 +113,18 @@ module hdrparse_l3 #(
   assign v4_fragment = in_view[8*6+5] || (word_at(in_view, 6) & 16'h1FFF) != 16'h0000;
   assign v4_later    = (word_at(in_view, 6) & 16'h1FFF) != 16'h0000;
 
+  // The header words are summed as a tree of five levels. A running sum over 30 words became a
+  // chain of about 60 full adders, 3.6 ns at the slow corner.
+  logic [20:0] level [32];
+
   always_comb begin
-    sum = '0;
-    for (int i = 0; i < SUM_WORDS; i++) begin
-      if (i < 2 * int'(ihl)) sum = sum + 21'(word_at(in_view, 2*i));
-    end
+    for (int i = 0; i < 32; i++)
+      level[i] = (i < SUM_WORDS && i < 2 * int'(ihl)) ? 21'(word_at(in_view, 2*i)) : 21'd0;
+    for (int i = 0; i < 16; i++) level[i] = level[2*i] + level[2*i+1];
+    for (int i = 0; i < 8; i++)  level[i] = level[2*i] + level[2*i+1];
+    for (int i = 0; i < 4; i++)  level[i] = level[2*i] + level[2*i+1];
+    for (int i = 0; i < 2; i++)  level[i] = level[2*i] + level[2*i+1];
+    sum = level[0] + level[1];
   end
 
   assign sum_fold    = 17'(sum[15:0]) + 17'(sum[20:16]);
