@@ -3,7 +3,8 @@
 # the packet buffer's are, and its key takes every file of its flow folder and the RTL list.
 HDRPARSE_FLOW := tests/cases/hdrparse/flow
 HDRPARSE_RTL_LIST := tests/cases/hdrparse/rtl/files.f
-HDRPARSE_FLOW_INPUTS := $(sort $(wildcard $(HDRPARSE_FLOW)/*)) flow/orfs_block.sh
+# periods.tcl is left out of the key: the flow takes its period from LINE_PERIOD_PS alone
+HDRPARSE_FLOW_INPUTS := $(filter-out $(HDRPARSE_FLOW)/periods.tcl,$(sort $(wildcard $(HDRPARSE_FLOW)/*))) flow/orfs_block.sh
 
 # Line period in ps; PERIOD overrides it for a trial, as for the other blocks
 PERIOD_hdrparse ?= $(shell sed -n 's/^set line_period \([0-9][0-9]*\).*/\1/p' $(HDRPARSE_FLOW)/periods.tcl)
