@@ -1,0 +1,52 @@
+# Packet buffer after the netlist drop: period candidates
+
+The drop sets QUEUES to 34 in its own flow top (pktbuf_q34) and places it into the 32-queue
+start's die, core and SRAM slots (die 146.195 um square, core 2.052 to 144.180 um by 2.160 to
+144.180 um, the same twelve SRAM centers). Every run below used the flow inputs of commit 0ebf872,
+which are those of the 32-queue start with the drop's top and settings added, and ran side by side
+with the 32-queue start's rebuild and the tool's own work at a machine load of 13 to 31 on 15
+cores, with 2 to 4 cores each.
+
+## Synthesis and placement
+
+The flow's synthesis gives 66,567 cells against 62,501 for 32 queues, and the floorplan reports
+61.2% effective utilization against 58.1% (design area 12,771 against 12,122 um2). After detailed
+placement the design area is 12,927 um2 at 64%. The drop's top passed the testbench's eight runs
+before any flow ran.
+
+## The 1420 ps period misses the window
+
+At the tree the worst path was about 400 ps slower than the 32-queue block's at the same period
+(-967 ps against -571 ps at 1420 ps, -891 against -512 at 1480 ps), and the repair ended far
+from the window. The slow path is the scheduler's deficit update, as at 32 queues. With 34 queues
+the round-robin index no longer wraps at a power of two, so every step of the search carries a
+compare and a subtract, and the sixth index bit adds a select level.
+
+The repair log's WNS (ps) at a given iteration:
+
+| period ps | at the tree | 100 | 300 | 500 | 1000 | end of the tree step | state |
+|---|---|---|---|---|---|---|---|
+| 1420 | -967.1 | -730.8 | -633.1 | | | | stopped at 310 |
+| 1450 | -897.9 | -692.9 | -589.5 | | | | stopped at 320 |
+| 1480 | -891.2 | -677.4 | -556.6 | -525.9 | -512.1 | -512.4 (RSZ-0062, 1,140 failing, 34.6%) | stopped in global routing |
+| 1560 | -808.2 | -617.8 | -570.9 | -506.4 | -490.5 | | stopped at 1,200 |
+| 1640 | -691.8 | -510.9 | -381.6 | -351.6 | -348.9 | -330.4 (RSZ-0062, 721 failing, 20.1%) | stopped in global routing |
+| 1800 | -604.0 | -361.3 | -240.2 | -255.0 | | | stopped at 780 (-244.6) |
+| 1880 | -540.1 | -293.1 | -185.5 | -140.0 | -133.8 | -133.2 (RSZ-0062, 471 failing, 7.1%) | routing |
+| 1920 | -454.4 | | | | | | running |
+
+The 1420 and 1450 ps runs were stopped together by mistake with a third one, and the 1480 ps run
+began its tree step again. Its first pass read -556.6 ps at 300 iterations, the second -572.7.
+
+## Choice
+
+From 1480 ps upward the repair stalls with the deficit path at about 1,990 to 2,050 ps (period
+plus the stalled WNS), so a WNS inside the window needs a period near 1,890 ps. At 1880 ps the tree
+step ended at -133.2 ps, 7.1% of the period, and hold repair inserted 7,502 hold buffers (4.1% more
+area) and ended 7.0 ps short of the flow's 20 ps margin. The 32-queue start lost 34.7 ps between
+its tree step and the judge, so 1880 ps may end near 9% and 1920 ps was started beside it as the
+fallback. The choice is made on the judged start and recorded here with its figures.
+
+The period is 32% longer than the 32-queue block's 1420 ps. A drop that adds two queues would
+normally come with an RTL change to the scheduler's search, but the 32-queue RTL is frozen with
+its start, so the drop keeps it and the period pays for it.
