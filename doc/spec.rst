@@ -48,7 +48,8 @@ configuration names every input. A relative path counts from the configuration f
    * - ``limits``
      - ``cap_sites``, ``window_rows``, ``area_growth`` (0.03), ``minutes`` (30)
    * - ``margins``
-     - ``hold_ps``, ``setup_guard_ps``, ``worsen_ps``, each 5 ps by default (see Margins for the derived values)
+     - ``hold_ps``, ``setup_guard_ps``, ``worsen_ps``, each 5 ps by default, and ``drv_guard``, a share
+       of the slew and capacitance limits, 0.09 by default (see Margins for the derived values)
 
 Options on the command line override the file. An unknown key or option is an input error.
 
@@ -133,8 +134,10 @@ The ``eco::`` commands
        the annotations in force before it began
 
 Queries (workers only) are ``q::summary``, ``q::endpoints KIND LIMIT``, ``q::pins PINS``,
-``q::paths PIN KIND N``, ``q::drv``, ``q::cone PINS`` and ``q::netcap NETS``. Each answers with
-JSON, and ``KIND`` is ``setup`` or ``hold``. ``q::cone`` gives the endpoints in the fan-out of the
+``q::paths PIN KIND N``, ``q::drv [GUARD]``, ``q::cone PINS`` and ``q::netcap NETS``. Each answers
+with JSON, and ``KIND`` is ``setup`` or ``hold``. ``q::drv`` lists the pins over a slew,
+capacitance or fanout limit, and with a guard also every slew or capacitance pin within that share
+of its limit (DRV guard). ``q::cone`` gives the endpoints in the fan-out of the
 given pins with their setup and hold slack, which is how a trial is measured without a full
 report.
 
@@ -407,7 +410,7 @@ resizes and buffers, which are timed only when no step is accepted; on the reduc
 
    * - violation
      - candidates
-   * - max slew, capacitance, fanout
+   * - max slew, capacitance, fanout (within the DRV guard)
      - upsize the driver, buffer the far loads
    * - setup at the setup corner
      - Vt swap toward SLVT and resize of every cell on the worst path, Vt swap of its launching
@@ -620,17 +623,34 @@ arrival it moves. For a cell on the endpoint pin it is that endpoint. For a cell
 every endpoint fed by the loads it takes, through combinational cells up to registers, ports and
 macros. A branch whose walk passes 2,000 pins is not offered in a batch.
 
-A DRV member is the worst pin over a limit on one net, nets worst first by their excess over the
-limit, with the scene where it is worst. Its repairs are, in order:
+A DRV member is the worst pin over a guarded limit (DRV guard) on one net, nets worst first by
+their excess over it, with the scene where it is worst. A buffer of the first configured buffer
+master is offered for up to four sets of the net's movable loads:
 
-* the driver's smallest upsize whose drive is at least 1.1 times its own drive times the
-  overload ratio (the value over the limit, the worst over the scenes), where the driver may be
-  resized and the check is slew or capacitance;
-* a buffer of the first configured buffer master for the farther half of the net's movable loads,
-  then one for all of them;
-* the driver's largest upsize, where no upsize covers the ratio.
+* the farther half;
+* the farther third, for a net that one buffer on half its loads cannot bring under the guarded
+  limit, since the acceptance rule takes a smaller excess on the driver but no new one on the
+  buffer, and the next round takes another third;
+* the half with the least hold slack at the hold corners, where one of them lies less than 10 ps
+  above the hold margin;
+* all of them.
 
-A pin over a fanout limit takes the buffers only. A member's claim is every net its repairs touch:
+A buffer speeds the driver for the loads it keeps, and behind the buffer a load is slowed instead.
+On the reduced block's tightened case, a buffer on the farther half of a reset net of 49 loads
+sped a kept synchronizer's removal check from 12.45 to 10.82 ps, under the 12 ps margin, and one
+on all 49 loads carried the whole 3.5 fF excess itself, so the pin was left. With the guard, the
+largest reset net (69 loads, 76.6 fF at FF) split in halves left 41.8 fF on the buffer, over the
+guarded 40.0 fF. A member's repairs are, in order:
+
+* for slew, the driver's smallest upsize whose drive is at least 1.1 times its own drive times
+  the overload ratio (the value over the guarded limit, the worst over the scenes), where the
+  driver may be resized;
+* the buffers, in the order above;
+* the driver's largest upsize where no upsize covers the ratio, and for capacitance the covering
+  upsize.
+
+A capacitance limit set on the design does not grow with the driver, so an upsize first would only
+cost a refused batch. A pin over a fanout limit takes the buffers only. A member's claim is every net its repairs touch:
 all nets of a resized driver, and the net a buffer splits.
 
 Members are chosen so that they do not interact. A hold member joins a batch only where its reach
@@ -674,11 +694,11 @@ A hold or DRV batch is accepted when, in every scene:
 * no hold endpoint at or above the hold margin falls below it, and none below the margin loses
   more than 0.001 ps;
 * hold TNS does not grow;
-* no DRV violation appears or grows;
+* no DRV violation appears or grows, against the guarded limit;
 
 and each member's own target gains at least 0.5 ps (the hold slack of its endpoint in its scene,
-or the excess of its pin over the limit), within the area left to the pass. A pin that no longer
-appears in the DRV table has no excess left.
+or the excess of its pin over the guarded limit), within the area left to the pass. A pin that no
+longer appears in the DRV table has no excess left.
 
 A refused batch first loses the members that its culprits name, and is timed once more. A member
 is named when the cell it edits or inserts, or for an inserted cell the driver of its net, lies in
@@ -716,7 +736,8 @@ A trial is accepted when all of these hold in every scene:
   guarded TNS sums each endpoint's slack below the setup guard rather than below zero;
 * for a hold or DRV edit, no scene's hold TNS grows, and setup TNS may grow only within a
   per-scene allowance of 5% of that scene's start setup TNS, spent cumulatively over the run;
-* no DRV violation appears or grows;
+* no DRV violation appears or grows, where a slew or capacitance pin counts as violating once it
+  is within the DRV guard of its limit;
 * the area stays within the budget left to the pass.
 
 A setup edit on a cell that many failing paths share often slows a side path that has just
@@ -765,6 +786,49 @@ The reduced block gave the first measurement (run record of the reduced packet b
 1150 ps): a full reroute moved hold slack at the fast corner by -3.7 ps at the 5th percentile and
 -6.2 ps at the 1st, and setup slack at the slow corner by -7.1 and -9.6 ps, and the judged slack
 of endpoints within two stages of an edit lay -3.7 to +1.5 ps from the prediction.
+
+DRV guard
+---------
+
+A reroute moves slew and capacitance as it moves slack, and a net that the tool has just brought
+under a limit can be judged over it. The tool therefore repairs and accepts against the slew and
+capacitance limits less a guard, ``margins.drv_guard``, a share of each pin's limit. A pin within
+the guard is a DRV member, and an edit that moves a pin into the guard, or deeper into it, is
+refused as a DRV violation that appears or grows. A fanout limit counts cells, which a reroute
+does not change, so it has no guard. The report lists as left only pins over the limit itself,
+and the log counts the pins left within the guard.
+
+We derived the guard on the reduced block's tightened case at 1150 ps, from the start and its
+no-edit reroute, in which the 2,045 nets of the tool's run were rerouted and extracted again. Each
+pin's slew and capacitance came from fresh OpenSTA sessions on the judge's netlist and SPEF, in
+every mode and corner. The pins that count are those on rerouted nets at half their limit or more
+at the start, since no other can come near it. Their rise as a share of the limit, over the six
+scenes:
+
+============ ====== ================ ================ =======
+Check        Pins   95th percentile  99th percentile  Largest
+============ ====== ================ ================ =======
+slew         6,938  4.8%             8.7%             10.1%
+capacitance  194    1.1%             1.2%             1.2%
+============ ====== ================ ================ =======
+
+The slew figure is 6.8% at SS, 8.7% at TT and 9.9% at FF. The largest rises lie on the buffered
+reset nets, where each buffer passes on the change of the net before it (one of them rose from
+178.6 to 193.9 ps at SS). The guard is the larger 99th percentile rounded up to a whole percent,
+9%, so the 205 ps slew limit is worked to 186.6 ps and the 44 fF capacitance limit to 40.0 fF.
+The start's DRV members grow from 118 slew pins on 5 nets and 18 capacitance nets to 328 slew pins
+on 13 nets and 22 capacitance nets. The guard covers the reroute's noise only, not the error of
+the tool's own estimate of an edited net.
+
+The timer lists only the pins over a limit, or the worst pins by slack, so the worker asks for the
+worst 64 and doubles the count until the last pin listed has a slack of at least the guard times
+the largest limit listed. The next call starts from one and a half times the pins that were
+needed. A pin within the guard of a larger limit than any listed, with more slack than every
+listed pin, would be missed. On the reduced start at SS the violator listing took 25 ms and the
+guarded one 60 ms from a count of 512 (169 ms with its doublings from 64), where a listing of all
+29,960 slew pins took 617 ms. A listing of 4,096 took 848 ms, more than the full one. In the
+tool's worker a reading of the DRV table took 66 to 71 ms without the guard and 113 to 117 ms with
+it (215 ms the first time).
 
 Input checks and exit codes
 ===========================

@@ -14,6 +14,8 @@ class Margins:
     hold_ps: float = 5.0
     setup_guard_ps: float = 5.0
     worsen_ps: float = 5.0
+    # Share of a slew or capacitance limit kept clear for the reroute
+    drv_guard: float = 0.09
     min_gain_ps: float = 0.5
     setup_allowance_frac: float = 0.05
 

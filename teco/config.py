@@ -15,7 +15,7 @@ TOP_KEYS = ("odb", "verilog", "liberty", "lef", "spef", "sdc", "scenes", "setup_
             "fillers", "physical_only", "dont_touch_nets", "masters", "limits", "margins")
 MASTER_KEYS = ("delay", "buffer", "families")
 LIMIT_DEFAULTS = {"cap_sites": 20, "window_rows": 3, "area_growth": 0.03, "minutes": 30.0}
-MARGIN_KEYS = ("hold_ps", "setup_guard_ps", "worsen_ps")
+MARGIN_KEYS = ("hold_ps", "setup_guard_ps", "worsen_ps", "drv_guard")
 DEFAULT_FILLERS = ("FILLER*", "DECAP*")
 DEFAULT_PHYSICAL = ("TAPCELL*", "FILLER*", "DECAP*")
 
@@ -132,6 +132,8 @@ def load(path, minutes=None, jobs=None, out=None):
     for key in margin_table:
         if getattr(margins, key) < 0:
             raise InputError(f"{where}: margins.{key} must not be negative")
+    if margins.drv_guard >= 1.0:
+        raise InputError(f"{where}: margins.drv_guard is a share of the limit and must be below 1")
 
     if minutes is not None:
         values["minutes"] = float(minutes)

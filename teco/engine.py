@@ -52,6 +52,11 @@ ASSUMED_DELAY_PS = 10.0
 ASSUMED_RETIME_S = 10.0
 RETIME_SAMPLES = 8
 ENDPOINT_LIMIT = 1000000
+# Checks whose limit the DRV guard lowers
+GUARDED_CHECKS = ("slew", "cap")
+# A DRV buffer is offered on the loads with the least hold slack where one of them lies this close
+# over the hold margin. Buffering 33 of 49 reset loads took 7.1 ps from a kept removal check.
+DRV_HOLD_BAND_PS = 10.0
 
 
 class InternalError(Exception):
@@ -457,10 +462,13 @@ class Netlist:
 class Timer:
     """The worker pool seen as a timer. Replies are JSON objects, times in ps."""
 
-    def __init__(self, pool, scenes, normalize=None):
+    def __init__(self, pool, scenes, normalize=None, drv_guard=0.0):
         self.pool = pool
         self.scenes = list(scenes)
         self.normalize = normalize or (lambda name: name)
+        self.drv_guard = drv_guard
+        # Limit of every DRV pin read, by scene and key, so that its excess over the limit itself is known
+        self.drv_limits = {}
 
     def broadcast(self, command, strict=True):
         if strict:
@@ -489,16 +497,34 @@ class Timer:
                 for scene, reply in replies.items()}
 
     def drv(self):
-        replies = self.broadcast("q::drv")
+        """Excess of every DRV pin over its guarded limit, by scene."""
+        replies = self.broadcast(f"q::drv {self.drv_guard:g}" if self.drv_guard > 0.0 else "q::drv")
         found = {}
         for scene, reply in replies.items():
             table = {}
             for item in reply.get("drv", []):
-                amount = drv_amount(item["kind"], item.get("value", 0.0), item.get("limit", 0.0))
+                key = f"{item['kind']} {self.normalize(item['pin'])}"
+                amount = drv_amount(item["kind"], item.get("value", 0.0), item.get("limit", 0.0), self.drv_guard)
                 if amount > 0.0:
-                    table[f"{item['kind']} {self.normalize(item['pin'])}"] = amount
+                    table[key] = amount
+                    self.drv_limits[(scene, key)] = float(item["limit"])
             found[scene] = table
         return found
+
+    def pin_drv(self, scene, name, record):
+        found = pin_drv(name, record, self.drv_guard)
+        for key in found:
+            self.drv_limits[(scene, key)] = float(record[f"{key.partition(' ')[0]}_limit"])
+        return found
+
+    def guard_share(self, kind):
+        return self.drv_guard if kind in GUARDED_CHECKS else 0.0
+
+    def over_limit(self, scene, key, amount):
+        """Excess over the limit itself of a pin whose excess over the guarded limit is amount."""
+        if key.partition(" ")[0] not in GUARDED_CHECKS or (scene, key) not in self.drv_limits:
+            return amount
+        return amount - self.drv_guard * self.drv_limits[(scene, key)]
 
     def cone(self, pins, strict=True):
         replies = self.broadcast(f"q::cone {changes.tcl_list(pins)}", strict)
@@ -535,20 +561,22 @@ def errors(replies, command):
         raise TrialError(f"{command[:60]}: {'; '.join(found)}")
 
 
-def drv_amount(kind, value, limit):
+def drv_amount(kind, value, limit, guard=0.0):
+    """Excess over the limit less the guard. A reroute moves slew and capacitance, never a fanout."""
     if limit is None or value is None:
         return 0.0
-    return float(value) - float(limit)
+    share = guard if kind in GUARDED_CHECKS else 0.0
+    return float(value) - float(limit) * (1.0 - share)
 
 
-def pin_drv(name, record):
+def pin_drv(name, record, guard=0.0):
     found = {}
     for kind in ("slew", "cap", "fanout"):
         value = record.get(kind)
         limit = record.get(f"{kind}_limit")
         if value is None or limit is None:
             continue
-        amount = drv_amount(kind, value, limit)
+        amount = drv_amount(kind, value, limit, guard)
         if amount > 0.0:
             found[f"{kind} {name}"] = amount
     return found
@@ -619,7 +647,7 @@ class Engine:
         self.scenes = config.scene_names()
         self.corner = {f"{mode}:{corner}": corner for mode, corner in config.scenes}
         self.mode = {f"{mode}:{corner}": mode for mode, corner in config.scenes}
-        self.timer = Timer(pool, self.scenes, self.netlist.internal)
+        self.timer = Timer(pool, self.scenes, self.netlist.internal, self.margins.drv_guard)
         self.log_file = log
         self.clock = clock
         self.started = clock() if started is None else started
@@ -1082,18 +1110,55 @@ class Engine:
         driver = self.netlist.driver(net)
         if driver and driver[0] is not None and self.netlist.touchable(driver[0]):
             candidates += self.size_candidates(driver[0], up=2)
+        for share in self.drv_shares(net):
+            for master in self.config.buffer_masters:
+                candidate = self.buffer_candidate(master, net, share)
+                if candidate is not None and all(item.name != candidate.name for item in candidates):
+                    candidates.append(candidate)
+        return self.choose("drv", (scene, key), candidates, "drv")
+
+    def drv_shares(self, net, hold=None):
+        """Load sets a DRV buffer may take: the farther half of the movable loads, the farther
+        third, the half with the least hold slack where a load lies near the hold margin, and all
+        of them. hold gives each load's worst hold slack where the caller has read it already."""
+        driver = self.netlist.driver(net)
         loads = [self.netlist.name(*item) for item in self.netlist.loads(net)]
         loads = [load for load in loads if self.load_movable(load)]
-        if loads and driver:
-            origin = self.netlist.pin_place(*driver)
-            far = sorted(loads, key=lambda load: (-manhattan(origin, self.netlist.pin_place(*self.netlist.split(load))),
-                                                  load))
-            for share in (far[:max(1, len(far) // 2)], far):
-                for master in self.config.buffer_masters:
-                    candidate = self.buffer_candidate(master, net, sorted(share))
-                    if candidate is not None and all(item.name != candidate.name for item in candidates):
-                        candidates.append(candidate)
-        return self.choose("drv", (scene, key), candidates, "drv")
+        if not loads or not driver:
+            return []
+        origin = self.netlist.pin_place(*driver)
+        far = sorted(loads, key=lambda load: (-manhattan(origin, self.netlist.pin_place(*self.netlist.split(load))), load))
+        half = max(1, len(far) // 2)
+        # A net that a buffer on half its loads cannot bring under the guarded limit gains a third
+        # at a time, since the acceptance rule takes a smaller excess on the driver but no new one
+        # on the buffer.
+        shares = [far[:half], far[:max(1, len(far) // 3)]]
+        # A buffer speeds the driver for the loads it keeps, and a kept load near the hold margin
+        # would fail it. The loads with the least hold slack go behind the buffer instead, where
+        # they are slowed.
+        hold = self.load_hold(loads) if hold is None else hold
+        least = sorted(loads, key=lambda load: (hold.get(load, float("inf")), far.index(load)))
+        if hold.get(least[0], float("inf")) < self.margins.hold_ps + DRV_HOLD_BAND_PS:
+            shares.append(least[:half])
+        shares.append(far)
+        unique = []
+        for share in map(sorted, shares):
+            if share not in unique:
+                unique.append(share)
+        return unique
+
+    def load_hold(self, loads):
+        """Worst hold slack of each load pin over the hold scenes."""
+        worst = {}
+        if not loads or not self.hold_scenes():
+            return worst
+        records = self.timer.pins(sorted(loads))
+        for scene in self.hold_scenes():
+            for pin, record in records.get(scene, {}).items():
+                value = record.get("hold")
+                if value is not None and float(value) < worst.get(pin, float("inf")):
+                    worst[pin] = float(value)
+        return worst
 
     def net_rule(self, net):
         flags = self.netlist.nets[net].flags
@@ -1895,7 +1960,7 @@ class Engine:
             hold = {name: value for name, value in hold.items() if name in self.endpoint_names}
             drv = {}
             for pin, record in sorted(records.get(scene, {}).items()):
-                drv.update(pin_drv(pin, record))
+                drv.update(self.timer.pin_drv(scene, pin, record))
             for pin in pins:
                 for kind in ("slew", "cap", "fanout"):
                     drv.setdefault(f"{kind} {pin}", 0.0)
@@ -2040,6 +2105,7 @@ class Engine:
     # LEFTOVERS
     def explain(self):
         left = []
+        guarded = 0
         goal = self.setup_goal_met()
         for scene in self.scenes:
             state = self.current[scene]
@@ -2071,11 +2137,17 @@ class Engine:
                         reason = Left(reason.code, reason.figures, unfixable=False)
                 left.append(entry(scene, "hold", endpoint, slack, reason))
             for key, amount in sorted(state.drv.items()):
-                if amount <= 0.0:
+                # A pin within the guard but under the limit is no violation
+                over = self.timer.over_limit(scene, key, amount)
+                if amount <= 0.0 or over <= 0.0:
+                    guarded += amount > 0.0
                     continue
                 kind, _, pin = key.partition(" ")
                 reason = self.reasons.get(("drv", key)) or self.default_reason("drv")
-                left.append(entry(scene, kind, pin, -amount, Left(reason.code, dict(reason.figures, over_limit=round(amount, 4)))))
+                left.append(entry(scene, kind, pin, -over, Left(reason.code, dict(reason.figures, over_limit=round(over, 4),
+                                                                                   over_guard=round(amount, 4)))))
+        if guarded:
+            self.log(f"left {guarded} DRV pins within the guard and under their limit")
         self.left = left
         return left
 

@@ -216,6 +216,8 @@ class RepairBatches(BatchTransactions):
         size = self.size(len(nets))
         looked = list(nets.items())[:2 * size]
         records = engine.timer.pins(sorted({key.partition(" ")[2] for _, (key, _) in looked}), drv_only=True)
+        hold = engine.load_hold(sorted({netlist.name(*item) for net, _ in looked for item in netlist.loads(net)
+                                        if item[0] is not None}))
         claims = set()
         keys = []
         area = self.engine.area_left(self.pass_name)
@@ -224,10 +226,12 @@ class RepairBatches(BatchTransactions):
                 break
             kind, _, pin = key.partition(" ")
             self.net_of[key] = net
-            ratios = [float(record[pin][kind]) / float(record[pin][f"{kind}_limit"])
+            # The ratio is to the guarded limit, which an upsize must clear
+            share = engine.timer.guard_share(kind)
+            ratios = [float(record[pin][kind]) / (float(record[pin][f"{kind}_limit"]) * (1.0 - share))
                       for record in records.values() if pin in record
                       and record[pin].get(kind) is not None and record[pin].get(f"{kind}_limit")]
-            options = self.drv_options(kind, net, max(ratios, default=1.0))
+            options = self.drv_options(kind, net, max(ratios, default=1.0), hold)
             if not options:
                 self.excluded.add(key)
                 continue
@@ -249,36 +253,33 @@ class RepairBatches(BatchTransactions):
             return self.library.area(candidate.master)
         return max(0.0, self.library.area(candidate.master) - self.library.area(self.netlist.insts[candidate.inst].master))
 
-    def drv_options(self, kind, net, ratio):
-        """The driver's smallest upsize whose drive covers the overload ratio, then a buffer for
-        the farther half of the loads and one for all of them, then the largest upsize."""
-        from teco.engine import Candidate, drive_of, manhattan
+    def drv_options(self, kind, net, ratio, hold=None):
+        """Repairs in order of preference. For slew, the driver's smallest upsize whose drive covers
+        the overload ratio comes first, then the buffers. A capacitance limit set on the design does
+        not grow with the driver, so for capacitance the buffers come first. The largest upsize
+        comes last where no upsize covers the ratio."""
+        from teco.engine import Candidate, drive_of
         engine = self.engine
         netlist = self.netlist
-        options = []
         driver = netlist.driver(net)
-        larger = []
+        upsizes = []
+        covering = []
         if kind in ("slew", "cap") and driver and driver[0] is not None and netlist.touchable(driver[0]):
             master = netlist.insts[driver[0]].master
             larger = [other for other in self.library.upsizes(master, 99) if engine.allowed_master(other)]
             drive = drive_of(master)
             covering = [other for other in larger if drive > 0.0 and drive_of(other) >= drive * ratio * DRV_UPSIZE_MARGIN]
-            if covering:
-                options.append(Candidate(f"resize {driver[0]} {covering[0]}", "resize", inst=driver[0],
-                                         master=covering[0]))
-                larger = []
-        loads = [netlist.name(*item) for item in netlist.loads(net)]
-        loads = [load for load in loads if engine.load_movable(load)]
-        if loads and driver and engine.config.buffer_masters:
-            origin = netlist.pin_place(*driver)
-            far = sorted(loads, key=lambda load: (-manhattan(origin, netlist.pin_place(*netlist.split(load))), load))
-            for share in (far[:max(1, len(far) // 2)], far):
-                candidate = engine.buffer_candidate(engine.config.buffer_masters[0], net, sorted(share))
-                if candidate is not None and all(item.name != candidate.name for item in options):
-                    options.append(candidate)
-        if larger:
-            options.append(Candidate(f"resize {driver[0]} {larger[-1]}", "resize", inst=driver[0], master=larger[-1]))
-        return options
+            chosen = covering[:1] or larger[-1:]
+            upsizes = [Candidate(f"resize {driver[0]} {other}", "resize", inst=driver[0], master=other) for other in chosen]
+        buffers = []
+        if engine.config.buffer_masters:
+            for share in engine.drv_shares(net, hold):
+                candidate = engine.buffer_candidate(engine.config.buffer_masters[0], net, share)
+                if candidate is not None and all(item.name != candidate.name for item in buffers):
+                    buffers.append(candidate)
+        if kind == "slew" and covering:
+            return upsizes + buffers
+        return buffers + upsizes
 
     def options_of(self, key):
         """A member's repairs in order. Those past the first are made when the earlier ones have

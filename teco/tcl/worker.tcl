@@ -390,7 +390,8 @@ proc q::summary {} {
 }
 
 # Pins over a limit: {pin limit value slack}, in ps, fF or a count.
-proc q::drv_checks {check} {
+proc q::drv_checks {check {guard 0}} {
+    if {$guard > 0} { return [guarded_checks $check $guard] }
     sta::redirect_string_begin
     report_check_types -$check -violators -no_line_splits -digits 6
     set text [sta::redirect_string_end]
@@ -400,6 +401,42 @@ proc q::drv_checks {check} {
             lappend found [list [report_name $pin] $limit $value $slack]
         }
     }
+    return $found
+}
+
+# Pins within the guard of their limit, a share of it, those over it included. The timer lists
+# violators only, or the worst pins by slack, so the listing grows until its last pin has a slack
+# of at least the guard times the largest limit listed. The timer's listing costs more than a
+# full one from about 4,000 pins, so each check starts from the size that sufficed last time.
+proc q::guarded_checks {check guard} {
+    variable listing_sizes
+    set count 64
+    if {[info exists listing_sizes($check)]} { set count $listing_sizes($check) }
+    while 1 {
+        sta::redirect_string_begin
+        report_check_types -$check -max_count $count -no_line_splits -digits 6
+        set text [sta::redirect_string_end]
+        set rows {}
+        set largest 0.0
+        set last 0.0
+        foreach line [split $text \n] {
+            if {[regexp {^\s*(\S+)\s+(-?[0-9.eE+-]+)\s+(-?[0-9.eE+-]+)\s+(-?[0-9.eE+-]+)\s+\((?:MET|VIOLATED)\)} $line -> pin limit value slack]} {
+                lappend rows [list $pin $limit $value $slack]
+                set largest [expr {max($largest, $limit)}]
+                set last $slack
+            }
+        }
+        if {[llength $rows] < $count || $last >= $guard * $largest} break
+        set count [expr {2 * $count}]
+    }
+    set found {}
+    set needed 0
+    foreach row $rows {
+        lassign $row pin limit value slack
+        if {$slack < $guard * $largest} { incr needed }
+        if {$slack < $guard * $limit} { lappend found [list [report_name $pin] $limit $value $slack] }
+    }
+    set listing_sizes($check) [expr {max(64, $needed + $needed / 2)}]
     return $found
 }
 
@@ -490,11 +527,12 @@ proc q::paths {name kind count} {
     return [object [list pin [str $name] kind [str $kind] paths [sequence $paths]]]
 }
 
-proc q::drv {} {
+# With a guard, slew and capacitance pins within that share of their limit count as well.
+proc q::drv {{guard 0}} {
     update
     set items {}
-    foreach {key check} {slew max_slew cap max_capacitance fanout max_fanout} {
-        foreach row [drv_checks $check] {
+    foreach {key check share} [list slew max_slew $guard cap max_capacitance $guard fanout max_fanout 0] {
+        foreach row [drv_checks $check $share] {
             lassign $row pin limit value slack
             lappend items [object [list kind [str $key] pin [str $pin] limit $limit value $value slack $slack]]
         }

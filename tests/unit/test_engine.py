@@ -478,7 +478,7 @@ class FakeWorker:
         back = {}
         return {"pins": {pin: self.pin_record(self.split(pin), memo, back) for pin in tcl_split(pins)}}
 
-    def q_drv(self):
+    def q_drv(self, guard="0"):
         memo = {}
         back = {}
         found = []
@@ -488,7 +488,7 @@ class FakeWorker:
                     continue
                 record = self.pin_record((inst, pin), memo, back)
                 for kind in ("slew", "cap"):
-                    if record[kind] > record[f"{kind}_limit"]:
+                    if record[kind] > record[f"{kind}_limit"] * (1.0 - float(guard)):
                         found.append({"pin": f"{inst}/{pin}", "kind": kind, "value": record[kind],
                                       "limit": record[f"{kind}_limit"]})
         return {"drv": found}
