@@ -72,6 +72,9 @@ TARGETS = {
                         r"^\s+(if|elif|while|return|[\w.\[\], ]+ [+-]?= )",
                         "python3 -m pytest -q -x -p no:cacheprovider tests/unit/test_hold_batches.py "
                         "tests/unit/test_batch_rule.py tests/unit/test_batch_pass.py"),
+    "flow/block.py": (["flip_comparison", "negate_condition", "off_by_one"],
+                      r"^\s+(if|elif|while|return|[\w.\[\], ]+ [+-]?= )",
+                      "python3 -m pytest -q -x -p no:cacheprovider tests/unit/test_judge_block.py"),
     "tests/cases/pktbuf/flow/flow.sdc": (["halve_number", "off_by_one"],
                                          r"^\s*set_(clock_uncertainty|timing_derate|input_delay|output_delay|load)\b",
                                          "tests/faults/judge_sdc.sh"),
