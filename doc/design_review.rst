@@ -346,9 +346,10 @@ been made says so.
        Tightened sign-off case), where an overlay of 30 fF and 150 ps on the whole design was
        refused for violators on clock nets, an SRAM pin's net and register outputs; the reduced
        start judged with the overlay. The 32-queue and parser overlays are not made, and neither
-       are their full-size runs, so the 32-queue tightened case stops at its block check. Open: the
+       are their full-size runs, so the 32-queue tightened case stops at its block check. The
        reduced overlay fails six synchronizer endpoints that can only be listed, in 22 scene
-       entries, and the hold bar waives at most five
+       entries; the bars count listed endpoints, not scene entries, and the reduced case's block
+       file gives the six that its specification counted before the tool ran
    * - R36
      - high
      - In a tightened case a statistics counter bit is already below the hold margin (Q_i through
@@ -388,9 +389,10 @@ been made says so.
        tool's planted faults included.
      - The overlay, its block file and the case's make rules (``make pktbuf_small_tight-bars``) are
        built. The planted faults F4 and F5, on the hold and DRV batch code, are caught by
-       ``tests/unit/test_hold_batches.py`` and the batch rule tests. CI running the tightened case
-       is being wired now, so no CI log holds it yet, and no fault caught by that run is shown yet
-       (not run yet)
+       ``tests/unit/test_hold_batches.py`` and the batch rule tests. CI runs the tightened case in
+       place of the plain one (tests/ci.py), and its slew, capacitance and hold bars were met in
+       the run record runs/2026-12-24-pktbuf-small-1150ps-tight after the DRV guard. No planted
+       fault is yet caught by the tightened chain itself rather than by a unit test
    * - R39
      - medium
      - The release 1.0 stages take longer than a working day (R10), and the second release adds
@@ -402,5 +404,6 @@ been made says so.
        recorded time fits in the working time left, and screens the drop's candidate periods on the
        tree step's figures before routing one.
      - Stage times are kept beside every start (``stage_times.tsv``) and in each run record, the
-       release run's among them. The drop's period screening is running, and its period-candidate
-       record is not written yet (not run yet)
+       release run's among them. The drop's period screening is recorded in
+       runs/2026-12-24-pktbuf-q34-period-candidates: 1420 ps missed the window by far, and 1880
+       and 1920 ps were routed

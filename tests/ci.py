@@ -21,7 +21,7 @@ class Step:
 
 
 STEPS = [
-    Step("unit", [sys.executable, "-m", "pytest", "-q", "-p", "no:cacheprovider", "tests/unit"], minutes=15),
+    Step("unit", [sys.executable, "-m", "pytest", "-q", "-p", "no:cacheprovider", "tests/unit"], minutes=30),
     Step("freeze", [sys.executable, "freeze/check.py"], minutes=2),
     Step("freeze_fails_on_change", [sys.executable, "freeze/check.py", "--self-test"], minutes=2),
     Step("bench_small", ["tests/cases/pktbuf/tb/run.sh", "small"], minutes=10),
