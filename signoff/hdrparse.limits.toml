@@ -3,12 +3,12 @@ kit = "asap7"
 cells = 25000
 
 [timing]
-max_delay_ns = 3.0
+max_delay_ns = 2.8
 
 [[timing.clock]]
 name = "line_clk"
 uncertainty_ns = [0.01, 0.04]
-period_ns = 1.5
+period_ns = 1.4
 
 [[timing.clock]]
 name = "csr_clk"
@@ -18,24 +18,24 @@ period_ns = 2.0
 [[timing.clock]]
 name = "half_clk"
 uncertainty_ns = [0.01, 0.04]
-period_ns = 3.0
+period_ns = 2.8
 
 [[timing.clock]]
 name = "meta_clk"
 modes = ["full_rate"]
 uncertainty_ns = [0.01, 0.04]
-period_ns = 1.5
+period_ns = 1.4
 
 [[timing.clock]]
 name = "meta_clk"
 modes = ["half_rate"]
 uncertainty_ns = [0.01, 0.04]
-period_ns = 3.0
+period_ns = 2.8
 
 [[timing.clock]]
 name = "*"
 uncertainty_ns = [0.01, 0.04]
-period_ns = 3.0
+period_ns = 2.8
 
 [[timing.port]]
 name = "*"
