@@ -12,6 +12,7 @@ FROZEN = {
     "pktbuf": ["tests/cases/pktbuf/rtl", "tests/cases/pktbuf/flow"],
     "pktbuf_small": ["tests/cases/pktbuf/rtl", "tests/cases/pktbuf/flow", "tests/cases/pktbuf/tight_small.sdc"],
     "pktbuf_q34": ["tests/cases/pktbuf/rtl", "tests/cases/pktbuf/flow", "tests/cases/pktbuf/drop"],
+    "hdrparse": ["tests/cases/hdrparse/rtl", "tests/cases/hdrparse/flow", "tests/cases/hdrparse/sim"],
 }
 # Each block's list leaves out the other block's own top and settings
 DROP = ["tests/cases/pktbuf/rtl/pktbuf_q34.sv", "tests/cases/pktbuf/flow/pktbuf_q34.mk"]
