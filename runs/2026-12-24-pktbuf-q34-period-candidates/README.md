@@ -32,21 +32,23 @@ The repair log's WNS (ps) at a given iteration:
 | 1560 | -808.2 | -617.8 | -570.9 | -506.4 | -490.5 | | stopped at 1,200 |
 | 1640 | -691.8 | -510.9 | -381.6 | -351.6 | -348.9 | -330.4 (RSZ-0062, 721 failing, 20.1%) | stopped in global routing |
 | 1800 | -604.0 | -361.3 | -240.2 | -255.0 | | | stopped at 780 (-244.6) |
-| 1880 | -540.1 | -293.1 | -185.5 | -140.0 | -133.8 | -133.2 (RSZ-0062, 471 failing, 7.1%) | routing |
-| 1920 | -454.4 | | | | | | running |
+| 1880 | -540.1 | -293.1 | -185.5 | -140.0 | -133.8 | -133.2 (RSZ-0062, 471 failing, 7.1%) | global route ended at -183.6 ps (9.8%, 542 failing); stopped in detailed routing |
+| 1920 | -454.4 | | | -70.9 | -55.7 | -55.4 (469 failing, 2.9%) | global route at -129.7 ps (6.8%) after 1,991 iterations; chosen |
 
 The 1420 and 1450 ps runs were stopped together by mistake with a third one, and the 1480 ps run
 began its tree step again. Its first pass read -556.6 ps at 300 iterations, the second -572.7.
 
 ## Choice
 
-From 1480 ps upward the repair stalls with the deficit path at about 1,990 to 2,050 ps (period
+From 1480 ps upward the tree step stalls with the deficit path at about 1,990 to 2,050 ps (period
 plus the stalled WNS), so a WNS inside the window needs a period near 1,890 ps. At 1880 ps the tree
-step ended at -133.2 ps, 7.1% of the period, and hold repair inserted 7,502 hold buffers (4.1% more
-area) and ended 7.0 ps short of the flow's 20 ps margin. The 32-queue start lost 34.7 ps between
-its tree step and the judge, so 1880 ps may end near 9% and 1920 ps was started beside it as the
-fallback. The choice is made on the judged start and recorded here with its figures.
+step ended at -133.2 ps (7.1%), but the global route's repair then stood at -183.6 ps, 9.8% of the
+period and at the window's edge before extraction. At 1920 ps the tree step ended at -55.4 ps and
+the global route moved it to about -130 ps (6.8%), so 1920 ps was chosen and 1880 ps was stopped
+in detailed routing to free the memory. The drop's periods file, judge limits and hash list
+(freeze/pktbuf_q34.sha256) were written for 1920 ps before its start finished. The judged start,
+if it is inside the window, is recorded in a record of its own.
 
-The period is 32% longer than the 32-queue block's 1420 ps. A drop that adds two queues would
+The period is 35% longer than the 32-queue block's 1420 ps. A drop that adds two queues would
 normally come with an RTL change to the scheduler's search, but the 32-queue RTL is frozen with
 its start, so the drop keeps it and the period pays for it.
