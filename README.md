@@ -20,7 +20,8 @@ doc/design_review.rst for the review findings and what covers each.
 
 A block's configuration names its inputs (tests/cases/pktbuf/teco.toml is an example). Exit
 status 2 means an input failed a check and nothing was written. `python3 -m teco --version`
-prints the version (1.0). doc/user_guide.rst takes a block owner through installing, the
+prints the version (1.1, the release 1.0 tool with the swap-arc fix, hold and DRV batches
+and SDC lists). doc/user_guide.rst takes a block owner through installing, the
 configuration, the outputs, the ECO route, the judge and the margins.
 
 The packet buffer's SDC takes signoff's port-budget helpers from `SIGNOFF_SDC_TCL`, which the
@@ -29,33 +30,47 @@ Makefile sets from the installed signoff. A run by hand needs it set, for exampl
 
 ## Test blocks
 
-The packet buffer (tests/cases/pktbuf) is the block the tool is judged on. Its specification,
-RTL, testbench, constraints and flow settings live there, and its stages are cached by content
-under build/.
+Three blocks live under tests/cases/, each with its specification, RTL, testbench, constraints
+and flow settings. Their stages are cached by content under build/, and a case is a block file
+(`*.block.toml`) that names the modes with their SDC, the corners, the setup corner, the fillers
+and, for a tightened sign-off case, the SDC overlay read after each mode's SDC.
+
+| block | top | case files |
+|---|---|---|
+| packet buffer, 32 queues | pktbuf_full | tests/cases/pktbuf/pktbuf_full.block.toml, pktbuf_tight.block.toml |
+| packet buffer after the netlist drop, 34 queues | pktbuf_q34 | tests/cases/pktbuf/pktbuf_q34.block.toml |
+| packet buffer, reduced (CI) | pktbuf_small | tests/cases/pktbuf/pktbuf_small.block.toml, pktbuf_small_tight.block.toml |
+| header parser | hdrparse_top | tests/cases/hdrparse/hdrparse.block.toml |
 
 | target | what it builds |
 |---|---|
 | `make pktbuf-full` | full-size start through the stock flow, its SPEF, its judgment and the no-edit rerun |
 | `make pktbuf-eco-full` | the tool on the full-size start, ECO route, matched reference, judgment and bars |
-| `make pktbuf_small-bars` | the same chain on the reduced block, as CI runs it |
+| `make CASE-bars` | the same chain for any case: pktbuf, pktbuf_tight, pktbuf_q34, pktbuf_small, pktbuf_small_tight, hdrparse |
+| `make pktbuf_q34-start`, `make hdrparse-start` | the other blocks' starts (`PERIOD_pktbuf_q34=N`, `PERIOD_hdrparse=N` for a trial period) |
 
 build/ may be a link to a cache folder. Each stage is rerun only when the content of its inputs
-changes.
+changes, and an interrupted start resumes from its last finished flow step.
 
 ## Tests
 
     make test
 
 runs tests/ci.py, the command CI runs through .ci/run. It runs the unit tests, the freeze check
-and its self-test, the testbench on both configurations, the reduced block through the stock flow
-and the judge, the workers' start-up figures against fresh OpenSTA sessions, the tool, the ECO
-route, the matched reference and the bars, and the planted faults, side by side where their inputs
-allow, and prints its wall time. CI's own run of commit 7e98b20 on this machine (15 cores, the
-default `CORES`) passed in 19.1 minutes, and a clean-clone rehearsal of commit 1c2fb47 with an
-empty HOME in 22.5 minutes (the reduced flow 14.9, the unit tests 7.0, the tool's chain 7.6).
-Clean-clone rehearsals with an empty HOME and `CORES=4` took 37.2 minutes, and 39.6 and 44.2
-minutes beside full-size runs. The reduced block meets every bar that CI holds it to
-(runs/2026-12-23-pktbuf-small-1150ps-batches).
+and its self-test, the packet buffer's testbench on its three configurations and the header
+parser's, the reduced block through the stock flow, and then its tightened sign-off case: the
+start judged with the overlay, the workers' start-up figures against fresh OpenSTA sessions, the
+tool, the ECO route, the matched reference and the bars, and the planted faults, side by side
+where their inputs allow, and prints its wall time. A step listed in tests/ci_known_misses.txt
+is reported as a listed miss and does not fail the run. CI's own run of commit 7e98b20 on this machine (15 cores, the
+default `CORES`) passed in 19.1 minutes, before the reduced tightened case, the drop's and the
+parser's testbenches and the new unit tests were added. A clean-clone rehearsal of commit 1e7158e
+with an empty HOME, run beside three full-size flows at a machine load of 15 to 38, took 53.8
+minutes: every step passed but the unit tests, which were stopped by their 15-minute limit (since
+raised to 30), with the reduced flow at 35.7 minutes and the tool's chain at 18.0. No rehearsal
+on an idle machine has been made since, so CI's time against its 20-minute aim is not known (known
+issue 10). The reduced tightened case meets every bar that CI holds it to
+(runs/2026-12-24-pktbuf-small-1150ps-tight).
 
 The full-size targets are best run one at a time: a detailed route of the full block takes about
 20 to 24 GB, and two side by side with the flows ran the machine out of memory. `CORES` sets the
@@ -63,14 +78,15 @@ threads of every flow and route step (the machine's cores by default).
 
 ## Status
 
-Figures come from the run records in runs/, each of which names its commit. Release 1.0's
-figures come from the release run (runs/2026-12-23-pktbuf-full-1420ps-release): a clean checkout
-that built the full-size start with `make pktbuf-full` from commit b493303 and ran
-`make pktbuf-eco-full` at commit 7e98b20, resuming from the stage cache across two sessions. The
-flow inputs of both commits are those of the frozen 1420 ps start (commit c1530d0), and the run
-rebuilt that start to the byte. The commits after 7e98b20 change documents and run records only.
+Figures come from the run records in runs/, each of which names its commit.
 
 ### Release 1.0
+
+Release 1.0's figures come from the release run (runs/2026-12-23-pktbuf-full-1420ps-release): a
+clean checkout that built the full-size start with `make pktbuf-full` from commit b493303 and ran
+`make pktbuf-eco-full` at commit 7e98b20, resuming from the stage cache across two sessions. The
+flow inputs of both commits are those of the frozen 1420 ps start (commit c1530d0), and the run
+rebuilt that start to the byte.
 
 Met, on the packet buffer at full size (80,406 cells, 1420 ps), judged by signoff and a fresh
 OpenSTA session after the ECO route and extraction:
@@ -87,20 +103,44 @@ OpenSTA session after the ECO route and extraction:
 | logic | | proved equal (signoff equivalence) |
 | tool run | | 26.9 minutes (under 30) |
 
-The tool reports version 1.0, the user guide (doc/user_guide.rst) was tried as a new user on the
-reduced block (runs/2026-12-23-user-guide-trial), and CI passes in 19.1 minutes on this machine.
+The hold, slew and capacitance bars of release 1.0 were met by a start that had no hold, slew or
+capacitance violation after extraction, since the flow repairs hold to 20 ps above zero. The
+tool's hold and DRV repairs did not act on a routed block at release 1.0. They have acted since
+only on the reduced block's tightened sign-off case (runs/2026-12-24-pktbuf-small-1150ps-tight),
+which CI runs.
 
-Open: release 2.0's header parser and the packet buffer's netlist drop with two more queues are
-not built; the reduced block misses the setup bar (73% of its TNS left), which CI records but does
-not hold it to; the tool's timer keeps a stale table on the adders' output-to-output arcs after a
-Vt swap, which made its setup prediction about 15 ps pessimistic on the full block's slow paths
-(known issue 25); and the known issues below.
+### Release 2.0
+
+Release 2.0 is not met. Its blocks are built and their starts are under way, and the tool has its
+new parts, but no full-size block of the second release has a frozen start yet, so none of its
+full-size bars has been judged. Each row names the commit its figures come from.
+
+| item | state | commit |
+|---|---|---|
+| header parser: specification, RTL, testbench | built; 31,204 cells in the flow's synthesis, six SRAMs; testbench 8 of 8 runs against a reference model, planted RTL faults caught; in CI | e75b1d9 |
+| header parser: flow and start | flow built; the running header sum and the bitwise CRC were rebuilt as trees after the tree step stalled on them; start candidates at 1300 to 1400 ps are being built, none judged or frozen | e75b1d9 |
+| header parser: tightened case | not built (needs the frozen start's histograms) | |
+| packet buffer, 34-queue drop: RTL top, flow, testbench | built in the 32-queue start's die, core and SRAM slots; testbench 8 of 8; in CI | 2e36ed6 |
+| packet buffer, 34-queue drop: start | 1420 ps misses the window (the tree step stalls 330 to 512 ps short from 1480 to 1640 ps); 1880 ps ended its tree step at -133.2 ps (7.1%) and 1920 ps at -55.4 ps, both routing; not judged or frozen (runs/2026-12-24-pktbuf-q34-period-candidates) | 762a445 |
+| packet buffer, 32 queues, tightened case | not built: the overlay needs the start's histograms, and the start is being rebuilt (runs/2026-12-24-pktbuf-full-1420ps-rebuild) | |
+| packet buffer, 32 queues, start again with the changed tool | not run (same reason) | |
+| reduced block, tightened case | overlay frozen; hold (six dont-touch synchronizer endpoints listed), slew, capacitance, legality, logic met after the ECO route; setup recorded, not held (runs/2026-12-24-pktbuf-small-1150ps-tight) | 6d9949c |
+| swap arcs (R34) | fixed: an adder's Vt swap or resize rebuilds the instance in the timer; acceptance test against fresh sessions; the full-size prediction error is not recorded again | 35f48ee |
+| hold and DRV batches (R36, R37), DRV guard | built, with unit tests from the specification; acted only on the reduced tightened case | 6d9949c |
+| judge that knows no block by name | built; the reduced start's table equals the old judge's byte for byte; the release 1.0 databases no longer exist, so they were not judged again | 6c5571b |
+| stage records for rebuilds | built; applied to the 32-queue rebuild and the reduced start | f35ab2e |
+| user guide: block file and overlay | written and tried as a new user on the reduced block (runs/2026-12-24-user-guide-block-file-trial) | eb5af7a |
+| release run of release 2.0 | not run | |
 
 ### Runs
 
 | item | state |
 |---|---|
-| teco core (workers, legalizer, parasitics, engine with setup batches, change list, eco.def, report, replay, input checks) | built; 466 unit tests pass |
+| teco core (workers, legalizer, parasitics, engine with setup, hold and DRV batches, change list, eco.def, report, replay, input checks) | built; 611 unit tests |
+| reduced block's tightened case (runs/2026-12-24-pktbuf-small-1150ps-tight) | hold (six dont-touch endpoints listed), slew, capacitance, legality and logic met after the ECO route; the first run missed slew and capacitance, fixed by the DRV guard and capacitance buffers; setup 72% left; tool 5.1 minutes |
+| 34-queue drop, period candidates (runs/2026-12-24-pktbuf-q34-period-candidates) | 1420 ps misses the window; 1880 and 1920 ps routing |
+| 32-queue start rebuilt at its frozen key (runs/2026-12-24-pktbuf-full-1420ps-rebuild) | tree step equal to the recorded figures to 1,500 iterations; not finished |
+| user guide trial of block files and overlays (runs/2026-12-24-user-guide-block-file-trial) | the guide corrected where it misled |
 | release run from a clean checkout (runs/2026-12-23-pktbuf-full-1420ps-release, commit 7e98b20, start from b493303) | 11 of 11 bars met: setup TNS -46,146.8 to -3,940.3 ps judged (9% left), hold, slew and capacitance zero, area +0.02%, tool 26.9 minutes; the start and the no-edit rerun reproduced the frozen ones to the byte; the ECO route destroyed 368 nets |
 | full-size start at 1420 ps (runs/2026-12-23-pktbuf-full-1420ps-start, frozen at commit c1530d0) | slow-corner WNS -133.3 ps (9.4% of the period, in the window), TNS -46,146.8 ps, 459 failing endpoints a mode; hold, slew, capacitance and fanout clean; 0 router violations; 80,406 cells at 66.0% |
 | full-size no-edit rerun and noise (same record) | WNS -130.4 ps, TNS -44,125.8 ps; hold noise -9.9 ps at the 1st percentile, setup -7.7 ps |
@@ -109,13 +149,78 @@ Vt swap, which made its setup prediction about 15 ps pessimistic on the full blo
 | reduced block at two queues (runs/2026-12-23-pktbuf-small-1150ps-batches, CI rehearsal of 95ea46b) | binding bars met; 73% of its setup TNS left |
 | reduced block at four queues (runs/2026-12-22-pktbuf-small-1150ps-ci, commit 610b09e) and a 1000 ps study start (runs/2026-12-22-pktbuf-small-1000ps-setup-study) | earlier configurations; 49% and 46.5% of setup TNS left |
 | full-size tool chain on a weakened 1480 ps route (runs/2026-12-22-pktbuf-full-1480ps-rehearsal, commit 610b09e) | 9 of 11 bars met; setup missed, 48% left |
-| testbench | 8 of 8 runs pass on both configurations |
-| planted faults | 3 drawn (legalizer, acceptance rule, block constraints); caught in CI |
+| testbenches | the packet buffer's 8 of 8 runs pass on each of its three configurations, the header parser's 8 of 8 |
+| planted faults | 6 drawn (legalizer, acceptance rule, block constraints, repair pass, batch rule, block file reading); each caught |
+
+### Comparing a rebuild with its record
+
+A full-size start takes six to eight hours to rebuild, most of it in the repair after the clock
+tree and the repair after global routing. So that a rebuild can be compared before it ends, each
+run that decides something keeps a stage record beside its README:
+
+    python3 flow/stage_record.py build/pktbuf --out runs/RUN/stages.md
+
+The same command on a rebuild, finished or not, writes a file of the same shape, and a `diff` of
+the two shows where they part. Every stage is listed with its key, the number of its inputs and a
+digest of their list (the sorted lines that `sha256sum` prints for them), each declared output
+with its SHA-256 and size, and its start and duration. A start also gets every result file of
+every ORFS step, the target times from stage_times.tsv, and the repair tables of the tree step
+(4_1_cts.log, where post_cts.tcl runs repair_timing) and of the global route (5_1_grt.log). The
+repair rows are copied as the log prints them, WNS to 0.001 ps and TNS to 0.1 ps, at iteration 0,
+every 500 iterations (`--every` sets another interval), the last count and the final row. The
+hold repair's first and last rows, its RSZ lines and the WNS and TNS reported after detailed
+placement follow. A step that is still running is read from its .tmp.log and its result files are
+marked. A table line that does not parse stops the script with no file written.
+
+ORFS ends each step's log with the first 20 hex digits of the SHA-1 of the step's database, and
+the record copies them into its table of steps. A rebuild whose build folder is gone can
+therefore still be compared step by step from its logs alone.
+
+We go through the stages in flow order and stop at the first one that differs, since every later
+stage follows from it. Start times and durations always differ and are not compared. The thread
+count is not expected to matter, since the release run rebuilt the frozen start's databases to
+the byte with 12 cores where the frozen start's placement and tree step had 4 to 7.
+
+| stage | compared | a mismatch means |
+|---|---|---|
+| key | key, input count, input list digest | The rebuild is not of the recorded inputs. An equal list digest under another key points at the command or the environment (BLOCK, INGRESS_PERIOD_PS). |
+| synthesis | 1_synth.odb, 1_synth.sdc | Yosys, slang or ABC made another netlist from the same RTL, so the installed tools differ. 1_2_yosys.v names the checkout's path in its src attributes and is not compared. |
+| floorplan | 2_*.odb | OpenROAD or the platform's tap cell, PDN or macro steps differ. |
+| placement | 3_*.odb | Placement differs from the same floorplan. |
+| tree step | 4_1_cts.odb, 4_cts.odb and the tree step's repair rows | If row 0 differs, the tree or its parasitic estimate differs. If row 0 agrees and a later row does not, the repair took another move between the last equal row and the first unequal one, and the log between them shows it. |
+| global route | 5_1_grt.odb and its repair rows | Row 0 is timed on the global route after repair_design, so a difference there with the same 4_cts.odb lies in the router or that repair, and a later one in repair_timing. |
+| detailed route | 5_2_route.odb, 5_3_fillcell.odb, 5_route.odb | The detailed router gave other wires from the same guides. |
+| finish | 6_final.odb and the other 6_final files | The finish step differs, with the same routed database. |
+| SPEF | SS.spef, TT.spef, FF.spef | OpenRCX or its rules differ with the same 6_final.odb. The rules file is named by its installed path, so an installation elsewhere changes this stage's key as well. |
+| judge | signoff/report.json, sta/table.json | The judge's SDC, scripts or signoff differ with the same database. The judged figures that flow/record.py writes are compared as well as the digests. |
+
+Some care is needed with the repair rows:
+
+- A count can be printed more than once, and the rows can differ, because a row counts moves that
+  are not yet committed and a pass can be undone. A figure read after a given number of iterations
+  must say which row it is, so the record keeps each distinct one.
+- A repair step that stops is run again from the start of that step, from the previous step's
+  database, so its table begins again at row 0.
+- Figures typed into older run records by hand are given to the whole picosecond and come from
+  the run named there, which is not always the run that became the start.
+
+The run records of the frozen 1420 ps start and of the release 1.0 run give the start key
+(cd76015042c35ab1) and say that the databases were equal, but give no digest, and neither build
+folder is kept. A rebuild can therefore be compared with them only at the judged figures and at
+the repair figures those records quote. The rebuild of that key begun on 2026-12-24
+(runs/2026-12-24-pktbuf-full-1420ps-rebuild) gives the first stage record of the 32-queue start.
+Its tree step read -571.468, -246.845, -188.152, -142.745 and -105.856 ps after 0, 500, 1,000,
+1,500 and 2,000 iterations, as a partial rebuild on another machine of the same kind read them.
+The -107 ps that the period-candidates record gives at 2,000 was read by hand from the second
+round's log, which no longer exists, so the difference cannot be settled from the repository.
 
 ## Known issues
 
-1. Release 2.0 is not built: neither the header parser nor the packet buffer's netlist drop with
-   two more queues exists yet, so the tool has been judged on one block.
+1. Release 2.0 is not met. Its blocks are built, but no full-size start of the second release is
+   frozen or judged yet, so none of its full-size bars, tightened cases or release run exists
+   (see Status). The starts take 4 to 7 hours of flow each, and the machine's build cache of the
+   first release was lost, so the 32-queue start is being rebuilt at its frozen key before its
+   tightened case and its run with the changed tool can be made.
 2. The full-size start takes 6 to 8 hours of flow: 3 h 29 min in the tree step's repair and
    1 h 59 min in global routing with its repair on 12 cores in the release run, and 4 h 53 min and
    2 h 30 min on 5 cores beside other flows for the frozen start. Where the tree step's repair
@@ -151,12 +256,13 @@ Vt swap, which made its setup prediction about 15 ps pessimistic on the full blo
    The packet buffer has no region.
 9. The engine proves setup_headroom from the hold need alone. A point whose smallest delay cell
    breaks setup is reported as no_gain, which counts as a failure of the run, not as a proof.
-10. CI is near its 20-minute aim only with the machine's 15 cores: 19.1 minutes in CI for commit
-    7e98b20, 22.5 minutes in a clean-clone rehearsal of commit 1c2fb47. With `CORES=4` a
-    clean-clone run took 37.2 minutes, and 39.6 and 44.2 beside full-size runs. Detailed routing
-    is on the critical path three times (the start, the ECO route and the matched reference, about
-    12 and 2 x 6 minutes at 4 cores), and the reference waits for the ECO route's list of
-    destroyed nets.
+10. CI's time is not known against its 20-minute aim since the second release's steps were added.
+    It was 19.1 minutes in CI for commit 7e98b20 and 22.5 in a clean-clone rehearsal of commit
+    1c2fb47 on 15 cores. The only rehearsal since (commit 1e7158e) ran beside three full-size
+    flows and took 53.8 minutes, with the unit tests stopped by their old 15-minute limit. The
+    tightened case's tool run takes 5 of its 8 minutes where the plain case's took under 4, and the
+    ECO route and matched reference are on the critical path (18.0 minutes for the tool's chain
+    under that load). With `CORES=4` an earlier clean-clone run took 37.2 minutes.
 11. At full size a setup trial is slow: a fan-out query took 7.2 s on average in the slow-corner
     worker of the 1420 ps run (198 queries, 1,432 s of a 1,628 s pass), with two timer threads
     a worker, because a trial on the deficit update re-times a cone that reaches most failing
@@ -187,10 +293,12 @@ Vt swap, which made its setup prediction about 15 ps pessimistic on the full blo
     the reasons are kept per endpoint (a derived:FF hold entry can show `hold_scene: func:FF`).
 20. The input checks do not compare the Verilog netlist with the database; it is read only to link
     the design for the SDC check.
-21. flow/judge.sh names the packet buffer's modes (func, derived), corners (SS, TT, FF) and SDC
-    folder, and flow/bars.py takes SS as the setup corner, so another block needs its own copies.
-22. A trial period for the reduced block (`PERIOD_pktbuf_small=N`) reaches the flow but not the
-    judge, whose SDC reads periods.tcl; `INGRESS_PERIOD_PS=N` must be given as well.
+21. The judge's block file has a `fillers` key that no judge script reads yet, and an overlay line
+    that names a clock a mode lacks is only a warning to the judge's sessions; `teco check` stops on
+    it.
+22. A trial period (`PERIOD_pktbuf_small=N`, `PERIOD_pktbuf_q34=N`, `PERIOD_hdrparse=N`) reaches
+    the flow but not the judge or the tool, whose SDC reads the block's periods file, so a trial
+    start is judged only once its period is written there.
 23. The reduced block keeps every unit, mode, clock gate and dont-touch net pattern, but at
     4-entry FIFOs its Gray-pointer synchronizers are 3 bits wide, so four of the full block's
     synchronizer nets have no counterpart there.
@@ -199,11 +307,38 @@ Vt swap, which made its setup prediction about 15 ps pessimistic on the full blo
     iterations about 6 minutes each over the whole die, and a DRT-1231 stop on an untouched reset
     pin made the script start once more. The route is outside the tool's 30 minutes, but it sets
     the pace of a full-size judgment.
-25. The tool's timer keeps the old Vt's table on the output-to-output arc of a half or full adder
-    (HAxp5, FAx1: CON to SN) after a Vt swap, because OpenSTA re-maps only the arcs that leave
-    input pins when it replaces a cell by an equivalent one (design review R34). In the release
-    run this made the prediction 12.8 ps pessimistic on all 313 endpoints left failing (one
-    swapped HAxp5 on the deficit paths), out of 13.5 to 17.2 ps in all. At FF the two tables of
-    that arc differ by 3 to 8 ps, so a swap to a faster Vt predicts hold that much too high; the
-    12 ps hold margin has held it so far. Not fixed.
-
+25. A Vt swap or resize of a half or full adder (HAxp5, FAx1) now rebuilds the instance in the
+    tool's timer and re-reads its nets' SPEF, because OpenSTA re-maps only the arcs that leave input
+    pins (design review R34). Each such trial and its undo then cost a whole-block timing (5.6 s on
+    a 74,000-instance test block), and the full-size prediction error has not been recorded again
+    since the fix.
+26. The 34-queue drop needs a period of about 1880 ps against the 32-queue block's 1420 ps. With 34
+    queues the scheduler's round-robin index no longer wraps at a power of two, and the tree step
+    stalls on the deficit update 330 to 512 ps short from 1480 to 1640 ps. The shared RTL is frozen
+    with the 32-queue start, so the drop keeps it (runs/2026-12-24-pktbuf-q34-period-candidates).
+27. The header parser's first RTL had a running sum over the IPv4 header and a bitwise CRC, each a
+    chain that the tree step stalled on (-406 ps at 1500 ps). Both are trees now, the testbench
+    passes, and its period is being screened again from 1300 to 1400 ps.
+28. The timer honours no slew or capacitance limit on a pin: a max transition on a pin is an error,
+    and a max capacitance on a pin is accepted and never checked. The tightened overlays therefore
+    set their limits by value, on the design and on every clock's data path, above every net the
+    tool may not change. The capacitance violator listing that the judge, the tool and signoff all
+    read skips pins less than 1 fF over the limit.
+29. The engine's halo-cut flag is false for every cell on the packet buffer, because the flow cuts
+    the rows at the SRAM halos and the database keeps no halo, so a record cannot yet count the
+    repairs that landed in rows cut by halos from the report.
+30. The DRV guard (9% of the limit) comes from one reroute of the reduced block, where a few reset
+    nets dominate, and covers reroute noise only. DRV batches lose to single trials when most of
+    their members fail, and hold batches offer delay cells only, leaving downsizes and RVT steps to
+    the search (0.31% area against 0.05% on an earlier reduced trial).
+31. The hold debt rule of design review R36 holds for every batch, but a single setup edit in the
+    search of one violation at a time can still deepen a hold endpoint already below the margin
+    within the worsening tolerance.
+32. The header parser folds IPv6 addresses to 32 bits in the flow key, so two IPv6 flows can share a
+    rule, and with a 64-byte window TCP and UDP behind an IPv6 extension header always end in DEPTH
+    or TRUNC. Its testbench does not reach counter saturation or wrap, and throughput is not
+    measured. Its half-rate clock is defined from the line clock's port, because OpenSTA did not
+    finish propagating a clock defined on the divider flop's pin, while the specification names
+    the flop.
+33. flow/stage_record.py has no compare mode (records are compared with diff), and it hashes every
+    database each time it runs.
