@@ -118,10 +118,10 @@ full-size bars has been judged. Each row names the commit its figures come from.
 | item | state | commit |
 |---|---|---|
 | header parser: specification, RTL, testbench | built; 31,204 cells in the flow's synthesis, six SRAMs; testbench 8 of 8 runs against a reference model, planted RTL faults caught; in CI | e75b1d9 |
-| header parser: flow and start | flow built; the running header sum and the bitwise CRC were rebuilt as trees after the tree step stalled on them; start candidates at 1300 to 1400 ps are being built, none judged or frozen | e75b1d9 |
+| header parser: flow and start | flow built; the running header sum and the bitwise CRC were rebuilt as trees after the tree step stalled on them; 1400 ps chosen (tree step -26.5 ps, global route -95.8 ps, 6.8%; 1300 and 1340 ps stalled over the window); sources and settings frozen in a hash list; the start is in detailed routing, not judged | af9c7ba |
 | header parser: tightened case | not built (needs the frozen start's histograms) | |
 | packet buffer, 34-queue drop: RTL top, flow, testbench | built in the 32-queue start's die, core and SRAM slots; testbench 8 of 8; in CI | 2e36ed6 |
-| packet buffer, 34-queue drop: start | 1420 ps misses the window (the tree step stalls 330 to 512 ps short from 1480 to 1640 ps); 1880 ps ended its tree step at -133.2 ps (7.1%) and 1920 ps at -55.4 ps, both routing; not judged or frozen (runs/2026-12-24-pktbuf-q34-period-candidates) | 762a445 |
+| packet buffer, 34-queue drop: start | 1420 ps misses the window (the tree step stalls 330 to 512 ps short from 1480 to 1640 ps); 1880 ps reached -183.6 ps (9.8%) after global routing and 1920 ps about -130 ps (6.8%), so 1920 ps is chosen and frozen in a hash list; the start is in detailed routing, not judged (runs/2026-12-24-pktbuf-q34-period-candidates) | cc2cc85 |
 | packet buffer, 32 queues, tightened case | not built: the overlay needs the start's histograms, and the start is being rebuilt (runs/2026-12-24-pktbuf-full-1420ps-rebuild) | |
 | packet buffer, 32 queues, start again with the changed tool | not run (same reason) | |
 | reduced block, tightened case | overlay frozen; hold (six dont-touch synchronizer endpoints listed), slew, capacitance, legality, logic met after the ECO route; setup recorded, not held (runs/2026-12-24-pktbuf-small-1150ps-tight) | 6d9949c |
@@ -138,7 +138,7 @@ full-size bars has been judged. Each row names the commit its figures come from.
 |---|---|
 | teco core (workers, legalizer, parasitics, engine with setup, hold and DRV batches, change list, eco.def, report, replay, input checks) | built; 611 unit tests |
 | reduced block's tightened case (runs/2026-12-24-pktbuf-small-1150ps-tight) | hold (six dont-touch endpoints listed), slew, capacitance, legality and logic met after the ECO route; the first run missed slew and capacitance, fixed by the DRV guard and capacitance buffers; setup 72% left; tool 5.1 minutes |
-| 34-queue drop, period candidates (runs/2026-12-24-pktbuf-q34-period-candidates) | 1420 ps misses the window; 1880 and 1920 ps routing |
+| 34-queue drop, period candidates (runs/2026-12-24-pktbuf-q34-period-candidates) | 1420 ps misses the window; 1920 ps chosen |
 | 32-queue start rebuilt at its frozen key (runs/2026-12-24-pktbuf-full-1420ps-rebuild) | tree step equal to the recorded figures to 1,500 iterations; not finished |
 | user guide trial of block files and overlays (runs/2026-12-24-user-guide-block-file-trial) | the guide corrected where it misled |
 | release run from a clean checkout (runs/2026-12-23-pktbuf-full-1420ps-release, commit 7e98b20, start from b493303) | 11 of 11 bars met: setup TNS -46,146.8 to -3,940.3 ps judged (9% left), hold, slew and capacitance zero, area +0.02%, tool 26.9 minutes; the start and the no-edit rerun reproduced the frozen ones to the byte; the ECO route destroyed 368 nets |
