@@ -25,10 +25,14 @@ At 2,000 this rebuild prints one row, -105.856 ps, between -106.336 at 1,990 and
 2,010, so no row near 2,000 reads -107. The second round's figures were read by hand from a log
 that its restart overwrote, and the frozen start's own tree step (the third round's) was recorded
 only at its end (-98.6 ps after about 2,900 iterations). Which of the two differs cannot be
-settled from the repository; the end of this tree step will be compared with the -98.6 ps.
+settled from the repository.
+
+The setup repair of this tree step ended as the frozen start's did: -98.566 ps after 2,900
+iterations with 584 endpoints failing and TNS -37,558.4 ps (recorded: -98.6 ps after about 2,900,
+584 failing, -37.6 ns), and its hold repair found 3,492 endpoints under the margin, as recorded.
 
 ## Not done
 
-The tree step, global routing, detailed routing, the SPEF, the judge and the no-edit rerun had not
+The tree step's hold repair, global routing, detailed routing, the SPEF, the judge and the no-edit rerun had not
 finished when this record was written, so no database after placement and no judged figure can
 be compared with the frozen start's yet.

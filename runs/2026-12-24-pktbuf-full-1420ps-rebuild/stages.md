@@ -60,7 +60,7 @@
 | floorplan | 152 | 0 |
 | place | 481 | 0 |
 
-### Repair in 4_1_cts.tmp.log (running, 626 lines)
+### Repair in 4_1_cts.tmp.log (running, 1233 lines)
 
 #### repair_timing run 1
 
@@ -80,4 +80,30 @@ Setup repair at every 500 iterations, as printed:
 | 1000 | 1000* | -188.152 | -100857.1 | -121453.1 | 1203 | 519 |  |
 | 1500 | 1500* | -142.745 | -76383.8 | -87963.1 | 1203 | 569 |  |
 | 2000 | 2000* | -105.856 | -59680.4 | -57502.1 | 1203 | 619 |  |
-| last | 2070* | -102.568 | -58185.2 | -55217.9 | 1203 | 626 | no final row yet |
+| 2500 | 2500* | -99.251 | -55696.8 | -51766.8 | 1203 | 741 |  |
+| 3000 | 3000* | -98.829 | -55642.4 | -51358.1 | 1203 | 885 | 1 of 2 different rows |
+| 3000 | 3000+ | -98.829 | -55642.4 | -51358.1 | 756 | 888 | 2 of 2 different rows |
+| last count | 3200+ | -98.648 | -50806.2 | -46435.1 | 756 | 938 |  |
+| final | final | -98.566 | -44273.1 | -37558.4 | 584 | 939 |  |
+
+```
+[INFO RSZ-0059] Removed 4 buffers.
+[INFO RSZ-0045] Inserted 145 buffers, 1 to split loads.
+[INFO RSZ-0051] Resized 2900 instances: 308 up, 0 up match, 0 down, 2592 VT
+[INFO RSZ-0043] Swapped pins on 296 instances.
+[INFO RSZ-0049] Cloned 21 instances.
+[WARNING RSZ-0062] Unable to repair all setup violations.
+```
+
+Hold repair, first and last rows:
+
+| row | Resized | Buffers | Area | WNS | TNS | log line |
+|---|---|---|---|---|---|---|
+| 0 | 0 | 0 | +0.0% | -44.949 | -7826.107 | 950 |
+| 2830 | 1 | 5626 | +3.2% | -12.054 | -29.252 | 1233 |
+
+Hold repair summary:
+
+```
+[INFO RSZ-0046] Found 3492 endpoints with hold violations.
+```
