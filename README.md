@@ -139,7 +139,7 @@ full-size bars has been judged. Each row names the commit its figures come from.
 | teco core (workers, legalizer, parasitics, engine with setup, hold and DRV batches, change list, eco.def, report, replay, input checks) | built; 611 unit tests |
 | reduced block's tightened case (runs/2026-12-24-pktbuf-small-1150ps-tight) | hold (six dont-touch endpoints listed), slew, capacitance, legality and logic met after the ECO route; the first run missed slew and capacitance, fixed by the DRV guard and capacitance buffers; setup 72% left; tool 5.1 minutes |
 | 34-queue drop, period candidates (runs/2026-12-24-pktbuf-q34-period-candidates) | 1420 ps misses the window; 1920 ps chosen |
-| 32-queue start rebuilt at its frozen key (runs/2026-12-24-pktbuf-full-1420ps-rebuild) | tree step equal to the recorded figures to 1,500 iterations; not finished |
+| 32-queue start rebuilt at its frozen key (runs/2026-12-24-pktbuf-full-1420ps-rebuild) | tree step's setup repair equal to the frozen start's (-98.566 ps, 584 failing, after 2,900 iterations), its hold repair finding the same 3,492 endpoints; global routing not reached |
 | user guide trial of block files and overlays (runs/2026-12-24-user-guide-block-file-trial) | the guide corrected where it misled |
 | release run from a clean checkout (runs/2026-12-23-pktbuf-full-1420ps-release, commit 7e98b20, start from b493303) | 11 of 11 bars met: setup TNS -46,146.8 to -3,940.3 ps judged (9% left), hold, slew and capacitance zero, area +0.02%, tool 26.9 minutes; the start and the no-edit rerun reproduced the frozen ones to the byte; the ECO route destroyed 368 nets |
 | full-size start at 1420 ps (runs/2026-12-23-pktbuf-full-1420ps-start, frozen at commit c1530d0) | slow-corner WNS -133.3 ps (9.4% of the period, in the window), TNS -46,146.8 ps, 459 failing endpoints a mode; hold, slew, capacitance and fanout clean; 0 router violations; 80,406 cells at 66.0% |
