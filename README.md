@@ -121,7 +121,7 @@ full-size bars has been judged. Each row names the commit its figures come from.
 | header parser: flow and start | flow built; the running header sum and the bitwise CRC were rebuilt as trees after the tree step stalled on them; the 1400 ps start was judged at -25.9 ps slow-corner WNS (1.8%, 4 endpoints), under the window, although its global route read -95.8 ps; 1340 and 1370 ps are being built; no start is frozen (runs/2026-12-24-hdrparse-start-1400ps) | af9c7ba |
 | header parser: tightened case | not built (needs the frozen start's histograms) | |
 | packet buffer, 34-queue drop: RTL top, flow, testbench | built in the 32-queue start's die, core and SRAM slots; testbench 8 of 8; in CI | 2e36ed6 |
-| packet buffer, 34-queue drop: start | 1420 ps misses the window (the tree step stalls 330 to 512 ps short from 1480 to 1640 ps); 1880 ps reached -183.6 ps (9.8%) after global routing and 1920 ps about -130 ps (6.8%), so 1920 ps is chosen and frozen in a hash list; the start is in detailed routing, not judged (runs/2026-12-24-pktbuf-q34-period-candidates) | cc2cc85 |
+| packet buffer, 34-queue drop: start | 1420 ps misses the window (the tree step stalls 330 to 512 ps short from 1480 to 1640 ps); 1880 ps reached -183.6 ps (9.8%) after global routing and 1920 ps about -130 ps (6.8%), but the 1920 ps start was judged at -78.6 ps (4.1%, TNS -28,479.6 ps, 448 endpoints), under the window; 1880 ps resumed from its global route; no start is frozen (runs/2026-12-24-pktbuf-q34-period-candidates) | cc2cc85 |
 | packet buffer, 32 queues, tightened case | not built: the overlay needs the start's histograms, and the start is being rebuilt (runs/2026-12-24-pktbuf-full-1420ps-rebuild) | |
 | packet buffer, 32 queues, start again with the changed tool | not run (same reason) | |
 | reduced block, tightened case | overlay frozen; hold (six dont-touch synchronizer endpoints listed), slew, capacitance, legality, logic met after the ECO route; setup recorded, not held (runs/2026-12-24-pktbuf-small-1150ps-tight) | 6d9949c |
@@ -138,7 +138,7 @@ full-size bars has been judged. Each row names the commit its figures come from.
 |---|---|
 | teco core (workers, legalizer, parasitics, engine with setup, hold and DRV batches, change list, eco.def, report, replay, input checks) | built; 611 unit tests |
 | reduced block's tightened case (runs/2026-12-24-pktbuf-small-1150ps-tight) | hold (six dont-touch endpoints listed), slew, capacitance, legality and logic met after the ECO route; the first run missed slew and capacitance, fixed by the DRV guard and capacitance buffers; setup 72% left; tool 5.1 minutes |
-| 34-queue drop, period candidates (runs/2026-12-24-pktbuf-q34-period-candidates) | 1420 ps misses the window; 1920 ps chosen |
+| 34-queue drop, period candidates (runs/2026-12-24-pktbuf-q34-period-candidates) | 1420 ps misses the window; 1920 ps judged at 4.1%, under it; 1880 ps resumed |
 | 32-queue start rebuilt at its frozen key (runs/2026-12-24-pktbuf-full-1420ps-rebuild) | tree step's setup repair equal to the frozen start's (-98.566 ps, 584 failing, after 2,900 iterations), its hold repair finding the same 3,492 endpoints; global routing not reached |
 | user guide trial of block files and overlays (runs/2026-12-24-user-guide-block-file-trial) | the guide corrected where it misled |
 | header parser's period screening and 1400 ps start (runs/2026-12-24-hdrparse-start-1400ps) | judged at -25.9 ps slow-corner WNS (1.8%), under the window; not a start |
@@ -317,9 +317,13 @@ round's log, which no longer exists, so the difference cannot be settled from th
     queues the scheduler's round-robin index no longer wraps at a power of two, and the tree step
     stalls on the deficit update 330 to 512 ps short from 1480 to 1640 ps. The shared RTL is frozen
     with the 32-queue start, so the drop keeps it (runs/2026-12-24-pktbuf-q34-period-candidates).
+    The 1920 ps start was judged at -78.6 ps (4.1%), under the window, so the drop has no start
+    yet; its periods file and hash list name 1920 ps and are written again for the period chosen.
 27. The header parser's first RTL had a running sum over the IPv4 header and a bitwise CRC, each a
-    chain that the tree step stalled on (-406 ps at 1500 ps). Both are trees now, the testbench
-    passes, and its period is being screened again from 1300 to 1400 ps.
+    chain that the tree step stalled on (-406 ps at 1500 ps). Both are trees now and the testbench
+    passes. Its 1400 ps start was judged at -25.9 ps (1.8%), under the window, so the block has no
+    start yet; 1340 and 1370 ps are being built. The parser's hash list and periods file were
+    written for 1400 ps and are written again for the period chosen.
 28. The timer honours no slew or capacitance limit on a pin: a max transition on a pin is an error,
     and a max capacitance on a pin is accepted and never checked. The tightened overlays therefore
     set their limits by value, on the design and on every clock's data path, above every net the

@@ -33,7 +33,7 @@ The repair log's WNS (ps) at a given iteration:
 | 1640 | -691.8 | -510.9 | -381.6 | -351.6 | -348.9 | -330.4 (RSZ-0062, 721 failing, 20.1%) | stopped in global routing |
 | 1800 | -604.0 | -361.3 | -240.2 | -255.0 | | | stopped at 780 (-244.6) |
 | 1880 | -540.1 | -293.1 | -185.5 | -140.0 | -133.8 | -133.2 (RSZ-0062, 471 failing, 7.1%) | global route ended at -183.6 ps (9.8%, 542 failing); stopped in detailed routing |
-| 1920 | -454.4 | | | -70.9 | -55.7 | -55.4 (469 failing, 2.9%) | global route at -129.7 ps (6.8%) after 1,991 iterations; chosen |
+| 1920 | -454.4 | | | -70.9 | -55.7 | -55.4 (469 failing, 2.9%) | global route at -129.7 ps (6.8%) after 1,991 iterations; judged at -78.6 ps (4.1%), under the window |
 
 The 1420 and 1450 ps runs were stopped together by mistake with a third one, and the 1480 ps run
 began its tree step again. Its first pass read -556.6 ps at 300 iterations, the second -572.7.
@@ -46,8 +46,24 @@ step ended at -133.2 ps (7.1%), but the global route's repair then stood at -183
 period and at the window's edge before extraction. At 1920 ps the tree step ended at -55.4 ps and
 the global route moved it to about -130 ps (6.8%), so 1920 ps was chosen and 1880 ps was stopped
 in detailed routing to free the memory. The drop's periods file, judge limits and hash list
-(freeze/pktbuf_q34.sha256) were written for 1920 ps before its start finished. The judged start,
-if it is inside the window, is recorded in a record of its own.
+(freeze/pktbuf_q34.sha256) were written for 1920 ps before its start finished. The 1920 ps start finished in 12,530 s and was judged by signoff and a fresh OpenSTA session on
+signoff's extraction:
+
+| scene | WNS ps | TNS ps | setup | WHS ps | hold | slew | cap |
+|---|---|---|---|---|---|---|---|
+| func/SS, derived/SS | -78.6 | -28,479.6 | 448 | 31.2 | 0 | 0 | 0 |
+| func/TT, derived/TT | 365.9 | 0 | 0 | 25.1 | 0 | 0 | 0 |
+| func/FF, derived/FF | 564.8 | 0 | 0 | 11.3 | 0 | 0 | 0 |
+
+    FAIL  slack  44 of 48 items passed (setup at SS)
+    PASS  placement, equiv, electrical, parasitics, corners, routing, exceptions, constrained,
+          clocks, sdc
+
+The slow-corner WNS is 4.1% of the period, under the 5% window. The judge read 51 ps better than
+the global route's repair, where the 32-queue start had read 35 ps worse than its tree step. If
+1880 ps moves by as much, it lands near -130 ps (7%), so its run was resumed from its global route
+(its detailed route had been stopped), and its no-edit rerun at 1920 ps was stopped. The drop's
+periods file and hash list still name 1920 ps and are written again for the period chosen.
 
 The period is 35% longer than the 32-queue block's 1420 ps. A drop that adds two queues would
 normally come with an RTL change to the scheduler's search, but the 32-queue RTL is frozen with
