@@ -2,8 +2,8 @@ include = "signoff/hdrparse.limits.toml"
 design = "tests/cases/hdrparse/design.json"
 
 [vars]
-start_run = "start-p1400"
-odb = "build/hdrparse/start-p1400/results/asap7/hdrparse_top/base/6_final.odb"
+start_run = "start-p1340"
+odb = "build/hdrparse/start-p1340/results/asap7/hdrparse_top/base/6_final.odb"
 
 [files]
 synth = "build/hdrparse/$start_run/results/asap7/hdrparse_top/base/1_2_yosys.v"
