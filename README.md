@@ -111,14 +111,14 @@ which CI runs.
 
 ### Release 2.0
 
-Release 2.0 is not met. Its blocks are built and their starts are under way, and the tool has its
-new parts, but no full-size block of the second release has a frozen start yet, so none of its
-full-size bars has been judged. Each row names the commit its figures come from.
+Release 2.0 is not met. Its blocks are built and the tool has its new parts. The header parser's
+start is frozen, the drop's is not, and the tool has not run on either, so none of the second
+release's full-size bars has been judged. Each row names the commit its figures come from.
 
 | item | state | commit |
 |---|---|---|
 | header parser: specification, RTL, testbench | built; 31,204 cells in the flow's synthesis, six SRAMs; testbench 8 of 8 runs against a reference model, planted RTL faults caught; in CI | e75b1d9 |
-| header parser: flow and start | flow built; the running header sum and the bitwise CRC were rebuilt as trees after the tree step stalled on them; the 1400 ps start was judged at -25.9 ps slow-corner WNS (1.8%, 4 endpoints), under the window, although its global route read -95.8 ps; 1340 and 1370 ps are being built; no start is frozen (runs/2026-12-24-hdrparse-start-1400ps) | af9c7ba |
+| header parser: flow and start | flow built; the running header sum and the bitwise CRC were rebuilt as trees after the tree step stalled on them; 1400 ps was judged at 1.8%, under the window; the 1340 ps start is judged at -100.4 ps slow-corner WNS (7.5%), TNS -3,757.6 ps, 79 endpoints, hold clean, 14 slew pins at SS, and frozen (runs/2026-12-24-hdrparse-start-1340ps); its no-edit rerun, margins and overlay are not made | f216513 |
 | header parser: tightened case | not built (needs the frozen start's histograms) | |
 | packet buffer, 34-queue drop: RTL top, flow, testbench | built in the 32-queue start's die, core and SRAM slots; testbench 8 of 8; in CI | 2e36ed6 |
 | packet buffer, 34-queue drop: start | 1420 ps misses the window (the tree step stalls 330 to 512 ps short from 1480 to 1640 ps); 1880 ps reached -183.6 ps (9.8%) after global routing and 1920 ps about -130 ps (6.8%), but the 1920 ps start was judged at -78.6 ps (4.1%, TNS -28,479.6 ps, 448 endpoints), under the window; 1880 ps resumed from its global route; no start is frozen (runs/2026-12-24-pktbuf-q34-period-candidates) | cc2cc85 |
@@ -142,6 +142,7 @@ full-size bars has been judged. Each row names the commit its figures come from.
 | 32-queue start rebuilt at its frozen key (runs/2026-12-24-pktbuf-full-1420ps-rebuild) | tree step's setup repair equal to the frozen start's (-98.566 ps, 584 failing, after 2,900 iterations), its hold repair finding the same 3,492 endpoints; global routing not reached |
 | user guide trial of block files and overlays (runs/2026-12-24-user-guide-block-file-trial) | the guide corrected where it misled |
 | header parser's period screening and 1400 ps start (runs/2026-12-24-hdrparse-start-1400ps) | judged at -25.9 ps slow-corner WNS (1.8%), under the window; not a start |
+| header parser's start at 1340 ps (runs/2026-12-24-hdrparse-start-1340ps) | slow-corner WNS -100.4 ps (7.5%), TNS -3,757.6 ps, 79 endpoints a mode; hold clean; 14 slew pins at SS; frozen |
 | release run from a clean checkout (runs/2026-12-23-pktbuf-full-1420ps-release, commit 7e98b20, start from b493303) | 11 of 11 bars met: setup TNS -46,146.8 to -3,940.3 ps judged (9% left), hold, slew and capacitance zero, area +0.02%, tool 26.9 minutes; the start and the no-edit rerun reproduced the frozen ones to the byte; the ECO route destroyed 368 nets |
 | full-size start at 1420 ps (runs/2026-12-23-pktbuf-full-1420ps-start, frozen at commit c1530d0) | slow-corner WNS -133.3 ps (9.4% of the period, in the window), TNS -46,146.8 ps, 459 failing endpoints a mode; hold, slew, capacitance and fanout clean; 0 router violations; 80,406 cells at 66.0% |
 | full-size no-edit rerun and noise (same record) | WNS -130.4 ps, TNS -44,125.8 ps; hold noise -9.9 ps at the 1st percentile, setup -7.7 ps |
@@ -321,9 +322,10 @@ round's log, which no longer exists, so the difference cannot be settled from th
     yet; its periods file and hash list name 1920 ps and are written again for the period chosen.
 27. The header parser's first RTL had a running sum over the IPv4 header and a bitwise CRC, each a
     chain that the tree step stalled on (-406 ps at 1500 ps). Both are trees now and the testbench
-    passes. Its 1400 ps start was judged at -25.9 ps (1.8%), under the window, so the block has no
-    start yet; 1340 and 1370 ps are being built. The parser's hash list and periods file were
-    written for 1400 ps and are written again for the period chosen.
+    passes. Its 1400 ps start was judged at -25.9 ps (1.8%), under the window, and its 1340 ps
+    start at -100.4 ps (7.5%), which is the block's start. The flow's figure after global routing
+    was 70 ps more pessimistic than the judge's at 1400 ps, so periods are chosen on judged figures
+    only.
 28. The timer honours no slew or capacitance limit on a pin: a max transition on a pin is an error,
     and a max capacitance on a pin is accepted and never checked. The tightened overlays therefore
     set their limits by value, on the design and on every clock's data path, above every net the
