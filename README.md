@@ -218,11 +218,11 @@ round's log, which no longer exists, so the difference cannot be settled from th
 
 ## Known issues
 
-1. Release 2.0 is not met. Its blocks are built, but no full-size start of the second release is
-   frozen or judged yet, so none of its full-size bars, tightened cases or release run exists
-   (see Status). The starts take 4 to 7 hours of flow each, and the machine's build cache of the
-   first release was lost, so the 32-queue start is being rebuilt at its frozen key before its
-   tightened case and its run with the changed tool can be made.
+1. Release 2.0 is not met. The header parser's start is frozen, but the drop's is not, and the
+   tool has not run on either, so none of the second release's full-size bars, tightened cases or
+   release run exists (see Status). The starts take 2 to 4 hours of flow each here, and the
+   machine's build cache of the first release was lost, so the 32-queue start is being rebuilt at
+   its frozen key before its tightened case and its run with the changed tool can be made.
 2. The full-size start takes 6 to 8 hours of flow: 3 h 29 min in the tree step's repair and
    1 h 59 min in global routing with its repair on 12 cores in the release run, and 4 h 53 min and
    2 h 30 min on 5 cores beside other flows for the frozen start. Where the tree step's repair
