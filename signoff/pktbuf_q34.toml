@@ -2,8 +2,8 @@ include = "signoff/pktbuf_q34.limits.toml"
 design = "tests/cases/pktbuf/design_q34.json"
 
 [vars]
-start_run = "start-p1920"
-odb = "build/pktbuf_q34/start-p1920/results/asap7/pktbuf_q34/base/6_final.odb"
+start_run = "start-p1880"
+odb = "build/pktbuf_q34/start-p1880/results/asap7/pktbuf_q34/base/6_final.odb"
 
 [files]
 synth = "build/pktbuf_q34/$start_run/results/asap7/pktbuf_q34/base/1_2_yosys.v"

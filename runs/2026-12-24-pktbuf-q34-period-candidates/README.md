@@ -32,7 +32,7 @@ The repair log's WNS (ps) at a given iteration:
 | 1560 | -808.2 | -617.8 | -570.9 | -506.4 | -490.5 | | stopped at 1,200 |
 | 1640 | -691.8 | -510.9 | -381.6 | -351.6 | -348.9 | -330.4 (RSZ-0062, 721 failing, 20.1%) | stopped in global routing |
 | 1800 | -604.0 | -361.3 | -240.2 | -255.0 | | | stopped at 780 (-244.6) |
-| 1880 | -540.1 | -293.1 | -185.5 | -140.0 | -133.8 | -133.2 (RSZ-0062, 471 failing, 7.1%) | global route ended at -183.6 ps (9.8%, 542 failing); stopped in detailed routing |
+| 1880 | -540.1 | -293.1 | -185.5 | -140.0 | -133.8 | -133.2 (RSZ-0062, 471 failing, 7.1%) | global route ended at -183.6 ps (9.8%, 542 failing); resumed; judged at -139.6 ps (7.4%); chosen |
 | 1920 | -454.4 | | | -70.9 | -55.7 | -55.4 (469 failing, 2.9%) | global route at -129.7 ps (6.8%) after 1,991 iterations; judged at -78.6 ps (4.1%), under the window |
 
 The 1420 and 1450 ps runs were stopped together by mistake with a third one, and the 1480 ps run
@@ -68,3 +68,20 @@ periods file and hash list still name 1920 ps and are written again for the peri
 The period is 35% longer than the 32-queue block's 1420 ps. A drop that adds two queues would
 normally come with an RTL change to the scheduler's search, but the 32-queue RTL is frozen with
 its start, so the drop keeps it and the period pays for it.
+
+## The 1880 ps start
+
+Resumed from its global route, the 1880 ps start was judged the same way:
+
+| scene | WNS ps | TNS ps | setup | WHS ps | hold | slew | cap |
+|---|---|---|---|---|---|---|---|
+| func/SS, derived/SS | -139.6 | -52,984.3 | 460 | 25.9 | 0 | 0 | 0 |
+| func/TT, derived/TT | 338.4 | 0 | 0 | 16.4 | 0 | 0 | 0 |
+| func/FF, derived/FF | 535.3 | 0 | 0 | 7.8 | 0 | 0 | 0 |
+
+    FAIL  slack  44 of 48 items passed (setup at SS)
+    figures: cell_area_um2=10784 period_ns=1.88 setup_slack_ns=-0.13961 hold_slack_ns=0.007847
+
+The slow-corner WNS is 7.4% of the period, inside the window, so 1880 ps is the drop's start. Its
+periods file, judge files and hash list name 1880 ps. Its no-edit rerun is not made yet, and the
+tool has not run on it.
