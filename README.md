@@ -112,7 +112,7 @@ which CI runs.
 ### Release 2.0
 
 Release 2.0 is not met. Its blocks are built and the tool has its new parts. The header parser's
-start is frozen, the drop's is not, and the tool has not run on either, so none of the second
+and the drop's starts are frozen, but the tool has not run on either, so none of the second
 release's full-size bars has been judged. Each row names the commit its figures come from.
 
 | item | state | commit |
@@ -121,7 +121,7 @@ release's full-size bars has been judged. Each row names the commit its figures 
 | header parser: flow and start | flow built; the running header sum and the bitwise CRC were rebuilt as trees after the tree step stalled on them; 1400 ps was judged at 1.8%, under the window; the 1340 ps start is judged at -100.4 ps slow-corner WNS (7.5%), TNS -3,757.6 ps, 79 endpoints, hold clean, 14 slew pins at SS, and frozen (runs/2026-12-24-hdrparse-start-1340ps); its no-edit rerun, margins and overlay are not made | f216513 |
 | header parser: tightened case | not built (needs the frozen start's histograms) | |
 | packet buffer, 34-queue drop: RTL top, flow, testbench | built in the 32-queue start's die, core and SRAM slots; testbench 8 of 8; in CI | 2e36ed6 |
-| packet buffer, 34-queue drop: start | 1420 ps misses the window (the tree step stalls 330 to 512 ps short from 1480 to 1640 ps); 1880 ps reached -183.6 ps (9.8%) after global routing and 1920 ps about -130 ps (6.8%), but the 1920 ps start was judged at -78.6 ps (4.1%, TNS -28,479.6 ps, 448 endpoints), under the window; 1880 ps resumed from its global route; no start is frozen (runs/2026-12-24-pktbuf-q34-period-candidates) | cc2cc85 |
+| packet buffer, 34-queue drop: start | 1420 ps misses the window (the tree step stalls 330 to 512 ps short from 1480 to 1640 ps); 1920 ps was judged at 4.1%, under it; the 1880 ps start is judged at -139.6 ps slow-corner WNS (7.4%), TNS -52,984.3 ps, 460 endpoints, hold, slew and capacitance clean, and frozen; its no-edit rerun is not made (runs/2026-12-24-pktbuf-q34-period-candidates) | d9fa7cc |
 | packet buffer, 32 queues, tightened case | not built: the overlay needs the start's histograms, and the start is being rebuilt (runs/2026-12-24-pktbuf-full-1420ps-rebuild) | |
 | packet buffer, 32 queues, start again with the changed tool | not run (same reason) | |
 | reduced block, tightened case | overlay frozen; hold (six dont-touch synchronizer endpoints listed), slew, capacitance, legality, logic met after the ECO route; setup recorded, not held (runs/2026-12-24-pktbuf-small-1150ps-tight) | 6d9949c |
@@ -138,7 +138,7 @@ release's full-size bars has been judged. Each row names the commit its figures 
 |---|---|
 | teco core (workers, legalizer, parasitics, engine with setup, hold and DRV batches, change list, eco.def, report, replay, input checks) | built; 611 unit tests |
 | reduced block's tightened case (runs/2026-12-24-pktbuf-small-1150ps-tight) | hold (six dont-touch endpoints listed), slew, capacitance, legality and logic met after the ECO route; the first run missed slew and capacitance, fixed by the DRV guard and capacitance buffers; setup 72% left; tool 5.1 minutes |
-| 34-queue drop, period candidates (runs/2026-12-24-pktbuf-q34-period-candidates) | 1420 ps misses the window; 1920 ps judged at 4.1%, under it; 1880 ps resumed |
+| 34-queue drop, period candidates (runs/2026-12-24-pktbuf-q34-period-candidates) | 1420 ps misses the window; 1920 ps judged at 4.1%, under it; 1880 ps judged at 7.4% and frozen |
 | 32-queue start rebuilt at its frozen key (runs/2026-12-24-pktbuf-full-1420ps-rebuild) | tree step's setup repair equal to the frozen start's (-98.566 ps, 584 failing, after 2,900 iterations), its hold repair finding the same 3,492 endpoints; global routing not reached |
 | user guide trial of block files and overlays (runs/2026-12-24-user-guide-block-file-trial) | the guide corrected where it misled |
 | header parser's period screening and 1400 ps start (runs/2026-12-24-hdrparse-start-1400ps) | judged at -25.9 ps slow-corner WNS (1.8%), under the window; not a start |
@@ -218,8 +218,8 @@ round's log, which no longer exists, so the difference cannot be settled from th
 
 ## Known issues
 
-1. Release 2.0 is not met. The header parser's start is frozen, but the drop's is not, and the
-   tool has not run on either, so none of the second release's full-size bars, tightened cases or
+1. Release 2.0 is not met. The header parser's and the drop's starts are frozen, but the tool
+   has not run on either, so none of the second release's full-size bars, tightened cases or
    release run exists (see Status). The starts take 2 to 4 hours of flow each here, and the
    machine's build cache of the first release was lost, so the 32-queue start is being rebuilt at
    its frozen key before its tightened case and its run with the changed tool can be made.
@@ -318,8 +318,8 @@ round's log, which no longer exists, so the difference cannot be settled from th
     queues the scheduler's round-robin index no longer wraps at a power of two, and the tree step
     stalls on the deficit update 330 to 512 ps short from 1480 to 1640 ps. The shared RTL is frozen
     with the 32-queue start, so the drop keeps it (runs/2026-12-24-pktbuf-q34-period-candidates).
-    The 1920 ps start was judged at -78.6 ps (4.1%), under the window, so the drop has no start
-    yet; its periods file and hash list name 1920 ps and are written again for the period chosen.
+    The 1920 ps start was judged at -78.6 ps (4.1%), under the window, and the 1880 ps start at
+    -139.6 ps (7.4%), which is the drop's start.
 27. The header parser's first RTL had a running sum over the IPv4 header and a bitwise CRC, each a
     chain that the tree step stalled on (-406 ps at 1500 ps). Both are trees now and the testbench
     passes. Its 1400 ps start was judged at -25.9 ps (1.8%), under the window, and its 1340 ps
