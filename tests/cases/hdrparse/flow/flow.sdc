@@ -114,7 +114,7 @@ if {[info commands at_mean_arrival] eq ""} {
 }
 
 set line_in [get_ports {line_valid line_sop line_eop line_data[*] line_keep[*]}]
-set line_out [get_ports line_ready]
+set line_out [get_ports {line_ready meta_phase}] ;# meta_phase marks meta_clk's edges for a receiver on line_clk
 set outside [at_mean_arrival line_clk]
 set_input_delay {*}$outside -max [expr {0.3 * $line_period}] $line_in
 set_input_delay {*}$outside -min 20 $line_in

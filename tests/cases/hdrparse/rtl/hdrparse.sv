@@ -22,6 +22,7 @@ module hdrparse #(
   output logic [63:0]  meta_data,
   output logic [7:0]   meta_keep,
   output logic [159:0] meta_record,
+  output logic         meta_phase,
   input  logic         meta_half,
 
   input  logic         csr_clk,
@@ -45,23 +46,31 @@ module hdrparse #(
   logic line_leg_n;
   logic half_leg_n;
   logic meta_clk;
+  logic line_reset_n;
 
-  // The divider flop has no reset because its phase does not matter.
-  DFFHQNx2_ASAP7_75t_R  u_half_ff         (.QN(half_qn), .D(half_qn), .CLK(line_clk));
-  INVx2_ASAP7_75t_R     u_half_inv        (.Y(half_clk), .A(half_qn));
-  INVx1_ASAP7_75t_R     u_meta_sel_inv    (.Y(meta_full), .A(meta_half));
-  NAND2xp5_ASAP7_75t_R  u_meta_nand_line  (.Y(line_leg_n), .A(line_clk), .B(meta_full));
-  NAND2xp5_ASAP7_75t_R  u_meta_nand_half  (.Y(half_leg_n), .A(half_clk), .B(meta_half));
-  NAND2x1_ASAP7_75t_R   u_meta_clkmux     (.Y(meta_clk), .A(line_leg_n), .B(half_leg_n));
+  hdrparse_rst_sync u_line_rst_sync (.clk(line_clk), .arst_n(line_rst_n), .rst_n(line_reset_n));
+
+  // The divider is reset with the line domain, so meta_phase knows its phase
+  DFFASRHQNx1_ASAP7_75t_R u_half_ff        (.QN(half_qn), .D(half_qn), .CLK(line_clk),
+                                            .RESETN(line_reset_n), .SETN(1'b1));
+  INVx2_ASAP7_75t_R       u_half_inv       (.Y(half_clk), .A(half_qn));
+  INVx1_ASAP7_75t_R       u_meta_sel_inv   (.Y(meta_full), .A(meta_half));
+  NAND2xp5_ASAP7_75t_R    u_meta_nand_line (.Y(line_leg_n), .A(line_clk), .B(meta_full));
+  NAND2xp5_ASAP7_75t_R    u_meta_nand_half (.Y(half_leg_n), .A(half_clk), .B(meta_half));
+  NAND2x1_ASAP7_75t_R     u_meta_clkmux    (.Y(meta_clk), .A(line_leg_n), .B(half_leg_n));
+
+  // High before each rising edge of meta_clk, so always in full_rate
+  always_ff @(posedge line_clk or negedge line_reset_n) begin
+    if (!line_reset_n) meta_phase <= 1'b1;
+    else               meta_phase <= ~(meta_half & half_qn);
+  end
 
   // RESETS
-  logic line_reset_n;
   logic meta_reset_n;
   logic csr_reset_n;
   logic path_clear;     // metadata reset seen on the line clock
   logic handshake_clear;
 
-  hdrparse_rst_sync u_line_rst_sync (.clk(line_clk), .arst_n(line_rst_n),              .rst_n(line_reset_n));
   hdrparse_rst_sync u_meta_rst_sync (.clk(meta_clk), .arst_n(meta_rst_n & line_rst_n), .rst_n(meta_reset_n));
   hdrparse_rst_sync u_csr_rst_sync  (.clk(csr_clk),  .arst_n(csr_rst_n & line_rst_n),  .rst_n(csr_reset_n));
 

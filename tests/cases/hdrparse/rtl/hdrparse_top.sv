@@ -17,6 +17,7 @@ module hdrparse_top (
   output logic [63:0]  meta_data,
   output logic [7:0]   meta_keep,
   output logic [159:0] meta_record,
+  output logic         meta_phase,
   input  logic         meta_half,
 
   input  logic         csr_clk,
@@ -52,6 +53,7 @@ module hdrparse_top (
     .meta_data   (meta_data),
     .meta_keep   (meta_keep),
     .meta_record (meta_record),
+    .meta_phase  (meta_phase),
     .meta_half   (meta_half),
     .csr_clk     (csr_clk),
     .csr_rst_n   (csr_rst_n),

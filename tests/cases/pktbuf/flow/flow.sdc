@@ -92,7 +92,7 @@ if {[info commands at_mean_arrival] eq ""} {
 }
 
 set ingress_in [get_ports {ing_valid ing_sop ing_eop ing_data[*] ing_bytes[*]}]
-set ingress_out [get_ports ing_ready]
+set ingress_out [get_ports {ing_ready egr_phase}] ;# egr_phase marks the divided clock's edges for a receiver on ing_clk
 set outside [at_mean_arrival ing_clk]
 set_input_delay {*}$outside -max [expr {0.3 * $ingress_period}] $ingress_in
 set_input_delay {*}$outside -min 20 $ingress_in

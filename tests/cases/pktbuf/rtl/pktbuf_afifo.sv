@@ -6,6 +6,7 @@ module pktbuf_afifo #(
   // write side, ingress clock
   input  logic             wr_clk,
   input  logic             wr_rst_n,
+  input  logic             wr_clear,    // synchronous, while the read side is held in reset
   input  logic             wr_push,
   input  logic             wr_first,    // first word of a packet
   input  logic [WIDTH-1:0] wr_data,
@@ -55,12 +56,16 @@ module pktbuf_afifo #(
   assign wr_used  = wr_bin - gray2bin(rd_gray_sync);
   assign wr_space = (AW+1)'(DEPTH) - wr_used;
 
-  // The write side can leave reset before the readout has seen it, so words are
-  // refused until the first word of a packet arrives and the stream restarts cleanly.
-  assign wr_take = wr_push && (wr_first || wr_open) && (wr_space != '0);
+  // The clear can end before the readout has seen it, so words are refused until the
+  // first word of a packet arrives and the stream restarts cleanly.
+  assign wr_take = wr_push && !wr_clear && (wr_first || wr_open) && (wr_space != '0);
 
   always_ff @(posedge wr_clk or negedge wr_rst_n) begin
     if (!wr_rst_n) begin
+      wr_bin  <= '0;
+      wr_gray <= '0;
+      wr_open <= 1'b0;
+    end else if (wr_clear) begin
       wr_bin  <= '0;
       wr_gray <= '0;
       wr_open <= 1'b0;

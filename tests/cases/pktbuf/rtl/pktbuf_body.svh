@@ -14,32 +14,56 @@
   logic clk_div2;
   logic clk_sel_n;
   logic egr_gclk;
+  logic ing_rst_sync_n;
 
-  // The divider flop has no reset because its phase does not matter.
-  DFFHQNx1_ASAP7_75t_R u_clkdiv_ff  (.QN(clkdiv_qn), .D(clkdiv_qn), .CLK(ing_clk));
-  BUFx2_ASAP7_75t_R    u_clkdiv_buf (.Y(clk_div2), .A(clkdiv_qn));
-  INVx1_ASAP7_75t_R    u_clksel_inv (.Y(clk_sel_n), .A(clk_sel));
-  AO22x1_ASAP7_75t_R   u_egr_clkmux (.Y(egr_gclk), .A1(egr_clk), .A2(clk_sel_n), .B1(clk_div2), .B2(clk_sel));
+  pktbuf_rst_sync u_ing_rst_sync (.clk(ing_clk), .arst_n(ing_rst_n), .rst_n(ing_rst_sync_n));
+
+  // The divider is reset with the ingress domain, so egr_phase knows its phase
+  DFFASRHQNx1_ASAP7_75t_R u_clkdiv_ff (.QN(clkdiv_qn), .D(clkdiv_qn), .CLK(ing_clk),
+                                       .RESETN(ing_rst_sync_n), .SETN(1'b1));
+  BUFx2_ASAP7_75t_R       u_clkdiv_buf (.Y(clk_div2), .A(clkdiv_qn));
+  INVx1_ASAP7_75t_R       u_clksel_inv (.Y(clk_sel_n), .A(clk_sel));
+  AO22x1_ASAP7_75t_R      u_egr_clkmux (.Y(egr_gclk), .A1(egr_clk), .A2(clk_sel_n), .B1(clk_div2), .B2(clk_sel));
+
+  // High before each rising edge of the divided clock
+  always_ff @(posedge ing_clk or negedge ing_rst_sync_n) begin
+    if (!ing_rst_sync_n) egr_phase <= 1'b0;
+    else                 egr_phase <= clk_sel & clkdiv_qn;
+  end
 
   // RESETS
-  logic ing_rst_sync_n;
   logic egr_rst_sync_n;
   logic rb_rst_sync_n;
   logic fifo_rst_sync_n;
+  logic egr_hold_n;
   logic hs_rst_sync_n;
+  logic hs_hold_n;
   logic fifo_down;
+  logic hs_clear;
 
-  pktbuf_rst_sync u_ing_rst_sync  (.clk(ing_clk),  .arst_n(ing_rst_n),              .rst_n(ing_rst_sync_n));
-  pktbuf_rst_sync u_egr_rst_sync  (.clk(egr_gclk), .arst_n(egr_rst_n & ing_rst_n),  .rst_n(egr_rst_sync_n));
-  pktbuf_rst_sync u_rb_rst_sync   (.clk(rb_clk),   .arst_n(rb_rst_n & ing_rst_n),   .rst_n(rb_rst_sync_n));
-  pktbuf_rst_sync u_fifo_rst_sync (.clk(ing_clk),  .arst_n(egr_rst_n & ing_rst_n),  .rst_n(fifo_rst_sync_n));
-  pktbuf_rst_sync u_hs_rst_sync   (.clk(ing_clk),  .arst_n(rb_rst_n & ing_rst_n),   .rst_n(hs_rst_sync_n));
+  // The egress and register bus pins reach ing_clk logic only through u_fifo_down_sync and
+  // u_hs_down_sync, as a synchronous clear. u_fifo_rst_sync and u_hs_rst_sync stretch a
+  // short pulse for them, and the hold synchronizers keep the egress domain and the bus
+  // interface in reset until that clear is done, so neither sees ingress state from before it.
+  pktbuf_rst_sync u_fifo_rst_sync (.clk(ing_clk),  .arst_n(egr_rst_n & ing_rst_n),             .rst_n(fifo_rst_sync_n));
+  pktbuf_rst_sync u_egr_hold_sync (.clk(ing_clk),  .arst_n(fifo_rst_sync_n),                   .rst_n(egr_hold_n));
+  pktbuf_rst_sync u_egr_rst_sync  (.clk(egr_gclk), .arst_n(egr_rst_n & ing_rst_n & egr_hold_n), .rst_n(egr_rst_sync_n));
+  pktbuf_rst_sync u_hs_rst_sync   (.clk(ing_clk),  .arst_n(rb_rst_n & ing_rst_n),              .rst_n(hs_rst_sync_n));
+  pktbuf_rst_sync u_hs_hold_sync  (.clk(ing_clk),  .arst_n(hs_rst_sync_n),                     .rst_n(hs_hold_n));
+  pktbuf_rst_sync u_rb_rst_sync   (.clk(rb_clk),   .arst_n(rb_rst_n & ing_rst_n & hs_hold_n),  .rst_n(rb_rst_sync_n));
 
   pktbuf_sync #(.RESET_VAL(1'b1)) u_fifo_down_sync (
     .clk   (ing_clk),
     .rst_n (ing_rst_sync_n),
     .d     (~fifo_rst_sync_n),
     .q     (fifo_down)
+  );
+
+  pktbuf_sync #(.RESET_VAL(1'b1)) u_hs_down_sync (
+    .clk   (ing_clk),
+    .rst_n (ing_rst_sync_n),
+    .d     (~hs_rst_sync_n),
+    .q     (hs_clear)
   );
 
   // CLOCK GATES
@@ -160,7 +184,7 @@
     .clk            (ing_clk),
     .cfg_clk        (cfg_gclk),
     .rst_n          (ing_rst_sync_n),
-    .hs_rst_n       (hs_rst_sync_n),
+    .hs_clear       (hs_clear),
     .hs_req         (hs_req),
     .hs_we          (hs_we),
     .hs_addr        (hs_addr),
@@ -351,7 +375,8 @@
     .WIDTH(36), .AW(FIFO_AW)
   ) u_fifo (
     .wr_clk   (ing_clk),
-    .wr_rst_n (fifo_rst_sync_n),
+    .wr_rst_n (ing_rst_sync_n),
+    .wr_clear (fifo_down),
     .wr_push  (fifo_push),
     .wr_first (fifo_wdata[35]),
     .wr_data  (fifo_wdata),

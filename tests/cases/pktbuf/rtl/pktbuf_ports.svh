@@ -16,6 +16,7 @@
   output logic        egr_eop,
   output logic [31:0] egr_data,
   output logic [1:0]  egr_bytes,
+  output logic        egr_phase,
 
   input  logic        rb_clk,
   input  logic        rb_rst_n,

@@ -19,7 +19,7 @@ module pktbuf_rbif (
   input  logic [31:0] hs_rdata
 );
 
-  typedef enum logic [1:0] {R_IDLE, R_WAIT, R_DRAIN} state_t;
+  typedef enum logic [1:0] {R_IDLE, R_LOAD, R_WAIT, R_DRAIN} state_t;
 
   state_t state;
   logic   ack_sync;
@@ -33,7 +33,7 @@ module pktbuf_rbif (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      state    <= R_IDLE;
+      state    <= R_DRAIN;   // no hold register load while in reset
       hs_req   <= 1'b0;
       rb_ack   <= 1'b0;
       rb_rdata <= '0;
@@ -41,10 +41,11 @@ module pktbuf_rbif (
       rb_ack <= 1'b0;
       case (state)
         R_IDLE: begin
-          if (rb_req) begin
-            hs_req <= 1'b1;
-            state  <= R_WAIT;
-          end
+          if (rb_req) state <= R_LOAD;
+        end
+        R_LOAD: begin
+          hs_req <= 1'b1;
+          state  <= R_WAIT;
         end
         R_WAIT: begin
           if (ack_sync) begin
@@ -62,7 +63,8 @@ module pktbuf_rbif (
     end
   end
 
-  // Hold registers have no reset so that a register bus reset never changes a write in flight.
+  // The hold registers have no reset, load a cycle before hs_req rises and never in reset, so
+  // a register bus reset cannot change a request that the ingress side may still apply.
   always_ff @(posedge clk) begin
     if (state == R_IDLE && rb_req) begin
       hs_we    <= rb_we;

@@ -9,7 +9,7 @@ module pktbuf_regs #(
   input  logic                          clk,
   input  logic                          cfg_clk,     // gated by cfg_we
   input  logic                          rst_n,       // ingress reset
-  input  logic                          hs_rst_n,    // ingress or register bus reset
+  input  logic                          hs_clear,    // register bus reset, synchronized
 
   // handshake with the register bus domain
   input  logic                          hs_req,
@@ -62,15 +62,21 @@ module pktbuf_regs #(
 
   pktbuf_sync u_req_sync (
     .clk   (clk),
-    .rst_n (hs_rst_n),
+    .rst_n (rst_n),
     .d     (hs_req),
     .q     (req_sync)
   );
 
-  assign op_start = req_sync && !hs_ack && !op_busy;
+  assign op_start = req_sync && !hs_ack && !op_busy && !hs_clear;
 
-  always_ff @(posedge clk or negedge hs_rst_n) begin
-    if (!hs_rst_n) begin
+  // The clock gate enables change only at clk edges, so a write or a snapshot is done whole
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      hs_ack    <= 1'b0;
+      op_busy   <= 1'b0;
+      cfg_we    <= 1'b0;
+      snap_take <= 1'b0;
+    end else if (hs_clear) begin
       hs_ack    <= 1'b0;
       op_busy   <= 1'b0;
       cfg_we    <= 1'b0;
