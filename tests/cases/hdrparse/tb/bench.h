@@ -96,7 +96,7 @@ class Bench {
   Clock clocks[2];
   bool half = false;           // meta_half
   bool reset_pin[3] = {false, false, false};  // asserted
-  uint64_t meta_cycle = 0;     // rising edges of the metadata clock
+  uint64_t meta_cycle = 0;     // line edges with meta_phase high before them
 
   LineSource line;
   MetaSink meta;
@@ -121,7 +121,15 @@ class Bench {
   // Checks start with the first reset, because the state before it is random
   bool monitoring = false;
 
-  const uint8_t *half_qn = nullptr;
+  // META_PHASE CHECKS
+  // The expected phase comes from the line reset release. The divider flop is read only to
+  // cross-check the port, never to drive the receiver.
+  const uint8_t *divider_qn = nullptr;
+  bool phase_known = false;        // a line reset has been seen
+  uint64_t line_release_edge = 0;  // line edge that releases u_line_rst_sync
+  uint64_t phase_stale_edge = 0;   // first line edge after meta_half moved
+  uint64_t phase_checks = 0, phase_reset_checks = 0, phase_first_checks = 0, divider_checks = 0;
+
   uint64_t csr_timeout_cycles = 400;
   uint64_t latency_limit_ps = 0;
   uint64_t rule_latency_limit_ps = 0;
@@ -138,8 +146,7 @@ class Bench {
 
   ~Bench() { top->final(); }
 
-  // PROBES
-  // The divided clock is followed through the divider flop, whose QN the cell model makes public
+  // DIVIDER PROBE
   void find_divider() {
     const VerilatedScopeNameMap *scopes = context->scopeNameMap();
     for (auto &entry : *scopes) {
@@ -151,11 +158,11 @@ class Bench {
       if (!entry.second->varsp()) continue;
       auto found = entry.second->varsp()->find("QN");
       if (found == entry.second->varsp()->end()) continue;
-      half_qn = static_cast<const uint8_t *>(found->second.datap());
-      note("divided clock taken from %s.QN", name);
+      divider_qn = static_cast<const uint8_t *>(found->second.datap());
+      note("meta_phase cross-checked against %s.QN", name);
       return;
     }
-    errors.fail("no scope *.u_core.u_half_ff with a QN probe, so the divided clock cannot be followed");
+    errors.fail("no scope *.u_core.u_half_ff with a QN probe, so meta_phase cannot be cross-checked");
   }
 
   // PINS
@@ -197,6 +204,7 @@ class Bench {
     half = value;
     top->meta_half = value;
     top->eval();
+    phase_stale_edge = clocks[LINE].cycle + 1;
   }
 
   Model::MetaBeat meta_outputs() const {
@@ -212,6 +220,32 @@ class Bench {
   static bool same(const Model::MetaBeat &a, const Model::MetaBeat &b) {
     return a.valid == b.valid && a.sop == b.sop && a.eop == b.eop && a.data == b.data && a.keep == b.keep &&
            a.record == b.record;
+  }
+
+  // META_PHASE
+  // In half_rate the phase is high at every line edge up to the release of u_line_rst_sync and
+  // at every other edge after it, starting with the first. The line edge right after a change
+  // of meta_half is skipped, because meta_phase was registered under the old mode.
+  void phase_edge(bool phase, bool qn_before, bool qn_after) {
+    uint64_t edge = clocks[LINE].cycle;
+    if (!phase_known || edge == phase_stale_edge) return;
+    bool held = reset_pin[LINE] || edge <= line_release_edge;
+    bool expected = !half || held || (edge - line_release_edge) % 2 == 1;
+    phase_checks++;
+    if (held) phase_reset_checks++;
+    if (!reset_pin[LINE] && edge == line_release_edge + 1) phase_first_checks++;
+    if (phase != expected)
+      errors.fail("meta_phase %d before line edge %llu in %s, expected %d (%s)", phase, (unsigned long long)edge,
+                  half ? "half_rate" : "full_rate", expected,
+                  held ? "line domain in reset" : edge == line_release_edge + 1 ? "first cycle after the line reset"
+                                                                                : "after the line reset");
+
+    // cross-check against the divided clock, which rises when QN falls
+    if (!half || !divider_qn) return;
+    bool half_rises = qn_before && !qn_after;
+    divider_checks++;
+    if (half_rises && !phase) errors.fail("half_clk rose at a line edge with meta_phase low before it");
+    if (!half_rises && phase && !held) errors.fail("meta_phase high before a line edge where half_clk does not rise");
   }
 
   // EVENT LOOP
@@ -233,7 +267,8 @@ class Bench {
     bool line_ready_before = top->line_ready;
     bool csr_ready_before = top->csr_ready;
     uint32_t csr_rdata_before = top->csr_rdata;
-    bool qn_before = half_qn ? (*half_qn & 1) : false;
+    bool phase_before = top->meta_phase;
+    bool qn_before = divider_qn ? (*divider_qn & 1) : false;
 
     for (int d = 0; d < 2; d++) {
       if (!toggles[d]) continue;
@@ -246,10 +281,8 @@ class Bench {
     top->csr_clk = clocks[CSR].level;
     top->eval();
 
-    // the divided clock is the inverted QN, so it rises when QN falls
-    bool qn_after = half_qn ? (*half_qn & 1) : false;
-    if (half_qn && !rising[LINE] && qn_after != qn_before) errors.fail("divider flop changed without a line clock edge");
-    bool meta_edge = half ? (rising[LINE] && qn_before && !qn_after) : rising[LINE];
+    // the receiver has only line_clk and meta_phase
+    bool meta_edge = rising[LINE] && phase_before;
     if (meta_edge) meta_cycle++;
 
     if (!monitoring) {
@@ -261,7 +294,14 @@ class Bench {
     }
 
     // outputs move only on their own clock edge
-    if (!meta_edge && !same(meta_outputs(), meta_before)) errors.fail("metadata outputs changed without a meta_clk edge");
+    if (!meta_edge && !same(meta_outputs(), meta_before))
+      errors.fail("metadata outputs changed at a line_clk edge without meta_phase, or between edges");
+    if (!rising[LINE] && top->meta_phase != phase_before) errors.fail("meta_phase changed without a line_clk edge");
+    bool qn_after = divider_qn ? (*divider_qn & 1) : false;
+    if (divider_qn && !rising[LINE] && qn_after != qn_before) errors.fail("divider flop changed without a line clock edge");
+    if (rising[LINE]) phase_edge(phase_before, qn_before, qn_after);
+    if (!half && phase_known && clocks[LINE].cycle >= phase_stale_edge && !top->meta_phase)
+      errors.fail("meta_phase low in full_rate");
     if (!rising[LINE] && top->line_ready != line_ready_before) errors.fail("line_ready changed without a line_clk edge");
     if (!rising[CSR] && (top->csr_ready != csr_ready_before || top->csr_rdata != csr_rdata_before))
       errors.fail("csr_ready or csr_rdata changed without a csr_clk edge");
@@ -279,6 +319,7 @@ class Bench {
 
     // drivers
     Model::MetaBeat meta_after = meta_outputs();
+    bool phase_after = top->meta_phase;
     bool line_ready_after = top->line_ready;
     bool csr_ready_after = top->csr_ready;
     uint32_t csr_rdata_after = top->csr_rdata;
@@ -290,6 +331,7 @@ class Bench {
     // outputs come from flops, never straight from this cycle's inputs
     if (top->line_ready != line_ready_after) errors.fail("line_ready follows an input in the same cycle");
     if (!same(meta_outputs(), meta_after)) errors.fail("metadata outputs follow an input in the same cycle");
+    if (top->meta_phase != phase_after) errors.fail("meta_phase follows an input in the same cycle");
     if (top->csr_ready != csr_ready_after || top->csr_rdata != csr_rdata_after)
       errors.fail("csr_ready or csr_rdata follows an input in the same cycle");
   }
@@ -334,7 +376,9 @@ class Bench {
 
     if (asserted) {
       if (d == META) meta_assert_edge = cycles(LINE);
+      if (d == LINE) phase_known = true;
     } else {
+      if (d == LINE) line_release_edge = cycles(LINE) + 2;
       bool line_held = reset_pin[LINE];
       bool meta_held = reset_pin[LINE] || reset_pin[META];
       bool csr_held = reset_pin[LINE] || reset_pin[CSR];
@@ -347,7 +391,9 @@ class Bench {
         line_low_until = std::max(line_low_until, cycles(LINE) + 2);
         line_high_at = cycles(LINE) + 4;
       }
-      if ((d == LINE || d == META) && !meta_held) meta_low_until = cycles(META) + 2;
+      // The divider is held with the line domain, so in half_rate the first two phase edges after a
+      // line reset are not meta_clk edges
+      if ((d == LINE || d == META) && !meta_held) meta_low_until = cycles(META) + (d == LINE && half ? 4 : 2);
       if ((d == LINE || d == CSR) && !csr_held) {
         csr_low_until = cycles(CSR) + 2;
         if (bus.busy()) bus.started_cycle = std::max(bus.started_cycle, csr_low_until);
@@ -362,6 +408,7 @@ class Bench {
     // assertion reaches the ports at once through the synchronizers' asynchronous side
     if (asserted) {
       if (d == LINE && top->line_ready) errors.fail("line_ready still high just after line_rst_n asserted");
+      if (d == LINE && !top->meta_phase) errors.fail("meta_phase still low just after line_rst_n asserted");
       if ((d == LINE || d == META) && top->meta_valid)
         errors.fail("meta_valid still high just after %s asserted", d == LINE ? "line_rst_n" : "meta_rst_n");
       if ((d == LINE || d == CSR) && top->csr_ready)

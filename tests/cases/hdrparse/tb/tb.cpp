@@ -1103,6 +1103,9 @@ class Testbench {
 
     drain("at the end");
     exact_counters("at the end");
+    if (!bench.phase_first_checks) errors.fail("testbench: meta_phase never checked in the first cycle after a line reset");
+    if ((half || mode_switches) && !bench.divider_checks)
+      errors.fail("testbench: meta_phase never cross-checked against the divided clock");
     if (run.rfind("traffic", 0) == 0)
       for (auto &name : coverage.required())
         if (!coverage.seen.count(name)) errors.fail("testbench: no delivered packet of kind \"%s\"", name.c_str());
@@ -1117,6 +1120,10 @@ class Testbench {
          (unsigned long long)resets, (unsigned long long)mode_switches, (unsigned long long)cut_writes,
          (unsigned long long)landed_writes, (unsigned long long)inside_checks,
          double(bench.bus.max_latency_ps) / 1000.0);
+    note("meta_phase checks: %llu line edges, %llu in line reset, %llu first cycles after a line reset, %llu against "
+         "the divided clock",
+         (unsigned long long)bench.phase_checks, (unsigned long long)bench.phase_reset_checks,
+         (unsigned long long)bench.phase_first_checks, (unsigned long long)bench.divider_checks);
     note("simulated %.1f us, %llu line cycles, %llu meta cycles, %llu packets offered, %llu delivered, %llu lost to "
          "resets, %llu register accesses",
          double(bench.now) / 1e6, (unsigned long long)bench.clocks[LINE].cycle, (unsigned long long)bench.meta_cycle,

@@ -5,15 +5,13 @@
 // Combinational cells are taken from the kit's files unchanged.
 
 // Flops without reset start with QN at SIM_FLOP_INIT (1 unless defined) and Q
-// at its complement. The divider u_clkdiv_ff has no reset, so this fixes the
-// divided clock's phase for every seed, where the simulator would otherwise
-// start it from its random initialization or at X.
+// at its complement, so that no run depends on the simulator's random start.
 `ifndef SIM_FLOP_INIT
 `define SIM_FLOP_INIT 1'b1
 `endif
 
 // RISING EDGE, QN OUTPUT
-// QN is public, so the testbench can follow the divided clock
+// QN is public, so a testbench can check a phase port against a divider
 module DFFHQNx1_ASAP7_75t_R (output reg QN /*verilator public_flat_rd*/, input D, input CLK);
   initial QN = `SIM_FLOP_INIT;
   always @(posedge CLK) QN <= ~D;
