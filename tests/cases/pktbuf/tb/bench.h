@@ -54,6 +54,8 @@ struct EgressSink {
   uint64_t cut_packets = 0;
   std::vector<Word> packet;  // words of the packet in progress
   bool in_packet = false;
+  bool expect_sop = false;   // first word since a reset that cut the stream
+  uint64_t restarts = 0;
   // previous sample, for the hold rule of a stalled transfer
   bool last_valid = false, last_ready = false;
   Word last_word;
@@ -79,7 +81,7 @@ struct BusMaster {
   std::function<void(const BusAccess &)> abandoned;
   uint64_t last_latency = 0; // rb cycles from request to rb_ack
   uint64_t max_latency = 0;  // outside reset windows
-  int latency_limit = 16;
+  int latency_limit = 0;     // rb cycles, set from the periods
   bool reset_seen = false;   // a reset fell inside the current access
   bool idle_now() const { return pending.empty() && !busy; }
 };
@@ -106,9 +108,15 @@ class Bench {
   std::function<void(Domain)> on_edge;
 
   // Port reset windows. A port's logic is held while a pin that resets it is asserted and for
-  // two more edges of its own clock after release, through its two-flop synchronizer.
+  // two more edges of its own clock after release, through its two-flop synchronizer. The egress
+  // and register bus ports wait first for their ingress side to be cleared, which takes two
+  // ing_clk synchronizers in series, and only then start their own two edges.
+  static constexpr uint64_t NEVER = UINT64_MAX / 2;
+  static constexpr uint64_t INGRESS_SIDE_EDGES = 4;
   uint64_t hold_until[3] = {0, 0, 0};
   bool released_once[3] = {false, false, false};
+  bool chain_pending[3] = {false, false, false};
+  uint64_t chain_edge[3] = {0, 0, 0};  // ingress edge that clears the ingress side
   bool expect_egress_first = false;  // egr_valid expected in the first egress cycle
   uint64_t egress_first_checks = 0, ingress_first_checks = 0;
   uint64_t egress_late_from = 0;
@@ -116,9 +124,15 @@ class Bench {
   // Checks start with the first reset, because the state before it is random
   bool monitoring = false;
 
-  // divided clock probe
+  // The divider is read only to cross-check egr_phase. The receiver follows egr_phase alone.
   const uint8_t *divider_qn = nullptr;
+  const uint8_t *cfg_we = nullptr;
+  const uint8_t *snap_take = nullptr;
   int bus_timeout = 400;          // rb cycles
+
+  // counts of checks made, for the summary
+  uint64_t quiet_events = 0;      // events without an ingress edge, ingress released
+  uint64_t phase_edges = 0;       // derived mode, ingress edges with the phase cross-checked
 
   Bench(int argc, char **argv, uint64_t seed) : random(seed) {
     context.reset(new VerilatedContext);
@@ -133,22 +147,30 @@ class Bench {
   ~Bench() { top->final(); }
 
   // PROBES
-  void find_divider() {
+  const uint8_t *find_probe(const char *scope_leaf, const char *variable) {
     const VerilatedScopeNameMap *scopes = context->scopeNameMap();
+    size_t leaf_length = std::strlen(scope_leaf);
     for (auto &entry : *scopes) {
       const char *name = entry.first;
       size_t length = std::strlen(name);
-      const char *leaf = ".u_clkdiv_ff";
-      size_t leaf_length = std::strlen(leaf);
-      if (length < leaf_length || std::strcmp(name + length - leaf_length, leaf)) continue;
+      if (length < leaf_length || std::strcmp(name + length - leaf_length, scope_leaf)) continue;
       if (!entry.second->varsp()) continue;
-      auto found = entry.second->varsp()->find("QN");
+      auto found = entry.second->varsp()->find(variable);
       if (found == entry.second->varsp()->end()) continue;
-      divider_qn = static_cast<const uint8_t *>(found->second.datap());
-      note("divided clock taken from %s.QN", name);
-      return;
+      return static_cast<const uint8_t *>(found->second.datap());
     }
-    errors.fail("no scope *.u_clkdiv_ff with a QN probe, so the divided clock cannot be followed");
+    errors.fail("no scope *%s with a public %s, so it cannot be checked", scope_leaf, variable);
+    return nullptr;
+  }
+
+  static bool level(const uint8_t *probe) { return probe && (*probe & 1); }
+
+  uint8_t phase() const {
+#ifdef TB_NO_EGR_PHASE
+    return 0;
+#else
+    return top->egr_phase;
+#endif
   }
 
   // PINS
@@ -175,7 +197,17 @@ class Bench {
     top->egr_rst_n = 1;
     top->rb_rst_n = 1;
     top->eval();
-    if (derived) find_divider();
+#ifdef TB_NO_EGR_PHASE
+    errors.fail("the block has no egr_phase port, so %s", derived ? "derived mode cannot be followed"
+                                                                  : "its level in function mode is unchecked");
+    if (derived) {
+      note("run stopped with %d errors", errors.count);
+      std::exit(1);
+    }
+#endif
+    if (derived) divider_qn = find_probe(".u_clkdiv_ff", "QN");
+    cfg_we = find_probe(".u_regs", "cfg_we");
+    snap_take = find_probe(".u_regs", "snap_take");
     for (int d = 0; d < 3; d++) {
       clocks[d].next = clocks[d].nominal / 2 + uint64_t(random.range(0, int(clocks[d].nominal / 3)));
       clocks[d].level = false;
@@ -194,6 +226,26 @@ class Bench {
     return {top->egr_valid, top->egr_sop, top->egr_eop, top->egr_bytes, top->egr_data};
   }
 
+  // Ingress-domain state that only an ing_clk edge or ing_rst_n may move
+  struct IngressState {
+    uint8_t ready, cfg_we, snap_take, phase;
+  };
+  IngressState ingress_state() const { return {top->ing_ready, level(cfg_we), level(snap_take), phase()}; }
+
+  void check_quiet(const IngressState &before, const char *event) {
+    IngressState after = ingress_state();
+    quiet_events++;
+    if (after.ready != before.ready)
+      errors.fail("ing_ready went %d at %s, between ing_clk edges with ing_rst_n high", after.ready, event);
+    if (after.cfg_we != before.cfg_we)
+      errors.fail("u_regs.cfg_we went %d at %s, between ing_clk edges with ing_rst_n high", after.cfg_we, event);
+    if (after.snap_take != before.snap_take)
+      errors.fail("u_regs.snap_take went %d at %s, between ing_clk edges with ing_rst_n high", after.snap_take,
+                  event);
+    if (after.phase != before.phase)
+      errors.fail("egr_phase went %d at %s, between ing_clk edges with ing_rst_n high", after.phase, event);
+  }
+
   // EVENT LOOP
   // One step moves to the next clock toggle. Outputs are sampled before a rising edge, inputs
   // change right after it, so every input has a full cycle of setup and zero hold.
@@ -210,10 +262,11 @@ class Bench {
 
     // samples before the edge
     EgressOutputs egress_before = egress_outputs();
+    IngressState ingress_before = ingress_state();
     uint8_t ready_before = top->ing_ready;
     uint8_t ack_before = top->rb_ack;
     uint32_t rdata_before = top->rb_rdata;
-    bool divider_before = divider_qn ? (*divider_qn & 1) : false;
+    bool divider_before = level(divider_qn);
 
     for (int d = 0; d < 3; d++) {
       if (!toggles[d]) continue;
@@ -227,17 +280,11 @@ class Bench {
     top->rb_clk = clocks[RB].level;
     top->eval();
 
-    bool egress_edge;
-    if (derived) {
-      bool divider_after = divider_qn ? (*divider_qn & 1) : false;
-      // the divided clock is the flop's QN, buffered
-      egress_edge = rising[ING] && !divider_before && divider_after;
-      if (divider_qn && !rising[ING] && divider_after != divider_before)
-        errors.fail("divider flop changed without an ingress clock edge");
-    } else {
-      egress_edge = rising[EGR];
-    }
+    // In derived mode the receiver has only ing_clk and egr_phase. The divided clock rises at
+    // the ingress edge that ends a cycle with egr_phase high.
+    bool egress_edge = derived ? (rising[ING] && ingress_before.phase) : rising[EGR];
     if (egress_edge) egress_cycle++;
+    if (rising[ING]) resolve_chains(egress_edge);
 
     if (!monitoring) {
       if (rising[ING]) ingress_drive();
@@ -250,10 +297,10 @@ class Bench {
     // outputs move only on their own clock edge
     if (!egress_edge && egress_outputs() != egress_before)
       errors.fail("egress outputs changed without an egress clock edge");
-    if (!rising[ING] && top->ing_ready != ready_before)
-      errors.fail("ing_ready changed without an ingress clock edge");
+    if (!rising[ING] && !reset_pin[ING]) check_quiet(ingress_before, "an event without an ing_clk edge");
     if (!rising[RB] && (top->rb_ack != ack_before || top->rb_rdata != rdata_before))
       errors.fail("rb_ack or rb_rdata changed without a register bus clock edge");
+    check_phase(rising[ING], ingress_before.phase, divider_before);
 
     // transfers, from the values before the edge
     if (rising[ING]) ingress_edge(ready_before);
@@ -271,6 +318,7 @@ class Bench {
     uint8_t ready_after = top->ing_ready;
     uint8_t ack_after = top->rb_ack;
     uint32_t rdata_after = top->rb_rdata;
+    uint8_t phase_after = phase();
     if (rising[ING]) ingress_drive();
     if (egress_edge) egress_drive();
     if (rising[RB]) bus_drive();
@@ -281,6 +329,34 @@ class Bench {
     if (egress_outputs() != egress_after) errors.fail("egress outputs follow an input in the same cycle");
     if (top->rb_ack != ack_after || top->rb_rdata != rdata_after)
       errors.fail("rb_ack or rb_rdata follows an input in the same cycle");
+    if (phase() != phase_after) errors.fail("egr_phase follows an input in the same cycle");
+  }
+
+  // EGRESS PHASE
+  // Function mode keeps egr_phase low. In derived mode it is low while the ingress domain is held
+  // and in its first cycle, then toggles at every ingress edge, and it must be high exactly before
+  // the edges at which the divider flop raises the divided clock.
+  void check_phase(bool ingress_edge, bool phase_before, bool divider_before) {
+    bool phase_now = phase();
+    if (!derived) {
+      if (phase_now) errors.fail("egr_phase high in function mode");
+      return;
+    }
+    if (!ingress_edge) {
+      if (divider_qn && level(divider_qn) != divider_before)
+        errors.fail("divider flop changed without an ingress clock edge");
+      return;
+    }
+    phase_edges++;
+    if (port_in_reset(ING)) {
+      if (phase_before || phase_now) errors.fail("egr_phase high while the ingress domain is held in reset");
+    } else if (phase_now == phase_before) {
+      errors.fail("egr_phase stayed %d over an ingress edge in derived mode", phase_now);
+    }
+    bool divider_now = level(divider_qn);
+    if (divider_qn && phase_before != (!divider_before && divider_now))
+      errors.fail("egr_phase was %d before an ingress edge at which the divided clock %s", phase_before,
+                  divider_now != divider_before ? (divider_now ? "rose" : "fell") : "stayed");
   }
 
   uint64_t cycles(Domain d) const { return d == EGR ? egress_cycle : clocks[d].cycle; }
@@ -288,6 +364,13 @@ class Bench {
   void run_cycles(Domain d, uint64_t count) {
     uint64_t end = cycles(d) + count;
     while (cycles(d) < end) step();
+  }
+
+  uint64_t next_rising(Domain d) const {
+    const Clock &clock = clocks[d];
+    if (!clock.level) return clock.next;
+    uint64_t period = clock.period_now();
+    return clock.next + (period - period / 2);
   }
 
   void run_time(uint64_t ps) {
@@ -317,30 +400,43 @@ class Bench {
     if (on_reset) on_reset(d, asserted);
     if (asserted) {
       // the egress stream is cut by either reset
-      if ((d == ING || d == EGR) && egress.in_packet) {
-        egress.in_packet = false;
-        egress.packet.clear();
-        egress.cut_packets++;
+      if (d == ING || d == EGR) {
+        if (egress.in_packet) {
+          egress.in_packet = false;
+          egress.packet.clear();
+          egress.cut_packets++;
+        }
+        egress.expect_sop = true;
       }
       egress.last_valid = false;
       if (d == RB && bus.busy && bus.abandon_on_reset) {
         bus.busy = false;
         if (bus.abandoned) bus.abandoned(bus.current);
       }
-    } else {
-      hold_until[d] = cycles(d) + 2;
-      released_once[d] = true;
-      if (d == ING) {
-        hold_until[EGR] = std::max(hold_until[EGR], cycles(EGR) + 2);
-        hold_until[RB] = std::max(hold_until[RB], cycles(RB) + 2);
-        released_once[EGR] = released_once[RB] = true;
-      }
-      if (bus.busy) bus.started = cycles(RB) + 2;
+      for (Domain port : {EGR, RB})
+        if (d == ING || d == port) chain_pending[port] = false;
+    } else if (d == ING) {
+      hold_until[ING] = cycles(ING) + 2;
+      released_once[ING] = true;
+      for (Domain port : {EGR, RB})
+        if (!reset_pin[port]) start_chain(port);
+    } else if (!reset_pin[ING]) {
+      start_chain(d);
     }
+
+    IngressState before = ingress_state();
     top->ing_rst_n = !reset_pin[ING];
     top->egr_rst_n = !reset_pin[EGR];
     top->rb_rst_n = !reset_pin[RB];
     top->eval();
+
+    // egr_rst_n and rb_rst_n reach the ingress domain only through synchronizers
+    if (monitoring && !reset_pin[ING]) {
+      static const char *const pins[] = {"ing_rst_n", "egr_rst_n", "rb_rst_n"};
+      std::string event = std::string(pins[d]) + (asserted ? " falling" : " rising");
+      check_quiet(before, event.c_str());
+    }
+    if (!derived && phase()) errors.fail("egr_phase high in function mode");
 
     // assertion reaches the ports at once, through the synchronizers' asynchronous side
     if (asserted && monitoring) {
@@ -350,6 +446,31 @@ class Bench {
       if ((d == ING || d == RB) && top->rb_ack)
         errors.fail("rb_ack still high just after %s asserted", d == ING ? "ing_rst_n" : "rb_rst_n");
     }
+  }
+
+  void start_chain(Domain port) {
+    chain_pending[port] = true;
+    chain_edge[port] = cycles(ING) + INGRESS_SIDE_EDGES;
+    hold_until[port] = NEVER;
+    released_once[port] = true;
+  }
+
+  // At the ingress edge that clears the ingress side, the port's own two edges start. In
+  // derived mode an egress edge in the same step is one of them, because the divided clock
+  // comes from a flop on that ingress edge and rises after the hold synchronizer has released.
+  void resolve_chains(bool egress_edge) {
+    for (Domain port : {EGR, RB}) {
+      if (!chain_pending[port] || cycles(ING) < chain_edge[port]) continue;
+      chain_pending[port] = false;
+      bool counted = port == EGR && derived && egress_edge;
+      hold_until[port] = cycles(port) + (counted ? 1 : 2);
+      if (port == RB && bus.busy) bus.started = hold_until[RB];
+    }
+  }
+
+  // runs until every port released after the last reset knows its window
+  void settle_chains() {
+    run_until([&] { return !chain_pending[EGR] && !chain_pending[RB]; }, 100);
   }
 
   bool port_in_reset(Domain d) const {
@@ -456,6 +577,16 @@ class Bench {
     egress.last_word = word;
 
     if (!(out.valid && ready)) return;
+    // nothing written before a reset that cut the stream may come out after it
+    if (egress.expect_sop) {
+      egress.expect_sop = false;
+      egress.restarts++;
+      if (!word.sop) {
+        errors.fail("first egress word after a reset that cut the stream has no egr_sop (0x%08x%s)", word.data,
+                    word.eop ? ", egr_eop" : "");
+        return;
+      }
+    }
     if (word.sop) {
       if (egress.in_packet) errors.fail("egress sop inside a packet of %zu words", egress.packet.size());
       egress.packet.clear();

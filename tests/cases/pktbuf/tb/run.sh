@@ -32,6 +32,11 @@ runs=(
   "reset_ing_derived  211 +mode=derived +periods=1000,1130,2700 +rounds=10"
   "reset_egr_derived  212 +mode=derived +periods=1000,1130,3100 +rounds=10"
   "reset_rb_derived   213 +mode=derived +periods=1000,1130,2700 +rounds=10"
+  "edge_egr_fast      301 +mode=func    +periods=1000,410,2700  +rounds=120"
+  "edge_egr_slow      302 +mode=func    +periods=1000,2900,2700 +rounds=120"
+  "edge_egr_derived   303 +mode=derived +periods=1000,1130,2700 +rounds=120"
+  "edge_rb_func       311 +mode=func    +periods=1000,1130,730  +rounds=120"
+  "edge_rb_derived    312 +mode=derived +periods=1000,1130,2700 +rounds=120"
 )
 # packets of random traffic in each round
 case "$config" in
@@ -64,11 +69,25 @@ ls "$case_dir"/sim/*.v >> "$sources"
 # the drop's top is kept out of files.f
 if [ "$config" = q34 ]; then echo "$rtl_dir/pktbuf_q34.sv" >> "$sources"; fi
 
+# handshake enables read by the testbench
+probes=$build/probes.vlt
+cat > "$probes" <<'END'
+`verilator_config
+public_flat_rd -module "pktbuf_regs" -var "cfg_we"
+public_flat_rd -module "pktbuf_regs" -var "snap_take"
+END
+
+# An RTL without egr_phase still builds, so the reset checks can run on it, but every run fails
+if ! grep -qw egr_phase "$rtl_dir/pktbuf_ports.svh"; then
+  echo "tb: $rtl_dir has no egr_phase port, every run will fail"
+  sizes="$sizes -DTB_NO_EGR_PHASE"
+fi
+
 # C++ at -O2 and no -march, so every machine builds the same code
 verilator --cc --exe --build -j "$jobs" \
   --prefix Vdut --top-module "$top" -Mdir "$build/obj" \
   -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN -Wno-TIMESCALEMOD \
-  -F "$rtl_dir/files.f" -f "$sources" \
+  "$probes" -F "$rtl_dir/files.f" -f "$sources" \
   -CFLAGS "-I$tb_dir $sizes" \
   -MAKEFLAGS "OPT_FAST=-O2 OPT_SLOW=-O1 OPT_GLOBAL=-O2" \
   "$tb_dir/tb.cpp" > "$build/build.log" 2>&1

@@ -163,8 +163,9 @@ class Testbench {
     return (id << 12) | middle | uint32_t(class_index);
   }
 
-  void push_packet(int queue, int payload_words, int last_bytes, bool bad_crc, int gap_after = 0) {
-    int class_index = class_for_queue(queue);
+  void push_packet(int queue, int payload_words, int last_bytes, bool bad_crc, int gap_after = 0,
+                   int class_index = -1) {
+    if (class_index < 0) class_index = class_for_queue(queue);
     if (class_index < 0) class_index = traffic.range(0, sizes.classes() - 1);
     std::vector<uint32_t> payload;
     payload.push_back(first_word(class_index));
@@ -283,6 +284,7 @@ class Testbench {
     bench.set_reset(EGR, false);
     bench.set_reset(RB, false);
     // a request in the first cycle after the register bus reset
+    bench.settle_chains();
     bench.bus.start_at = bench.hold_until[RB];
     wait_until_egress_up();
   }
@@ -862,6 +864,7 @@ class Testbench {
     // nothing pending, then a write in the first cycle after release
     bench.run_cycles(RB, 3);
     pulse_reset(RB, 4);
+    bench.settle_chains();
     bench.bus.start_at = bench.hold_until[RB];
     bench.bus.idle = 0;
     queue = traffic.range(0, sizes.queues - 1);
@@ -874,6 +877,218 @@ class Testbench {
     expect(REG_QCFG + uint32_t(queue), expected, "QCFG written in the first cycle after reset");
     wait_bus();
     drain("after the register bus resets");
+  }
+
+  // RESETS INSIDE AN INGRESS CYCLE
+  // to a random point strictly between the ing_clk rising edge just passed and the next one
+  void run_into_ingress_cycle() {
+    uint64_t next = bench.next_rising(ING);
+    if (next > bench.now + 1) bench.run_time(uint64_t(traffic.range(1, int(next - bench.now - 1))));
+  }
+
+  // Short pulses are below one ing_clk period, long ones last up to 40 periods
+  void hold_reset(int index) {
+    int period = int(period_ing);
+    switch (index % 3) {
+      case 0: bench.run_time(uint64_t(traffic.range(1, period - 1))); break;
+      case 1: bench.run_time(uint64_t(traffic.range(period, 4 * period))); break;
+      default: bench.run_time(uint64_t(traffic.range(5 * period, 40 * period))); break;
+    }
+  }
+
+  // Long packets of one class run back to back into a stopped sink, so the FIFO is full, the
+  // readout waits inside its packet and the ingress stores a word in every cycle when
+  // egr_rst_n falls. No packet may be lost, because the readout holds only the first one and
+  // has issued at most a FIFO of its words.
+  void egress_resets_while_storing() {
+    uint64_t storing = 0, stalled = 0, short_pulses = 0;
+    int each = std::min(3, sizes.cells / cells_for(63) - 1);
+    for (int round = 0; round < rounds; round++) {
+      int queue = traffic.range(0, sizes.queues - 1);
+      int class_index = class_for_queue(queue);
+      bench.egress.pattern = EgressSink::STOPPED;
+      bench.ingress.gap_chance = 0;
+      // the gap after the first packet moves the readout's bank turns against the writes
+      for (int i = 0; i < each; i++)
+        push_packet(queue, 63, traffic.range(0, 3), false, i == 0 ? traffic.range(0, 10) : 0, class_index);
+      uint64_t enqueued = model.good_packets;
+      if (!bench.run_until([&] { return model.good_packets > enqueued; }, 20000))
+        errors.fail("testbench: the first long packet was never stored");
+      bench.run_cycles(ING, uint64_t(traffic.range(40, 100)));
+
+      run_into_ingress_cycle();
+      storing += bench.ingress.valid && bench.top->ing_ready;
+      stalled += bench.top->egr_valid && !bench.top->egr_ready;
+      bench.set_reset(EGR, true);
+      for (auto &pending : model.queues)
+        for (auto &packet : pending) packet->exposed = -1;
+      model.exposure_deadline = 0;
+      short_pulses += round % 3 == 0;
+      hold_reset(round);
+      bench.set_reset(EGR, false);
+
+      // the ingress keeps storing behind the stopped sink for a while after the release
+      bench.run_cycles(ING, uint64_t(traffic.range(0, 30)));
+      bench.egress.pattern = round % 2 ? EgressSink::ALWAYS : EgressSink::RANDOM;
+      drain("after an egress reset in a storing cycle");
+    }
+    note("egress resets: %d, %llu in a cycle where the ingress stored a word, %llu with a word stalled at the "
+         "port, %llu shorter than an ing_clk period",
+         rounds, (unsigned long long)storing, (unsigned long long)stalled, (unsigned long long)short_pulses);
+    if (storing * 2 < uint64_t(rounds))
+      errors.fail("testbench: only %llu of %d egress resets fell in a cycle where the ingress stored a word",
+                  (unsigned long long)storing, rounds);
+    if (stalled * 2 < uint64_t(rounds))
+      errors.fail("testbench: only %llu of %d egress resets found a word stalled at the port",
+                  (unsigned long long)stalled, rounds);
+  }
+
+  // Issues a write and asserts rb_rst_n at a random point of the ing_clk cycle in which the
+  // probed enable is 1. Returns true when the write was cut before its rb_ack. The next access
+  // is presented in the first cycle after the register bus interface leaves reset.
+  bool write_cut_by_reset(uint32_t address, uint32_t data, const uint8_t *enable_probe, int hold_index) {
+    wait_bus();
+    bool abandoned = false;
+    bench.bus.abandon_on_reset = true;
+    bench.bus.abandoned = [&abandoned](const BusAccess &) { abandoned = true; };
+    rb_accesses++;
+    bench.bus_write(address, data, [this, address, data](uint32_t) { model.apply_write(address, data); });
+    if (!bench.run_until([&] { return Bench::level(enable_probe); }, 20000))
+      errors.fail("testbench: the write of 0x%08x to 0x%03x never raised its enable", data, address);
+    run_into_ingress_cycle();
+    bench.set_reset(RB, true);
+    hold_reset(hold_index);
+    bench.set_reset(RB, false);
+    bench.bus.abandon_on_reset = false;
+    bench.bus.abandoned = nullptr;
+    bench.settle_chains();
+    bench.bus.start_at = bench.hold_until[RB];
+    bench.bus.idle = 0;
+    return abandoned;
+  }
+
+  uint64_t edge_writes = 0, edge_writes_landed = 0, edge_snapshots = 0, edge_snapshots_taken = 0;
+
+  // QCFG, CLASS and CTRL writes in mid-traffic, each read back as either its old or its new value
+  void config_write_cut(int round) {
+    Mix mix;
+    if (bench.ingress.pending.size() < 200) push_traffic(8, mix);
+    bench.egress.pattern = EgressSink::RANDOM;
+    bench.egress.ready_chance = 0.8;
+    uint32_t address, old_value, new_value;
+    switch (round % 3) {
+      case 0: {
+        int queue = traffic.range(0, sizes.queues - 1);
+        address = REG_QCFG + uint32_t(queue);
+        old_value = model.qcfg[size_t(queue)];
+        new_value = (~old_value & 0xfffu) | (1u << 16);
+        if ((new_value & 0xfffu) < 16) new_value = uint32_t(traffic.range(16, 4095)) | (1u << 16);
+        break;
+      }
+      case 1: {
+        // no first word is classified while the outcome is unknown
+        bench.ingress.hold_first = true;
+        bench.run_until([&] { return !(bench.ingress.valid && bench.ingress.current.sop); }, 100000);
+        int class_index = traffic.range(0, sizes.classes() - 1);
+        address = REG_CLASS + uint32_t(class_index);
+        old_value = uint32_t(model.class_table[size_t(class_index)]);
+        new_value = old_value ^ uint32_t((1 << sizes.queue_bits) - 1);
+        if (new_value >= uint32_t(sizes.queues)) new_value = uint32_t((int(old_value) + 1) % sizes.queues);
+        break;
+      }
+      default:
+        address = REG_CTRL;
+        old_value = model.enable ? 1 : 0;
+        new_value = old_value ^ 1;
+        break;
+    }
+
+    bool cut = write_cut_by_reset(address, new_value, bench.cfg_we, round / 3);
+    edge_writes++;
+    read(address, [this, address, old_value, new_value, cut](uint32_t value) {
+      edge_writes_landed += value == new_value;
+      if (value != old_value && value != new_value)
+        errors.fail("0x%03x reads 0x%08x after a write cut by rb_rst_n, expected old 0x%08x or new 0x%08x",
+                    address, value, old_value, new_value);
+      else if (!cut && value != new_value)
+        errors.fail("0x%03x reads 0x%08x after an acknowledged write of 0x%08x", address, value, new_value);
+      if (address == REG_CTRL)
+        model.enable = value & 1;
+      else if (address >= REG_CLASS)
+        model.class_table[address - REG_CLASS] = int(value);
+      else
+        model.qcfg[address - REG_QCFG] = value;
+    });
+    wait_bus();
+    bench.ingress.hold_first = false;
+    if (!model.enable) set_enable(true);
+  }
+
+  // A snapshot with an ENABLE change in one CTRL write. The counters are quiet and differ from
+  // the last snapshot, so each statistics address tells whether the snapshot was taken.
+  void snapshot_cut(int round) {
+    drain("before a snapshot cut by rb_rst_n");
+    write(REG_CTRL, model.enable ? 3 : 2);
+    wait_bus();
+    remember_snapshot();
+    std::map<uint32_t, uint32_t> old_snapshot = snapshot;
+
+    for (int i = 0; i < 3; i++)
+      push_packet(traffic.range(0, sizes.queues - 1), traffic.range(1, 20), traffic.range(0, 3), i == 1);
+    push_malformed(true);
+    drain("before a snapshot cut by rb_rst_n");
+    remember_snapshot();
+    std::map<uint32_t, uint32_t> new_snapshot = snapshot;
+
+    bool old_enable = model.enable;
+    bool cut = write_cut_by_reset(REG_CTRL, (old_enable ? 0u : 1u) | 2u, bench.snap_take, round);
+    edge_snapshots++;
+    uint32_t control = 0;
+    read(REG_CTRL, [&control](uint32_t value) { control = value; });
+    std::map<uint32_t, uint32_t> values;
+    for (auto &entry : new_snapshot) {
+      uint32_t address = entry.first;
+      read(address, [&values, address](uint32_t value) { values[address] = value; });
+    }
+    wait_bus();
+
+    size_t differing = 0, as_old = 0, as_new = 0;
+    for (auto &entry : new_snapshot) {
+      uint32_t address = entry.first, value = values[address];
+      uint32_t before = old_snapshot[address], after = entry.second;
+      if (value != before && value != after) {
+        errors.fail("snapshot at 0x%03x reads %u after a snapshot cut by rb_rst_n, expected old %u or new %u",
+                    address, value, before, after);
+      } else if (before != after) {
+        differing++;
+        as_old += value == before;
+        as_new += value == after;
+      }
+    }
+    bool taken = as_new > 0;
+    bool applied = (control & 1) != (old_enable ? 1u : 0u);
+    if (as_old && as_new) errors.fail("snapshot taken in part: %zu addresses new, %zu old", as_new, as_old);
+    if (taken != applied)
+      errors.fail("CTRL write cut by rb_rst_n: ENABLE %s, snapshot %s", applied ? "written" : "kept",
+                  taken ? "taken" : "not taken");
+    if (!cut && !taken) errors.fail("acknowledged CTRL write with SNAP took no snapshot");
+    if (!differing) errors.fail("testbench: no statistics address changed between the two snapshots");
+    edge_snapshots_taken += taken;
+    model.enable = control & 1;
+    snapshot = taken ? new_snapshot : old_snapshot;
+    if (!model.enable) set_enable(true);
+  }
+
+  void bus_resets_in_write_cycles() {
+    for (int round = 0; round < rounds; round++) {
+      if (round % 4 == 3)
+        snapshot_cut(round / 4);
+      else
+        config_write_cut(round - round / 4);
+    }
+    note("register bus resets inside a write: %llu writes, %llu landed; %llu snapshots, %llu taken",
+         (unsigned long long)edge_writes, (unsigned long long)edge_writes_landed, (unsigned long long)edge_snapshots,
+         (unsigned long long)edge_snapshots_taken);
   }
 
   uint32_t total_lost() const {
@@ -918,6 +1133,11 @@ class Testbench {
         bus_resets();
         random_traffic(traffic_packets / 4, round % 2 == 1);
       }
+    } else if (run.rfind("edge_egr", 0) == 0) {
+      egress_resets_while_storing();
+    } else if (run.rfind("edge_rb", 0) == 0) {
+      program_random_config();
+      bus_resets_in_write_cycles();
     } else {
       errors.fail("unknown run %s", run.c_str());
       return 1;
@@ -939,6 +1159,10 @@ class Testbench {
          model.counters.fmt.value, total_lost(), (unsigned long long)bench.egress.cut_packets,
          (unsigned long long)bench.ingress_first_checks, (unsigned long long)bench.egress_first_checks,
          (unsigned long long)discard_cycles, (unsigned long long)bench.bus.max_latency);
+    note("checked %llu events between ing_clk edges, %llu egress restarts, %llu ingress edges against the "
+         "divider",
+         (unsigned long long)bench.quiet_events, (unsigned long long)bench.egress.restarts,
+         (unsigned long long)bench.phase_edges);
     if (cut_writes) note("register writes cut by rb_rst_n: %llu, of which %llu landed", (unsigned long long)cut_writes,
                          (unsigned long long)landed_writes);
     note("simulated %.1f us, %llu ingress cycles, %llu egress cycles, %llu packets offered, %llu delivered, "
@@ -990,6 +1214,9 @@ int main(int argc, char **argv) {
   testbench.bench.clocks[EGR].drift_cycles = 1700;
   testbench.bench.clocks[RB].drift_permille = 25;
   testbench.bench.clocks[RB].drift_cycles = 900;
+  // An access takes at most about seven cycles of each clock (block specification, Register bus),
+  // so one more of each, in whole rb cycles, is the limit
+  testbench.bench.bus.latency_limit = int((8 * (values[RB] + values[ING]) + values[RB] - 1) / values[RB]);
 
   note("run %s, seed %llu, %s mode, periods %s ps, %d queues", run.c_str(), (unsigned long long)seed, mode.c_str(),
        periods.c_str(), sizes.queues);
