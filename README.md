@@ -62,15 +62,10 @@ parser's, the reduced block through the stock flow, and then its tightened sign-
 start judged with the overlay, the workers' start-up figures against fresh OpenSTA sessions, the
 tool, the ECO route, the matched reference and the bars, and the planted faults, side by side
 where their inputs allow, and prints its wall time. A step listed in tests/ci_known_misses.txt
-is reported as a listed miss and does not fail the run. CI's own run of commit 7e98b20 on this machine (15 cores, the
-default `CORES`) passed in 19.1 minutes, before the reduced tightened case, the drop's and the
-parser's testbenches and the new unit tests were added. A clean-clone rehearsal of commit 1e7158e
-with an empty HOME, run beside three full-size flows at a machine load of 15 to 38, took 53.8
-minutes: every step passed but the unit tests, which were stopped by their 15-minute limit (since
-raised to 30), with the reduced flow at 35.7 minutes and the tool's chain at 18.0. No rehearsal
-on an idle machine has been made since, so CI's time against its 20-minute aim is not known (known
-issue 10). The reduced tightened case meets every bar that CI holds it to
-(runs/2026-12-24-pktbuf-small-1150ps-tight).
+is reported as a listed miss and does not fail the run. CI's own run of commit 427a697 on this
+machine passed in 27.3 minutes, over the 20-minute aim (known issue 10). The reduced tightened case,
+laid out from the mended RTL, meets all eleven bars, of which CI holds it to hold, slew,
+capacitance, legality and logic (runs/2026-12-24-pktbuf-small-1150ps-mended-rtl).
 
 The full-size targets are best run one at a time: a detailed route of the full block takes about
 20 to 24 GB, and two side by side with the flows ran the machine out of memory. `CORES` sets the
@@ -79,6 +74,25 @@ threads of every flow and route step (the machine's cores by default).
 ## Status
 
 Figures come from the run records in runs/, each of which names its commit.
+
+### Test blocks after the reset mend
+
+Commit b8c8fa9 changed the RTL and flow SDC of both test blocks. In the packet buffer the egress
+and register bus reset pins now reach `ing_clk` logic only as synchronous clears, and hold
+synchronizers keep the egress domain and the bus interface in reset until that clear is done.
+Both blocks gained a port with the divided clock's phase (`egr_phase`, `meta_phase`), and their
+dividers a reset. The testbenches check the new behaviour (13 runs on each packet buffer
+configuration, 8 on the parser) and saw the old RTL fail. Every layout in the two release tables
+below that is dated before b8c8fa9 was made from the RTL before the mend, and its figures are
+those of that RTL. The four starts are being laid out again from the mended RTL at their frozen
+periods:
+
+| block | start from the mended RTL | state |
+|---|---|---|
+| reduced packet buffer, 1150 ps | runs/2026-12-24-pktbuf-small-1150ps-mended-rtl | judged at -64.1 ps (5.6%); its tightened case meets 11 of 11 bars |
+| header parser, 1340 ps | runs/2026-12-24-hdrparse-1340ps-mended-rtl | judged at -117.2 ps slow-corner WNS (8.7%), TNS -6,401.7 ps, 68 endpoints a mode; no slew miss; three hold misses at FF (-7.1 ps worst) on dont-touch synchronizer endpoints; the no-edit rerun was running at this commit |
+| 34-queue drop, 1880 ps | runs/2026-12-24-pktbuf-q34-1880ps-mended-rtl | tree step ended at -94.2 ps, global route at -162.3 ps (8.6%); detailed routing was running at this commit |
+| 32 queues, 1420 ps | runs/2026-12-24-pktbuf-full-1420ps-mended-rtl | the tree step's setup repair read -602.5 ps at iteration 0 (-571.5 before the mend) and -187.9 ps after 990; still in the tree step at this commit |
 
 ### Release 1.0
 
@@ -107,24 +121,26 @@ The hold, slew and capacitance bars of release 1.0 were met by a start that had 
 capacitance violation after extraction, since the flow repairs hold to 20 ps above zero. The
 tool's hold and DRV repairs did not act on a routed block at release 1.0. They have acted since
 only on the reduced block's tightened sign-off case (runs/2026-12-24-pktbuf-small-1150ps-tight),
-which CI runs.
+which CI runs. Release 1.0 was met on the RTL before the reset mend; the mended 32-queue block
+has not been through the tool.
 
 ### Release 2.0
 
-Release 2.0 is not met. Its blocks are built and the tool has its new parts. The header parser's
-and the drop's starts are frozen, but the tool has not run on either, so none of the second
-release's full-size bars has been judged. Each row names the commit its figures come from.
+Release 2.0 is not met. Its blocks are built and the tool has its new parts. The tool has not
+run on the header parser or the drop, so none of the second release's full-size bars has been
+judged, and their starts are being laid out again from the mended RTL. Each row names the commit
+its figures come from.
 
 | item | state | commit |
 |---|---|---|
-| header parser: specification, RTL, testbench | built; 31,204 cells in the flow's synthesis, six SRAMs; testbench 8 of 8 runs against a reference model, planted RTL faults caught; in CI | e75b1d9 |
-| header parser: flow and start | flow built; the running header sum and the bitwise CRC were rebuilt as trees after the tree step stalled on them; 1400 ps was judged at 1.8%, under the window; the 1340 ps start is judged at -100.4 ps slow-corner WNS (7.5%), TNS -3,757.6 ps, 79 endpoints, hold clean, 14 slew pins at SS, and frozen (runs/2026-12-24-hdrparse-start-1340ps); its no-edit rerun, margins and overlay are not made | f216513 |
+| header parser: specification, RTL, testbench | built; 29,654 cells in the flow's synthesis of the mended RTL, six SRAMs; testbench 8 of 8 runs against a reference model with a receiver on `meta_phase`, planted RTL faults caught; in CI | 098a16a |
+| header parser: flow and start | flow built; the running header sum and the bitwise CRC were rebuilt as trees after the tree step stalled on them; 1400 ps was judged at 1.8%, under the window; the 1340 ps start is judged at -100.4 ps slow-corner WNS (7.5%), TNS -3,757.6 ps, 79 endpoints, hold clean, 14 slew pins at SS, and frozen (runs/2026-12-24-hdrparse-start-1340ps), all from the RTL before the mend; the start from the mended RTL is in the table above; its margins and overlay are not made | f216513 |
 | header parser: tightened case | not built (needs the frozen start's histograms) | |
-| packet buffer, 34-queue drop: RTL top, flow, testbench | built in the 32-queue start's die, core and SRAM slots; testbench 8 of 8; in CI | 2e36ed6 |
-| packet buffer, 34-queue drop: start | 1420 ps misses the window (the tree step stalls 330 to 512 ps short from 1480 to 1640 ps); 1920 ps was judged at 4.1%, under it; the 1880 ps start is judged at -139.6 ps slow-corner WNS (7.4%), TNS -52,984.3 ps, 460 endpoints, hold, slew and capacitance clean, and frozen; its no-edit rerun is not made (runs/2026-12-24-pktbuf-q34-period-candidates) | d9fa7cc |
-| packet buffer, 32 queues, tightened case | not built: the overlay needs the start's histograms, and the start is being rebuilt (runs/2026-12-24-pktbuf-full-1420ps-rebuild) | |
+| packet buffer, 34-queue drop: RTL top, flow, testbench | built in the 32-queue start's die, core and SRAM slots; testbench 13 of 13 on the mended RTL; in CI | 176c899 |
+| packet buffer, 34-queue drop: start | 1420 ps misses the window (the tree step stalls 330 to 512 ps short from 1480 to 1640 ps); 1920 ps was judged at 4.1%, under it; the 1880 ps start is judged at -139.6 ps slow-corner WNS (7.4%), TNS -52,984.3 ps, 460 endpoints, hold, slew and capacitance clean, and frozen, all from the RTL before the mend (runs/2026-12-24-pktbuf-q34-period-candidates); the start from the mended RTL is in the table above | d9fa7cc |
+| packet buffer, 32 queues, tightened case | not built: the overlay needs the start's histograms, and the start is being laid out from the mended RTL | |
 | packet buffer, 32 queues, start again with the changed tool | not run (same reason) | |
-| reduced block, tightened case | overlay frozen; hold (six dont-touch synchronizer endpoints listed), slew, capacitance, legality, logic met after the ECO route; setup recorded, not held (runs/2026-12-24-pktbuf-small-1150ps-tight) | 6d9949c |
+| reduced block, tightened case | overlay frozen; on the start from the mended RTL all eleven bars met after the ECO route, hold with the same six dont-touch synchronizer endpoints listed, setup 15% left (runs/2026-12-24-pktbuf-small-1150ps-mended-rtl); before the mend, setup 72% left (runs/2026-12-24-pktbuf-small-1150ps-tight) | b8c8fa9 |
 | swap arcs (R34) | fixed: an adder's Vt swap or resize rebuilds the instance in the timer; acceptance test against fresh sessions; the full-size prediction error is not recorded again | 35f48ee |
 | hold and DRV batches (R36, R37), DRV guard | built, with unit tests from the specification; acted only on the reduced tightened case | 6d9949c |
 | judge that knows no block by name | built; the reduced start's table equals the old judge's byte for byte; the release 1.0 databases no longer exist, so they were not judged again | 6c5571b |
@@ -137,6 +153,7 @@ release's full-size bars has been judged. Each row names the commit its figures 
 | item | state |
 |---|---|
 | teco core (workers, legalizer, parasitics, engine with setup, hold and DRV batches, change list, eco.def, report, replay, input checks) | built; 611 unit tests |
+| reduced block from the mended RTL, tightened case (runs/2026-12-24-pktbuf-small-1150ps-mended-rtl, commit b8c8fa9) | 11 of 11 bars: hold on the six listed dont-touch endpoints only, slew and capacitance 0, setup TNS -334.4 to -50.4 ps (15% left), area +1.19%, tool 3.9 minutes |
 | reduced block's tightened case (runs/2026-12-24-pktbuf-small-1150ps-tight) | hold (six dont-touch endpoints listed), slew, capacitance, legality and logic met after the ECO route; the first run missed slew and capacitance, fixed by the DRV guard and capacitance buffers; setup 72% left; tool 5.1 minutes |
 | 34-queue drop, period candidates (runs/2026-12-24-pktbuf-q34-period-candidates) | 1420 ps misses the window; 1920 ps judged at 4.1%, under it; 1880 ps judged at 7.4% and frozen |
 | 32-queue start rebuilt at its frozen key (runs/2026-12-24-pktbuf-full-1420ps-rebuild) | tree step's setup repair equal to the frozen start's (-98.566 ps, 584 failing, after 2,900 iterations), its hold repair finding the same 3,492 endpoints; global routing not reached |
@@ -151,7 +168,7 @@ release's full-size bars has been judged. Each row names the commit its figures 
 | reduced block at two queues (runs/2026-12-23-pktbuf-small-1150ps-batches, CI rehearsal of 95ea46b) | binding bars met; 73% of its setup TNS left |
 | reduced block at four queues (runs/2026-12-22-pktbuf-small-1150ps-ci, commit 610b09e) and a 1000 ps study start (runs/2026-12-22-pktbuf-small-1000ps-setup-study) | earlier configurations; 49% and 46.5% of setup TNS left |
 | full-size tool chain on a weakened 1480 ps route (runs/2026-12-22-pktbuf-full-1480ps-rehearsal, commit 610b09e) | 9 of 11 bars met; setup missed, 48% left |
-| testbenches | the packet buffer's 8 of 8 runs pass on each of its three configurations, the header parser's 8 of 8 |
+| testbenches | on the mended RTL the packet buffer's 13 of 13 runs pass on each of its three configurations (five new runs reset the egress and bus domains inside the `ing_clk` cycle), the header parser's 8 of 8; on the RTL before the mend the new checks fail |
 | planted faults | 6 drawn (legalizer, acceptance rule, block constraints, repair pass, batch rule, block file reading); each caught |
 
 ### Comparing a rebuild with its record
@@ -218,11 +235,12 @@ round's log, which no longer exists, so the difference cannot be settled from th
 
 ## Known issues
 
-1. Release 2.0 is not met. The header parser's and the drop's starts are frozen, but the tool
-   has not run on either, so none of the second release's full-size bars, tightened cases or
-   release run exists (see Status). The starts take 2 to 4 hours of flow each here, and the
-   machine's build cache of the first release was lost, so the 32-queue start is being rebuilt at
-   its frozen key before its tightened case and its run with the changed tool can be made.
+1. Release 2.0 is not met. The tool has not run on the header parser or the drop, so none of the
+   second release's full-size bars, tightened cases or release run exists (see Status). The reset
+   mend changed the RTL of every block, so the three full-size starts are being laid out again
+   from it (2 to 8 hours of flow each), and every full-size figure in this file that predates
+   b8c8fa9 belongs to the RTL before the mend. Release 1.0 has not been judged again on the mended
+   32-queue block.
 2. The full-size start takes 6 to 8 hours of flow: 3 h 29 min in the tree step's repair and
    1 h 59 min in global routing with its repair on 12 cores in the release run, and 4 h 53 min and
    2 h 30 min on 5 cores beside other flows for the frozen start. Where the tree step's repair
@@ -241,9 +259,10 @@ round's log, which no longer exists, so the difference cannot be settled from th
    inputs of c1530d0, and the full-size tool runs on it are made from a checkout with those flow
    and judge files and the tool of the commit they name.
 5. The setup bar is met at full size (9% of the start's TNS left in the release run, 16% with the
-   same change list when the ECO route still destroyed a Vt step's nets) but missed on the
-   reduced block (73% left), whose two failing endpoints run through cells that are mostly SLVT
-   at their largest size already. The size batches gain little at full size (88 members in 4 of
+   same change list when the ECO route still destroyed a Vt step's nets). On the reduced block it
+   was missed before the reset mend (73% left), where the two failing endpoints ran through cells
+   that were mostly SLVT at their largest size already, and met on the start from the mended RTL
+   (15% left), so CI still does not hold it. The size batches gain little at full size (88 members in 4 of
    36 batches): most halves of eight gained nothing, since the endpoints behind them keep other
    paths as slow, and one upsize cost 794 ps of TNS, most likely a larger size that is slower at
    its load. Settling a size batch's nets to the master's pi model made the predicted TNS about
@@ -258,10 +277,10 @@ round's log, which no longer exists, so the difference cannot be settled from th
    The packet buffer has no region.
 9. The engine proves setup_headroom from the hold need alone. A point whose smallest delay cell
    breaks setup is reported as no_gain, which counts as a failure of the run, not as a proof.
-10. CI's time is not known against its 20-minute aim since the second release's steps were added.
-    It was 19.1 minutes in CI for commit 7e98b20 and 22.5 in a clean-clone rehearsal of commit
-    1c2fb47 on 15 cores. The only rehearsal since (commit 1e7158e) ran beside three full-size
-    flows and took 53.8 minutes, with the unit tests stopped by their old 15-minute limit. The
+10. CI misses its 20-minute aim: CI's own run of commit 427a697 took 27.3 minutes, against 19.1
+    for commit 7e98b20 before the second release's steps were added. A clean-clone rehearsal of
+    commit 1e7158e beside three full-size flows took 53.8 minutes, with the unit tests stopped by
+    their old 15-minute limit. The
     tightened case's tool run takes 5 of its 8 minutes where the plain case's took under 4, and the
     ECO route and matched reference are on the critical path (18.0 minutes for the tool's chain
     under that load). With `CORES=4` an earlier clean-clone run took 37.2 minutes.
@@ -349,3 +368,17 @@ round's log, which no longer exists, so the difference cannot be settled from th
     the flop.
 33. flow/stage_record.py has no compare mode (records are compared with diff), and it hashes every
     database each time it runs.
+34. In the packet buffer an egress or register bus reset ends only while `ing_clk` runs, since the
+    hold synchronizers wait for the synchronous clear in the ingress domain. With `ing_clk`
+    stopped the egress port and the bus stay in reset. The specification says so.
+35. That a register write or a snapshot cut by a bus reset is applied whole or not at all rests on
+    `cfg_we` and `snap_take` being flops that change only at `ing_clk` edges, which the testbench
+    checks. A partial write itself needs gate delays, so the testbench saw its whole-or-nothing
+    check fail only on a planted fault, and in the mended RTL every write cut inside the enable's
+    cycle landed (90 of 90), so "not at all" is seen only in the older reset runs.
+36. `egr_phase` is low in function mode, where the egress clock is the pin's and has no phase at
+    `ing_clk`. The header parser keeps its minimum reset width of four cycles, while the packet
+    buffer takes a reset pulse of any length.
+37. The register bus latency bound in the packet buffer's testbench (the specification's seven
+    cycles of each clock, plus one) comes from the measured accesses, which reached 7.3 times the
+    sum of the two periods; before the mend the specification gave four.

@@ -1,0 +1,80 @@
+<!-- written by flow/stage_record.py build/pktbuf start-p1420 --out runs/2026-12-24-pktbuf-full-1420ps-mended-rtl/stages.md -->
+
+# Stage record of pktbuf
+
+## start-p1420
+
+| item | value |
+|---|---|
+| key | 33402efd74d5af4f106fddb539e0398a10a2dd4e381c6cfa7ecd2c30af9e56b5 (key file; no manifest, so the stage is running or stopped) |
+| inputs | no manifest |
+| started | no manifest |
+| seconds | no manifest |
+
+### ORFS steps of pktbuf_full
+
+| step | log | elapsed | peak MB | odb SHA-1 head |
+|---|---|---|---|---|
+| 1_1_yosys_canonicalize | done | 0:04.42 | 103 |  |
+| 1_2_yosys | done | 2:02.53 | 591 |  |
+| 1_synth | done | 0:21.00 | 819 | 46638dc8303135a012a3 |
+| 2_1_floorplan | done | 2:57.10 | 1042 | 9d580f30f4abcc0d4795 |
+| 2_2_floorplan_macro | done | 0:13.98 | 771 | 62b54148dccc3b29117f |
+| 2_3_floorplan_tapcell | done | 0:13.81 | 731 | 09aa3e43808f1d7d7585 |
+| 2_4_floorplan_pdn | done | 0:14.77 | 813 | 0df5240a5bf2e67bea68 |
+| 3_1_place_gp_skip_io | done | 0:33.36 | 876 | 0351621f6be671c4bca8 |
+| 3_2_place_iop | done | 0:13.44 | 778 | 633e3bedfca880d35a3c |
+| 3_3_place_gp | done | 5:05.80 | 1703 | 3260687bf47e8583df41 |
+| 3_4_place_resized | done | 2:27.24 | 1269 | 3260687bf47e8583df41 |
+| 3_5_place_dp | done | 2:30.60 | 1297 | f377537f16aa93ebee86 |
+| 4_1_cts | running |  |  |  |
+
+### ORFS results of pktbuf_full
+
+| file | bytes | sha256 | note |
+|---|---|---|---|
+| 1_2_yosys.sdc | 7465 | 9685d33c93f091f811c09b05417cefd98403c4b24819fb00a92691f17cd1f094 |  |
+| 1_2_yosys.v | 10359491 | 3bfd6e98fac6d75068a96458af7e87c849a12f6f99572d4c22f6953a98010fe3 |  |
+| 1_synth.odb | 31325004 | 72a92fe49f306b6a02317a775490b145509cac3e55dfafabb086725efbb79782 |  |
+| 1_synth.sdc | 50297 | 6dc5582e7a8822bcdb0df08f399263467bd586e19436c6378c2f07d3f540ec6e |  |
+| 2_1_floorplan.odb | 34761980 | 0664d092a08f0d7ecdaa7f08d60b78af821cb8f87365fe9e544ce5bc31513b50 |  |
+| 2_1_floorplan.sdc | 50297 | 6dc5582e7a8822bcdb0df08f399263467bd586e19436c6378c2f07d3f540ec6e |  |
+| 2_2_floorplan_macro.odb | 34761980 | 892397615575c09b10b49fac6715fb66d53e3ec016078e953b96d2be626dcfa1 |  |
+| 2_3_floorplan_tapcell.odb | 35901252 | 0cec9f81d63cea195798d43bc2ff75b5584f64e607c54e043c2f30b76da2e5b7 |  |
+| 2_4_floorplan_pdn.odb | 38069319 | 96b412613ebafb85b8f26f5345d3f0c91e33df54ee8c9caabf6d4f2ea6d74482 |  |
+| 2_floorplan.odb | 38069319 | 96b412613ebafb85b8f26f5345d3f0c91e33df54ee8c9caabf6d4f2ea6d74482 |  |
+| 2_floorplan.sdc | 50297 | 6dc5582e7a8822bcdb0df08f399263467bd586e19436c6378c2f07d3f540ec6e |  |
+| 3_1_place_gp_skip_io.odb | 38069319 | 5292087a79aeeead32e64ea3a58e7e77b5c0785821b9b720450d7327013836ff |  |
+| 3_2_place_iop.odb | 38077643 | c54a0794a3b428e0cdd47beb198eedd5b9f294391cc6054c63823b4920e5f8b7 |  |
+| 3_3_place_gp.odb | 37915928 | 2c9ba4c996c52a5bb74c5b7d92ec479e28a62933633126d4450ba4cb7e5d920f |  |
+| 3_4_place_resized.odb | 37915928 | 2c9ba4c996c52a5bb74c5b7d92ec479e28a62933633126d4450ba4cb7e5d920f |  |
+| 3_5_place_dp.odb | 37915928 | 273d728e1bb6eafb78c8eb4d835d8cd34dd9444acaa779d8db29ae6ccbe091b9 |  |
+| 3_place.odb | 37915928 | 273d728e1bb6eafb78c8eb4d835d8cd34dd9444acaa779d8db29ae6ccbe091b9 |  |
+| 3_place.sdc | 50297 | 6dc5582e7a8822bcdb0df08f399263467bd586e19436c6378c2f07d3f540ec6e |  |
+
+### ORFS target times
+
+| target | seconds | exit |
+|---|---|---|
+| synth | 152 | 0 |
+| floorplan | 226 | 0 |
+| place | 657 | 0 |
+
+### Repair in 4_1_cts.tmp.log (running, 520 lines)
+
+#### repair_timing run 1
+
+```
+repair_timing -setup_margin 0 -hold_margin 20 -repair_tns 100 -verbose
+[INFO RSZ-0100] Repair move sequence: UnbufferMove VTSwapSpeed SizeUpMove SwapPinsMove BufferMove CloneMove SplitLoadMove 
+[INFO RSZ-0094] Found 1252 endpoints with setup violations.
+[INFO RSZ-0099] Repairing 1252 out of 1252 (100.00%) violating endpoints...
+```
+
+Setup repair at every 500 iterations, as printed:
+
+| iterations | row | WNS | StTNS | EnTNS | Viol Endpts | log line | note |
+|---|---|---|---|---|---|---|---|
+| 0 | 0* | -602.527 | -224496.4 | -349414.6 | 1252 | 421 |  |
+| 500 | 500* | -249.243 | -136028.2 | -162549.6 | 1252 | 471 |  |
+| last | 990* | -187.920 | -107475.4 | -118970.6 | 1252 | 520 | no final row yet |
