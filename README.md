@@ -382,3 +382,9 @@ round's log, which no longer exists, so the difference cannot be settled from th
 37. The register bus latency bound in the packet buffer's testbench (the specification's seven
     cycles of each clock, plus one) comes from the measured accesses, which reached 7.3 times the
     sum of the two periods; before the mend the specification gave four.
+38. The test blocks' signoff configurations judge timing, placement, routing, equivalence and the
+    constraints, but list no `[[crossing]]` or `[[allow]]` entries, so signoff's crossings and
+    structure checks fail on every packet buffer start (run on the reduced start of b8c8fa9: 5,012
+    crossings unlisted, 19 unread reserved `rb_wdata` bits) and are left out of the judge. The
+    mended reset crossings are covered by the testbench and by the specification's crossing
+    table, not by signoff's structural proof.
