@@ -384,7 +384,8 @@ round's log, which no longer exists, so the difference cannot be settled from th
     sum of the two periods; before the mend the specification gave four.
 38. The test blocks' signoff configurations judge timing, placement, routing, equivalence and the
     constraints, but list no `[[crossing]]` or `[[allow]]` entries, so signoff's crossings and
-    structure checks fail on every packet buffer start (run on the reduced start of b8c8fa9: 5,012
-    crossings unlisted, 19 unread reserved `rb_wdata` bits) and are left out of the judge. The
+    structure checks are left out of the judge. Run on the reduced start of b8c8fa9 they fail
+    (5,012 crossings unlisted, 19 unread reserved `rb_wdata` bits); they were not run on the
+    other starts. The
     mended reset crossings are covered by the testbench and by the specification's crossing
     table, not by signoff's structural proof.
