@@ -30,7 +30,7 @@ def check_status(report, name):
 def hold_failures(folder):
     failing = set()
     for path in sorted(Path(folder).glob("endpoints_*.tsv")):
-        scene = path.stem.removeprefix("endpoints_").replace("_", "/", 1)
+        scene = "/".join(path.stem.removeprefix("endpoints_").rsplit("_", 1))
         for line in path.read_text().splitlines():
             pin, _, hold = line.split("\t")
             if float(hold) < 0 and abs(float(hold)) < 1e20:

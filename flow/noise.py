@@ -64,7 +64,7 @@ def main():
         except block_file.BlockError as error:
             print(f"noise: {error}")
             return 1
-        found = sorted(path.stem.removeprefix("endpoints_").replace("_", "/", 1) for path in first_files)
+        found = sorted("/".join(path.stem.removeprefix("endpoints_").rsplit("_", 1)) for path in first_files)
         if found != sorted(scenes):
             print(f"noise: {args.first} holds the scenes {' '.join(found)}, the block file names {' '.join(scenes)}")
             return 1
@@ -73,7 +73,7 @@ def main():
         if not other.exists():
             print(f"noise: {other} missing")
             return 1
-        scene = path.stem.removeprefix("endpoints_").replace("_", "/", 1)
+        scene = "/".join(path.stem.removeprefix("endpoints_").rsplit("_", 1))
         result[scene] = compare(read_endpoints(path), read_endpoints(other))
     Path(args.json).write_text(json.dumps(result, indent=1, sort_keys=True) + "\n")
 

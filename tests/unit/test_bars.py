@@ -514,3 +514,13 @@ def test_missing_table_fails(tmp_path):
                "--out", str(tmp_path / "again")]
     run = subprocess.run(command, capture_output=True, text=True, timeout=120)
     assert run.returncode != 0
+
+
+def test_hold_failure_in_a_mode_with_an_underscore_keeps_its_scene(tmp_path):
+    sys.path.insert(0, str(SCRIPT.parent))
+    try:
+        import bars
+    finally:
+        sys.path.pop(0)
+    (tmp_path / "endpoints_half_rate_FF.tsv").write_text("u1/D\t10.0\t-2.0\nu2/D\t10.0\t3.0\n")
+    assert bars.hold_failures(tmp_path) == {("half_rate/FF", "u1/D")}

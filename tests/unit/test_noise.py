@@ -129,3 +129,12 @@ def test_unparsed_line_fails(tmp_path):
     (tmp_path / "second" / "endpoints_func_SS.tsv").write_text("u1/D\t10.0\n")
     run, _ = noise(tmp_path)
     assert run.returncode != 0
+
+
+def test_mode_name_with_an_underscore_keeps_it(tmp_path):
+    write_scene(tmp_path / "first", "half_rate", "FF", {"u1/D": ("10.0", "5.0")})
+    write_scene(tmp_path / "second", "half_rate", "FF", {"u1/D": ("9.0", "6.0")})
+    run, result = noise(tmp_path)
+    assert run.returncode == 0, run.stdout + run.stderr
+    assert set(result) >= {"half_rate/FF"}
+    assert "half/rate_FF" not in result
