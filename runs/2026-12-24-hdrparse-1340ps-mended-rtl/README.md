@@ -37,7 +37,26 @@ misses at FF on the second stages of `u_core.u_beat_fifo.u_read_sync` (-7.1, -6.
 Their D nets are dont-touch synchronizer nets, which the stock repair may not buffer, so they
 will be listed endpoints of the block's hold bar once the tool has shown them unfixable.
 
+## No-edit rerun and noise
+
+`make hdrparse-judge-rerun` rerouted the start with no edit (2,595 s on 5 threads) and judged it
+the same way. Its noise stage first stopped on the scene names of the parser's modes (full_rate
+was read as full/rate), which the judge's scripts now split at the last underscore.
+
+| corner | WNS ps | TNS ps | setup | WHS ps | hold | slew | cap |
+|---|---|---|---|---|---|---|---|
+| SS | -115.2 | -6,254.4 | 65 | 15.2 | 0 | 0 | 0 |
+| TT | 301.1 | 0 | 0 | 3.8 | 0 | 0 | 0 |
+| FF | 448.5 | 0 | 0 | -5.9 | 3 | 0 | 0 |
+
+Rerun minus start, per endpoint, both modes alike (ps):
+
+    scene          check    count     p01     p05     p50     p95     p99      min      max
+    full_rate/SS   setup    10334   -7.63   -4.89   -0.16    7.60   12.28   -12.92    20.86
+    full_rate/FF   hold     10310   -6.34   -2.83    0.09    2.96    4.88   -10.77     8.98
+
+The reroute alone moved slow-corner TNS by 2.3% and left the same three hold misses.
+
 ## Not done
 
-The no-edit rerun and its judge were started after this record was written. The block's margins
-from noise, its tightened overlay and the tool's run are not made.
+The block's margins from this noise, its tightened overlay and the tool's run are not made.
