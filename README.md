@@ -63,7 +63,10 @@ start judged with the overlay, the workers' start-up figures against fresh OpenS
 tool, the ECO route, the matched reference and the bars, and the planted faults, side by side
 where their inputs allow, and prints its wall time. A step listed in tests/ci_known_misses.txt
 is reported as a listed miss and does not fail the run. CI's own run of commit 427a697 on this
-machine passed in 27.3 minutes, over the 20-minute aim (known issue 10). The reduced tightened case,
+machine passed in 27.3 minutes, over the 20-minute aim (known issue 10). A clean-clone rehearsal
+of commit 8f16e95 with an empty HOME and `CORES=4`, beside three full-size flows at a machine load
+of 12 to 17, passed all 13 steps in 53.6 minutes (reduced flow 28.4, tool chain 25.1, unit tests
+9.7). The reduced tightened case,
 laid out from the mended RTL, meets all eleven bars, of which CI holds it to hold, slew,
 capacitance, legality and logic (runs/2026-12-24-pktbuf-small-1150ps-mended-rtl).
 
@@ -280,7 +283,7 @@ round's log, which no longer exists, so the difference cannot be settled from th
 10. CI misses its 20-minute aim: CI's own run of commit 427a697 took 27.3 minutes, against 19.1
     for commit 7e98b20 before the second release's steps were added. A clean-clone rehearsal of
     commit 1e7158e beside three full-size flows took 53.8 minutes, with the unit tests stopped by
-    their old 15-minute limit. The
+    their old 15-minute limit, and one of 8f16e95 under the same kind of load passed in 53.6. The
     tightened case's tool run takes 5 of its 8 minutes where the plain case's took under 4, and the
     ECO route and matched reference are on the critical path (18.0 minutes for the tool's chain
     under that load). With `CORES=4` an earlier clean-clone run took 37.2 minutes.
