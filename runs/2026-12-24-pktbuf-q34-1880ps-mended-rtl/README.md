@@ -37,6 +37,27 @@ The slow-corner WNS is 6.4% of the period, inside the 5% to 10% window, so the p
 Before the mend the start was judged at -139.6 ps (7.4%), TNS -52,984.3 ps on 460 endpoints.
 Hold, slew and capacitance are clean, as before.
 
+## No-edit rerun and noise
+
+`make pktbuf_q34-judge-rerun CORES=9` rerouted the start with no edit (2,293 s, no router
+violation left) and judged it the same way:
+
+| corner | WNS ps | TNS ps | setup | WHS ps | hold | slew | cap |
+|---|---|---|---|---|---|---|---|
+| SS | -119.7 | -41,297.1 | 449 | 33.7 | 0 | 0 | 0 |
+| TT | 375.3 | 0 | 0 | 19.6 | 0 | 0 | 0 |
+| FF | 559.3 | 0 | 0 | 4.8 | 0 | 0 | 0 |
+
+Rerun minus start, per endpoint (ps):
+
+    scene          check    count     p01     p05     p50     p95     p99      min      max
+    func/SS        setup    21545   -6.65   -2.39    6.03   15.30   18.11   -14.24    24.76
+    func/FF        hold     21523  -15.52  -12.77   -0.36    0.78    3.33   -21.48    10.13
+
+The reroute alone took 2.7% off the slow-corner TNS. Hold slack fell by 12.8 ps or more on one
+endpoint in twenty at FF, against -9.9 ps at the 1st percentile on the 32-queue start before the
+mend, so the drop's hold margins will come out wider than that block's. No hold check failed.
+
 ## Not done
 
-The no-edit rerun was running when this record was written. The tool's run is not made.
+The tool's run on this start is not made.
