@@ -11,10 +11,15 @@ running build; placement.png shows the database after detailed placement.
 |---|---|---|
 | iteration 0 | -602.5 | -571.5 |
 | iteration 500 | -249.2 | -246.8 |
-| iteration 990 | -187.9 | -188.2 at 1,000 |
+| iteration 1,000 | -187.4 | -188.2 |
+| iteration 1,500 | -179.4 | -142.7 |
+| iteration 1,750 | -179.4 | |
 
-The repair follows the frozen key's course within a few picoseconds from iteration 500, so the tree
-step is likely to end near its -98.6 ps after about 2,900 iterations, some three hours in.
+Up to 1,000 iterations the repair followed the frozen key's course within a few picoseconds. From
+there it stalled between -168 and -180 ps, where the frozen key's went on to -105.9 ps at 2,000
+and ended at -98.6 ps after about 2,900. The frozen start was judged 35 ps worse than its tree
+step ended, so if this tree step ends near -170 ps the start may be judged past 10% of the period,
+outside the window. Where it ends, and whether the period must move, is not known yet.
 
 ## Not done
 
