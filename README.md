@@ -95,7 +95,7 @@ periods:
 | reduced packet buffer, 1150 ps | runs/2026-12-24-pktbuf-small-1150ps-mended-rtl | judged at -64.1 ps (5.6%); its tightened case meets 11 of 11 bars |
 | header parser, 1340 ps | runs/2026-12-24-hdrparse-1340ps-mended-rtl | judged at -117.2 ps slow-corner WNS (8.7%), TNS -6,401.7 ps, 68 endpoints a mode; no slew miss; three hold misses at FF (-7.1 ps worst) on dont-touch synchronizer endpoints; no-edit rerun judged at -115.2 ps, hold noise -6.3 ps at the 1st percentile, setup -7.6 ps |
 | 34-queue drop, 1880 ps | runs/2026-12-24-pktbuf-q34-1880ps-mended-rtl | judged at -120.5 ps slow-corner WNS (6.4%), TNS -42,443.3 ps, 450 endpoints a mode; hold, slew and capacitance clean (WHS 7.0 ps at FF); no-edit rerun judged at -119.7 ps, hold noise -15.5 ps at the 1st percentile at FF, setup -6.7 ps |
-| 32 queues, 1420 ps | runs/2026-12-24-pktbuf-full-1420ps-mended-rtl | the tree step's setup repair followed the frozen key's course to 1,000 iterations (-187.4 ps) and then stalled near -179 ps to 1,750, where the frozen key's reached -98.6 ps; still in the tree step at this commit, so whether 1420 ps stays inside the window is not known |
+| 32 queues, 1420 ps | runs/2026-12-24-pktbuf-full-1420ps-mended-rtl | the tree step's setup repair followed the frozen key's course to 1,000 iterations (-187.4 ps) and ended at -153.0 ps (10.8%), where the frozen key's ended at -98.6 ps; global routing was running at this commit, and the start will most likely be judged outside the window, so the block's period may have to move |
 
 ### Release 1.0
 

@@ -27,7 +27,8 @@
 | 3_3_place_gp | done | 5:05.80 | 1703 | 3260687bf47e8583df41 |
 | 3_4_place_resized | done | 2:27.24 | 1269 | 3260687bf47e8583df41 |
 | 3_5_place_dp | done | 2:30.60 | 1297 | f377537f16aa93ebee86 |
-| 4_1_cts | running |  |  |  |
+| 4_1_cts | done | 5:03:38 | 2362 | 0e6b169e789c1faa7372 |
+| 5_1_grt | running |  |  |  |
 
 ### ORFS results of pktbuf_full
 
@@ -51,6 +52,9 @@
 | 3_5_place_dp.odb | 37915928 | 273d728e1bb6eafb78c8eb4d835d8cd34dd9444acaa779d8db29ae6ccbe091b9 |  |
 | 3_place.odb | 37915928 | 273d728e1bb6eafb78c8eb4d835d8cd34dd9444acaa779d8db29ae6ccbe091b9 |  |
 | 3_place.sdc | 50297 | 6dc5582e7a8822bcdb0df08f399263467bd586e19436c6378c2f07d3f540ec6e |  |
+| 4_1_cts.odb | 41909341 | 77e1996ec736b9f007754be2b3b95a7a13e6b16fbf4fb64cd92bd0f1ddfb742f |  |
+| 4_cts.odb | 41909341 | 77e1996ec736b9f007754be2b3b95a7a13e6b16fbf4fb64cd92bd0f1ddfb742f |  |
+| 4_cts.sdc | 83534 | c169d2ace002924f474406b4241c42f3099fa642c81acb93060b13ea22d1d0a3 |  |
 
 ### ORFS target times
 
@@ -59,8 +63,9 @@
 | synth | 152 | 0 |
 | floorplan | 226 | 0 |
 | place | 657 | 0 |
+| cts | 18221 | 0 |
 
-### Repair in 4_1_cts.tmp.log (running, 608 lines)
+### Repair in 4_1_cts.log (done, 1232 lines)
 
 #### repair_timing run 1
 
@@ -79,4 +84,61 @@ Setup repair at every 500 iterations, as printed:
 | 500 | 500* | -249.243 | -136028.2 | -162549.6 | 1252 | 471 |  |
 | 1000 | 1000* | -187.394 | -107240.6 | -118240.2 | 1252 | 521 |  |
 | 1500 | 1500* | -179.376 | -97571.8 | -98892.8 | 1252 | 578 |  |
-| last | 1750* | -179.376 | -96364.4 | -94609.8 | 1252 | 608 | no final row yet |
+| 2000 | 2000* | -179.752 | -97294.6 | -98301.4 | 1252 | 640 | 1 of 3 different rows |
+| 2000 | 2000* | -168.304 | -95131.6 | -96572.9 | 1252 | 641 | 2 of 3 different rows |
+| 2000 | 2000+ | -168.304 | -95131.6 | -96572.9 | 901 | 643 | 3 of 3 different rows |
+| last count | 2200+ | -166.779 | -88731.9 | -88353.6 | 901 | 690 |  |
+| final | final | -153.002 | -67404.4 | -65499.4 | 705 | 691 |  |
+
+```
+[INFO RSZ-0059] Removed 2 buffers.
+[INFO RSZ-0045] Inserted 68 buffers, 1 to split loads.
+[INFO RSZ-0051] Resized 2293 instances: 121 up, 0 up match, 0 down, 2172 VT
+[INFO RSZ-0043] Swapped pins on 148 instances.
+[INFO RSZ-0049] Cloned 8 instances.
+[WARNING RSZ-0062] Unable to repair all setup violations.
+```
+
+Hold repair, first and last rows:
+
+| row | Resized | Buffers | Area | WNS | TNS | log line |
+|---|---|---|---|---|---|---|
+| 0 | 0 | 0 | +0.0% | -69.430 | -17366.602 | 702 |
+| final | 0 | 8523 | +4.9% | 9.977 | 0.000 | 1201 |
+
+Hold repair summary:
+
+```
+[INFO RSZ-0046] Found 3367 endpoints with hold violations.
+[WARNING RSZ-0064] Unable to repair all hold checks within margin.
+[INFO RSZ-0032] Inserted 8523 hold buffers.
+```
+
+```
+Took 17942 seconds: repair_timing -setup_margin 0 -hold_margin 20 -repair_tns 100 -verbose
+```
+
+After the repair and detailed placement:
+
+```
+wns max -153.00
+tns max -64532.28
+```
+
+### Repair in 5_1_grt.tmp.log (running, 577 lines)
+
+#### repair_timing run 1
+
+```
+repair_timing -setup_margin 0 -hold_margin 20 -repair_tns 100 -verbose
+[INFO RSZ-0100] Repair move sequence: UnbufferMove VTSwapSpeed SizeUpMove SwapPinsMove BufferMove CloneMove SplitLoadMove 
+[INFO RSZ-0094] Found 1063 endpoints with setup violations.
+[INFO RSZ-0099] Repairing 1063 out of 1063 (100.00%) violating endpoints...
+```
+
+Setup repair at every 500 iterations, as printed:
+
+| iterations | row | WNS | StTNS | EnTNS | Viol Endpts | log line | note |
+|---|---|---|---|---|---|---|---|
+| 0 | 0* | -245.616 | -108125.0 | -131589.2 | 1063 | 541 |  |
+| last | 250* | -229.182 | -99401.8 | -119636.9 | 1063 | 577 | no final row yet |
