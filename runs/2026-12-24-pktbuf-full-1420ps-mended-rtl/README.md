@@ -22,7 +22,28 @@ on 4 threads beside the other flows. The frozen start was judged 35 ps worse tha
 ended, so this start will most likely be judged past 10% of the period, outside the window, and
 the 32-queue block's period would then have to move for the mended RTL.
 
+## Global routing
+
+Global routing began at 22:36 UTC. After the router the slow-corner WNS was -245.6 ps (17.3% of
+the period) with 1,063 endpoints failing, and the worst endpoints were the statistics counters
+(u_stats.enq_pkts, u_stats.enq_bytes) instead of the scheduler's deficit registers. The repair
+had reached -229.2 ps (16.1%) after 420 iterations, with its WNS unchanged from the 120th, when the
+session's stop ended it at 23:17 UTC:
+
+    [INFO RSZ-0094] Found 1063 endpoints with setup violations.
+           0* |       0 |       0 |        0 |      0 |     0 |    +0.0% | -245.616 |  -108125.0 |  -131589.2 |   1063 | u_stats.enq_pkts\[415\]$_DFFE_PN0P_/D
+         420* |       1 |     234 |       28 |      6 |    89 |    +0.0% | -229.182 |   -94784.9 |  -112267.6 |   1063 | u_stats.enq_bytes\[446\]$_DFFE_PN0P_/D
+
+The judged figure has come out between 2 and 51 ps better than the end of this repair: the frozen
+32-queue start's repair ended at -135.6 ps and was judged at -133.3 ps, and the drop's 1880 and
+1920 ps starts ended at -183.6 and -129.7 ps and were judged at -139.6 and -78.6 ps
+(runs/2026-12-24-pktbuf-q34-period-candidates). At 51 ps better this start would be judged near
+-178 ps (12.5%), past 10% of the period (-142 ps), on a repair whose WNS had not moved in 300
+iterations, so it was not resumed, and the block's period moves for the mended RTL
+(runs/2026-12-25-pktbuf-full-period-candidates-mended-rtl). The tree step's database is kept in
+the stage cache under its key.
+
 ## Not done
 
-Global routing was running when this record was written. Global and detailed routing, the judged
-start, its no-edit rerun and the tool's run are not made.
+Detailed routing, the judged start, its no-edit rerun and the tool's run were not made at
+1420 ps.
