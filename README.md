@@ -94,7 +94,7 @@ periods:
 |---|---|---|
 | reduced packet buffer, 1150 ps | runs/2026-12-24-pktbuf-small-1150ps-mended-rtl | judged at -64.1 ps (5.6%); its tightened case meets 11 of 11 bars |
 | header parser, 1340 ps | runs/2026-12-24-hdrparse-1340ps-mended-rtl | judged at -117.2 ps slow-corner WNS (8.7%), TNS -6,401.7 ps, 68 endpoints a mode; no slew miss; three hold misses at FF (-7.1 ps worst) on dont-touch synchronizer endpoints; no-edit rerun judged at -115.2 ps, hold noise -6.3 ps at the 1st percentile, setup -7.6 ps; the tool meets 11 of 11 bars on it (runs/2026-12-25-hdrparse-1340ps-teco): setup TNS 1% left, the three hold misses listed unfixable, area +0.00%, tool 2.1 minutes |
-| 34-queue drop, 1880 ps | runs/2026-12-24-pktbuf-q34-1880ps-mended-rtl | judged at -120.5 ps slow-corner WNS (6.4%), TNS -42,443.3 ps, 450 endpoints a mode; hold, slew and capacitance clean (WHS 7.0 ps at FF); no-edit rerun judged at -119.7 ps, hold noise -15.5 ps at the 1st percentile at FF, setup -6.7 ps |
+| 34-queue drop, 1880 ps | runs/2026-12-24-pktbuf-q34-1880ps-mended-rtl | judged at -120.5 ps slow-corner WNS (6.4%), TNS -42,443.3 ps, 450 endpoints a mode; hold, slew and capacitance clean (WHS 7.0 ps at FF); no-edit rerun judged at -119.7 ps, hold noise -15.5 ps at the 1st percentile at FF, setup -6.7 ps; the tool meets 11 of 11 bars on it (runs/2026-12-25-pktbuf-q34-1880ps-teco): setup TNS 0.5% left, hold, slew and capacitance 0, area +0.00%, tool 5.4 minutes |
 | 32 queues, 1420 ps | runs/2026-12-24-pktbuf-full-1420ps-mended-rtl | the tree step's setup repair ended at -153.0 ps (10.8%), where the frozen key's ended at -98.6 ps, and global routing's repair stood at -229.2 ps (16.1%) when it was stopped, past the window, so the block's period moves; candidates at 1460, 1480 and 1500 ps are in their tree step (runs/2026-12-25-pktbuf-full-period-candidates-mended-rtl) |
 
 ### Release 1.0
@@ -130,9 +130,10 @@ has not been through the tool.
 ### Release 2.0
 
 Release 2.0 is not met. Its blocks are built and the tool has its new parts. On the header
-parser's start from the mended RTL the tool meets all eleven bars (runs/2026-12-25-hdrparse-1340ps-teco).
-The drop's bars are not judged yet, the 32-queue block has no start from the mended RTL, and no
-tightened case of a full-size block or release run exists. Each row names the commit its figures
+parser's and the drop's starts from the mended RTL the tool meets all eleven bars
+(runs/2026-12-25-hdrparse-1340ps-teco, runs/2026-12-25-pktbuf-q34-1880ps-teco). The 32-queue
+block has no start from the mended RTL, and no tightened case of a full-size block or release run
+exists. Each row names the commit its figures
 come from.
 
 | item | state | commit |
@@ -143,6 +144,7 @@ come from.
 | header parser: tightened case | not built (needs the frozen start's histograms) | |
 | packet buffer, 34-queue drop: RTL top, flow, testbench | built in the 32-queue start's die, core and SRAM slots; testbench 13 of 13 on the mended RTL; in CI | 176c899 |
 | packet buffer, 34-queue drop: start | 1420 ps misses the window (the tree step stalls 330 to 512 ps short from 1480 to 1640 ps); 1920 ps was judged at 4.1%, under it; the 1880 ps start is judged at -139.6 ps slow-corner WNS (7.4%), TNS -52,984.3 ps, 460 endpoints, hold, slew and capacitance clean, and frozen, all from the RTL before the mend (runs/2026-12-24-pktbuf-q34-period-candidates); the start from the mended RTL is in the table above | d9fa7cc |
+| packet buffer, 34-queue drop: the tool on the start from the mended RTL | 11 of 11 bars met after the ECO route: setup TNS -42,443.3 to -223.1 ps (0.5% left) with 989 Vt steps and one hold delay buffer, hold, slew and capacitance 0, area +0.00%, tool 5.4 minutes (runs/2026-12-25-pktbuf-q34-1880ps-teco) | 0a635ab |
 | packet buffer, 32 queues, tightened case | not built: the overlay needs the start's histograms, and the start is being laid out from the mended RTL | |
 | packet buffer, 32 queues, start again with the changed tool | not run (same reason) | |
 | reduced block, tightened case | overlay frozen; on the start from the mended RTL all eleven bars met after the ECO route, hold with the same six dont-touch synchronizer endpoints listed, setup 15% left (runs/2026-12-24-pktbuf-small-1150ps-mended-rtl); before the mend, setup 72% left (runs/2026-12-24-pktbuf-small-1150ps-tight) | b8c8fa9 |
@@ -159,6 +161,7 @@ come from.
 |---|---|
 | teco core (workers, legalizer, parasitics, engine with setup, hold and DRV batches, change list, eco.def, report, replay, input checks) | built; 611 unit tests |
 | header parser, the tool on the start from the mended RTL (runs/2026-12-25-hdrparse-1340ps-teco, commit 0a635ab) | 11 of 11 bars: setup TNS 1% left (99 Vt swaps), three hold misses on dont-touch synchronizer endpoints listed unfixable, slew and capacitance 0, area +0.00%, tool 2.1 minutes |
+| 34-queue drop, the tool on the start from the mended RTL (runs/2026-12-25-pktbuf-q34-1880ps-teco, commit 0a635ab) | 11 of 11 bars: setup TNS 0.5% left (989 Vt steps, one hold delay buffer), hold, slew and capacitance 0, area +0.00%, tool 5.4 minutes |
 | reduced block from the mended RTL, tightened case (runs/2026-12-24-pktbuf-small-1150ps-mended-rtl, commit b8c8fa9) | 11 of 11 bars: hold on the six listed dont-touch endpoints only, slew and capacitance 0, setup TNS -334.4 to -50.4 ps (15% left), area +1.19%, tool 3.9 minutes |
 | reduced block's tightened case (runs/2026-12-24-pktbuf-small-1150ps-tight) | hold (six dont-touch endpoints listed), slew, capacitance, legality and logic met after the ECO route; the first run missed slew and capacitance, fixed by the DRV guard and capacitance buffers; setup 72% left; tool 5.1 minutes |
 | 34-queue drop, period candidates (runs/2026-12-24-pktbuf-q34-period-candidates) | 1420 ps misses the window; 1920 ps judged at 4.1%, under it; 1880 ps judged at 7.4% and frozen |
@@ -241,9 +244,10 @@ round's log, which no longer exists, so the difference cannot be settled from th
 
 ## Known issues
 
-1. Release 2.0 is not met. The tool meets its bars on the header parser's start from the mended
-   RTL, but the drop's bars are not judged yet, and no tightened case of a full-size block and no
-   release run exists (see Status). The 32-queue block's start from the mended RTL would be judged
+1. Release 2.0 is not met. The tool meets its bars on the header parser's and the drop's starts
+   from the mended RTL, but no tightened case of a full-size block and no release run exists (see
+   Status), and the drop's and parser's starts gave the tool's hold and DRV passes almost nothing
+   to do. The 32-queue block's start from the mended RTL would be judged
    past 10% of its period at 1420 ps, so the block has no start in the window from the mended RTL
    until a new period is chosen and laid out (6 to 8 hours of flow). Every full-size figure in
    this file that predates b8c8fa9 belongs to the RTL before the mend, and release 1.0 has not
