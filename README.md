@@ -257,6 +257,11 @@ round's log, which no longer exists, so the difference cannot be settled from th
    2 h 30 min on 5 cores beside other flows for the frozen start. Where the tree step's repair
    stops is not smooth in the period: -34.3 ps at 1480 ps, -201 ps at 1400 ps and -98.6 ps at
    1420 ps, which then ended at -133.3 ps judged (runs/2026-12-22-pktbuf-period-candidates).
+   From the mended RTL the tree step took 5 h 4 min at 1420 ps, and at 1480 ps it was still in
+   its setup repair after 4 h 40 min, at about 2,100 iterations and 3 to 4 iterations a minute,
+   alone or beside other flows. The stage resumes only from a finished flow step, so a tree step
+   cut by the end of a session is lost, and a 32-queue start needs two sessions with the build
+   cache kept between them.
 3. The full block synthesizes to 62,501 cells in the flow (48,359 without buffers and
    inverters) against a planned 45,000, and the floorplan adds about 9,000 tie cells, one per
    set pin of the asynchronous-reset flops. The reduced block is 7,445 synthesized cells against a
