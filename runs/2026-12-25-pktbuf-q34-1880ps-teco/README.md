@@ -31,13 +31,12 @@ Judged by signoff and a fresh OpenSTA session on signoff's extraction, both mode
 | FF | 552.4 / 0 | 549.7 / 0 | 550.0 / 0 | 7.0 / 7.0 |
 
 The tool made 989 Vt steps on 779 cells in two setup batches (512 and 477 members), and one hold
-delay buffer (HB1xp67) for an endpoint that the steps had taken under the tool's hold margin at
-FF. The start's failing endpoints were 442 bits of the scheduler's deficit registers and 8 of the
+delay buffer (HB1xp67) in a hold batch at FF, where the start's WHS of 7.0 ps was under the
+tool's hold margin. The start's failing endpoints were 442 bits of the scheduler's deficit registers and 8 of the
 byte counters (u_stats.enq_bytes), and their cones held 3,956 cells (1,633 RVT, 637 LVT,
 1,686 SLVT). The what-if over all 2,255 possible Vt steps put TNS at -47.7 ps, and after the two
 batches the tool predicted -176.3 ps, inside its stop goal of 20% of the start's, so the setup
-pass ended there. Leakage at TT rose 6.0%. The ECO route destroyed 33 nets, since a Vt step keeps
-the cell's pins.
+pass ended there. Leakage at TT rose 6.0%. The ECO route destroyed and rerouted 33 nets.
 
 placement.png shows the database after the ECO route, with the changed cells in red, in two clusters: one
 beside the third of the small SRAMs and one along the right edge.
