@@ -20,7 +20,7 @@ The repair log's WNS (ps) after a given number of iterations:
 |---|---|---|---|---|---|---|---|---|
 | 1420 (earlier run) | -602.5 | | | -249.2 | -187.4 | -179.4 | | -153.0 at the end, about 2,200 (10.8%) |
 | 1460 | -558.3 | -346.6 | -258.5 | -208.0 | -135.4 | -104.0 | -98.6 | -112.6 at 2,060, stopped |
-| 1480 | -524.4 | -350.1 | -243.0 | -195.4 | -127.1 | -90.6 | | -82.8 at 1,980, running |
+| 1480 | -524.4 | -350.1 | -243.0 | -195.4 | -127.1 | -90.6 | -82.8 | -82.8 at 2,340 (TNS -27.5 ns), running |
 | 1500 | -543.2 | -332.1 | -223.4 | -175.1 | -96.1 | -63.3 | -45.9 | -45.9 at 2,180, stopped |
 
 The worst endpoints are the scheduler's deficit registers and the statistics counters at every
@@ -37,6 +37,10 @@ already 76 ps worse in global routing's repair. So 1500 ps is likely to be judge
 5% and 1460 ps near or past 10%, while 1480 ps (5.6% at the last read) leaves the most room on
 both sides. We stopped the 1460 and 1500 ps runs at 04:17 UTC to give the 1480 ps run the
 machine.
+
+Run alone from 04:17, the 1480 ps repair kept its pace of 3 to 4 iterations a minute. Its WNS
+stood at -82.753 ps from about 1,880 iterations to 2,340 (05:55 UTC) while its TNS went from
+-39.5 to -27.5 ns.
 
 ## Not done
 
