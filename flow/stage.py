@@ -127,7 +127,8 @@ def run(args):
     folder.mkdir(parents=True, exist_ok=True)
     manifest_path.unlink(missing_ok=True)
     key_path.write_text(key + "\n")
-    settle_dates(inputs)
+    # A file that the key leaves out is still a prerequisite of the tools inside the stage
+    settle_dates([*inputs, *(relative(path) for path in args.exclude)])
 
     expanded = [part.replace("{out}", str(folder)) for part in command]
     print(f"stage: {args.block}/{args.stage} runs ({key[:12]}): {' '.join(expanded)}", flush=True)

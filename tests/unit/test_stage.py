@@ -63,3 +63,19 @@ def test_an_excluded_list_entry_leaves_the_key(tmp_path):
     assert stage.collect_inputs([], [listing], excluded) == before
     (tmp_path / "rtl" / "full.sv").write_text("// changed\n")
     assert stage.collect_inputs([], [listing], excluded) != before
+
+
+def test_an_excluded_list_entry_is_settled_before_the_stage_runs(tmp_path):
+    """The key leaves the entry out, but the tools inside the stage still see its date."""
+    stage = load_stage(tmp_path)
+    (tmp_path / "rtl").mkdir()
+    for name in ("full.sv", "small.sv"):
+        (tmp_path / "rtl" / name).write_text(f"// {name}\n")
+    (tmp_path / "rtl" / "files.f").write_text("full.sv\nsmall.sv\n")
+    args = stage.argparse.Namespace(
+        env=[], input=[], input_list=[str(tmp_path / "rtl" / "files.f")],
+        exclude=[str(tmp_path / "rtl" / "small.sv")], key_only=False, block="b", stage="s",
+        output=[], command=["true"])
+    assert stage.run(args) == 0
+    assert (tmp_path / "rtl" / "small.sv").stat().st_mtime == stage.SETTLED_DATE
+    assert (tmp_path / "rtl" / "full.sv").stat().st_mtime == stage.SETTLED_DATE
