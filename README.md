@@ -397,7 +397,7 @@ round's log, which no longer exists, so the difference cannot be settled from th
     buffer takes a reset pulse of any length.
 37. The register bus latency bound in the packet buffer's testbench (the specification's seven
     cycles of each clock, plus one) comes from the measured accesses, which reached 7.3 times the
-    sum of the two periods; before the mend the specification gave four.
+    sum of the two periods.
 38. The test blocks' signoff configurations judge timing, placement, routing, equivalence and the
     constraints, but list no `[[crossing]]` or `[[allow]]` entries, so signoff's crossings and
     structure checks are left out of the judge. Run on the reduced start of b8c8fa9 they fail
