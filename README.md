@@ -313,8 +313,8 @@ round's log, which no longer exists, so the difference cannot be settled from th
     step, since it shifts the capture of every path.
 14. An input that fails an early check waits for the SDC check, which runs beside the others,
     before the tool exits with status 2 (up to about 50 s at full size).
-15. ORFS decides by file dates inside a start. The stage runner dates the repository's inputs
-    back to 2000 before a stage runs, so an interrupted start resumes from its last finished
+15. ORFS decides by file dates inside a start. The stage runner dates the repository's inputs,
+    and the list entries that a block's key leaves out, back to 2000 before a stage runs, so an interrupted start resumes from its last finished
     step, however the checkout was laid (the 1420 ps start resumed from its tree step that way).
     A flow file rewritten during a run, even with the same content, still makes its next target
     begin again from synthesis (seen at 1480 ps).
