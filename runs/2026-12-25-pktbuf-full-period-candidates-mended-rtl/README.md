@@ -42,6 +42,52 @@ Run alone from 04:17, the 1480 ps repair kept its pace of 3 to 4 iterations a mi
 stood at -82.753 ps from about 1,880 iterations to 2,340 (05:55 UTC) while its TNS went from
 -39.5 to -27.5 ns.
 
+## Second session
+
+The candidates were started again from commit a3b723d at 07:37 UTC. The 1480 ps run began from
+synthesis, because the reduced and drop tops, which its file list names but its key leaves out,
+had kept their checkout dates (the stage runner settles them since b9723ff), and the 1500 ps run
+went on from its placed database. The 1480 ps run had 15 threads and the 1500 ps run 7, with no
+other flow on the machine.
+
+The WNS rows that we compared, at 1,000, 1,500 and 2,000 iterations, match the first session's
+to the digits that its table gives, at 5 threads or 15, so a candidate's WNS at a given iteration
+is a property of its period and not of the run. With 15
+threads the repair ran at about 14 iterations a minute up to 1,500 and at 5 a minute past 2,000,
+against 4 a minute in the first session.
+
+| period ps | repair began (UTC) | last read | TNS at the last read (startpoint column) |
+|---|---|---|---|
+| 1480 | 07:44 | -82.753 ps at 2,060 (10:27, stopped) | -34.8 ns |
+| 1500 | 07:42 | -49.0 ps at 1,780 (09:47, stopped) | -26.6 ns |
+| 1460 | 10:29 | -110.5 ps at 1,870 (12:47, running) | -55.5 ns |
+
+At 1480 ps the WNS stood at -82.753 ps from 1,750 iterations to 2,060 while the log's TNS
+columns kept falling (-41.8 to -34.8 ns and -36.4 to -25.5 ns), so the repair was still gaining
+by its own measure. The log does not say when its main phase would end. At 1420 ps that phase
+(rows marked `*`) ended at 2,000 iterations and a second phase (`+`) ran to about 2,200, while at
+1480 ps the first session saw the main phase go on past 2,520. We stopped the 1500 ps run first
+(it stood under 5% of its period and was still gaining), then the 1480 ps run, to give the
+machine to 1460 ps.
+
+A checkpoint inside the step does not help. A probe on the reduced block's cached placement,
+with the tree rebuilt at 900 ps and its repair called in rounds, showed that
+`repair_timing -max_iterations 40` ran 371 iterations before it returned, so the installed repair
+cannot be cut into rounds of a set size. The probe's tree-step hook read the flow SDC again and
+called `repair_timing -setup -max_iterations 40 -skip_last_gasp -skip_crit_vt_swap` three times,
+then the last-gasp phase alone. It was a scratch file and is not in the repository. Calling it again on its own result also found more
+(TNS -30.3 to -25.7 ns), so a repair in rounds would give another start than the stock step.
+
+The 1460 ps run, alone on the machine from 10:29 with 15 threads, read -135.4 ps at 1,000
+iterations and -104.0 ps at 1,500 as in the first session, then fell back to -112.8 ps at about
+1,810 (1,221 endpoints failed at the tree). It was left running when this record
+was written and will end with the session.
+
+The placement picture is the 1480 ps run's placed database (3_place.odb), drawn by
+flow/picture.py.
+
+![1480 ps placement](placement-1480ps.png)
+
 ## Not done
 
 No candidate has finished its tree step, so none has a global-route or judged figure, and the
