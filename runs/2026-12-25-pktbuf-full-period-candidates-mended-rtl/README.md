@@ -60,7 +60,7 @@ against 4 a minute in the first session.
 |---|---|---|---|
 | 1480 | 07:44 | -82.753 ps at 2,060 (10:27, stopped) | -34.8 ns |
 | 1500 | 07:42 | -49.0 ps at 1,780 (09:47, stopped) | -26.6 ns |
-| 1460 | 10:29 | -110.5 ps at 1,870 (12:47, running) | -55.5 ns |
+| 1460 | 10:29 | -112.3 ps at 2,010 (13:10, ended with the session) | -55.5 ns |
 
 At 1480 ps the WNS stood at -82.753 ps from 1,750 iterations to 2,060 while the log's TNS
 columns kept falling (-41.8 to -34.8 ns and -36.4 to -25.5 ns), so the repair was still gaining
@@ -80,8 +80,9 @@ then the last-gasp phase alone. It was a scratch file and is not in the reposito
 
 The 1460 ps run, alone on the machine from 10:29 with 15 threads, read -135.4 ps at 1,000
 iterations and -104.0 ps at 1,500 as in the first session, then fell back to -112.8 ps at about
-1,810 (1,221 endpoints failed at the tree). It was left running when this record
-was written and will end with the session.
+1,810 (1,221 endpoints failed at the tree). Its main phase went on past 2,000
+iterations (-98.6 ps at 2,000 and -112.3 ps at 2,010, 13:10 UTC), and the run ended with the
+session.
 
 The placement picture is the 1480 ps run's placed database (3_place.odb), drawn by
 flow/picture.py.
