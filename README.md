@@ -95,7 +95,7 @@ periods:
 | reduced packet buffer, 1150 ps | runs/2026-12-24-pktbuf-small-1150ps-mended-rtl | judged at -64.1 ps (5.6%); its tightened case meets 11 of 11 bars |
 | header parser, 1340 ps | runs/2026-12-24-hdrparse-1340ps-mended-rtl | judged at -117.2 ps slow-corner WNS (8.7%), TNS -6,401.7 ps, 68 endpoints a mode; no slew miss; three hold misses at FF (-7.1 ps worst) on dont-touch synchronizer endpoints; no-edit rerun judged at -115.2 ps, hold noise -6.3 ps at the 1st percentile, setup -7.6 ps; the tool meets 11 of 11 bars on it (runs/2026-12-25-hdrparse-1340ps-teco): setup TNS 1% left, the three hold misses listed unfixable, area +0.00%, tool 2.1 minutes |
 | 34-queue drop, 1880 ps | runs/2026-12-24-pktbuf-q34-1880ps-mended-rtl | judged at -120.5 ps slow-corner WNS (6.4%), TNS -42,443.3 ps, 450 endpoints a mode; hold, slew and capacitance clean (WHS 7.0 ps at FF); no-edit rerun judged at -119.7 ps, hold noise -15.5 ps at the 1st percentile at FF, setup -6.7 ps; the tool meets 11 of 11 bars on it (runs/2026-12-25-pktbuf-q34-1880ps-teco): setup TNS 0.5% left, hold, slew and capacitance 0, area +0.00%, tool 5.4 minutes |
-| 32 queues, 1420 ps | runs/2026-12-24-pktbuf-full-1420ps-mended-rtl | the tree step's setup repair ended at -153.0 ps (10.8%), where the frozen key's ended at -98.6 ps, and global routing's repair stood at -229.2 ps (16.1%) when it was stopped, past the window, so the block's period moves; of three candidates, none has ended its tree step's repair in a session; 1480 ps stands at -82.753 ps (5.6%) from 1,750 iterations on, 1500 ps near -46 to -49 ps and 1460 ps between -104 and -113 ps, and the repair gives the same rows in every run (runs/2026-12-25-pktbuf-full-period-candidates-mended-rtl) |
+| 32 queues, 1420 ps | runs/2026-12-24-pktbuf-full-1420ps-mended-rtl | the tree step's setup repair ended at -153.0 ps (10.8%), where the frozen key's ended at -98.6 ps, and global routing's repair stood at -229.2 ps (16.1%) when it was stopped, past the window, so the block's period moves; of three candidates, none has ended its tree step's repair in a session; 1480 ps stands at -82.753 ps (5.6%) from 1,750 iterations on, 1500 ps near -46 to -49 ps and 1460 ps between -99 and -113 ps, and the repair gives the same rows in every run (runs/2026-12-25-pktbuf-full-period-candidates-mended-rtl) |
 
 ### Release 1.0
 
