@@ -84,12 +84,50 @@ iterations and -104.0 ps at 1,500 as in the first session, then fell back to -11
 iterations (-98.6 ps at 2,000 and -112.3 ps at 2,010, 13:10 UTC), and the run ended with the
 session.
 
-The placement picture is the 1480 ps run's placed database (3_place.odb), drawn by
+## Third session: the 1480 ps start to the end of the flow
+
+The 1480 ps run was started again from commit eb4ce11 at 13:38 UTC with
+`make CORES=15 PERIOD_pktbuf_full=1480 pktbuf-start`, alone on the machine. It went on from its
+placed database, and its tree step's repair began at 13:42. Its rows matched the first two
+sessions' at every iteration compared (-127.129 ps at 1,000, -90.579 at 1,500, -82.753 at
+2,000). The WNS then stood at -82.753 ps from 1,740 iterations to about 4,200 while the TNS
+columns kept falling, and the worst endpoint was fixed between 4,220 and 4,490 iterations:
+
+| iteration | WNS ps | TNS, startpoint column, ns | TNS, endpoint column, ns |
+|---|---|---|---|
+| 2,000 | -82.753 | -36.9 | -27.6 |
+| 3,000 | -82.753 | -26.8 | -12.1 |
+| 4,000 | -82.753 | -18.6 | -3.4 |
+| 4,500 | -32.565 | -14.5 | -0.7 |
+| end, about 4,740 | -32.375 | -14.1 | -0.3 |
+
+    final |       9 |    2946 |      213 |     31 |   376 |    +0.3% |  -32.375 |   -14129.2 |     -312.5 |     53 | u_stats.enq_bytes\[446\]$_DFFE_PN0P_/D
+    [INFO RSZ-0051] Resized 2946 instances: 413 up, 0 up match, 0 down, 2533 VT
+    [INFO RSZ-0032] Inserted 3143 hold buffers.
+    Took 14525 seconds: repair_timing -setup_margin 0 -hold_margin 20 -repair_tns 100 -verbose
+
+The main phase (`*`) ended near 4,600 iterations and the second phase (`+`) near 4,740. The
+tree step took 4 h 5 min with its hold repair (3,143 buffers, +1.8% area). Global routing put the
+WNS at -123.3 ps (769 endpoints failing), and its repair ended at -103.1 ps after 2,542 s, with
+644 hold buffers. Detailed routing took 16 min and ended with 0 violations, and the stage ended
+at 18:54 after 18,913 s.
+
+The flow's own report of the routed database (6_corners.rpt, read with the extracted parasitics
+at the slow corner) gives a setup WNS of -17.9 ps and a TNS of -394.6 ps, 1.2% of the period. On
+the drop's 1880 ps start, the parser's 1340 ps start and the reduced block's 1150 ps start this
+report gave the same WNS as the judge. Detailed routing gave back 85 ps against the end of global
+routing's repair here, where the starts judged before came out 2 to 51 ps better than that
+repair's end. So the 1480 ps start is most likely under 5% of its period, outside the window.
+
+The placement picture is the 1480 ps run's routed database (6_final.odb), drawn by
 flow/picture.py.
 
 ![1480 ps placement](placement-1480ps.png)
 
 ## Not done
 
-No candidate has finished its tree step, so none has a global-route or judged figure, and the
-period is not chosen.
+The 1480 ps start has the flow's own figure only; its judgment by signoff and a fresh OpenSTA
+session was started at 18:55 UTC and its result is not in this record. The 1420 ps run was resumed
+from its tree step's database at 18:55 UTC with `make CORES=12 PERIOD_pktbuf_full=1420
+pktbuf-start`, to give the period whose judged figure detailed routing decides. No other
+candidate was routed, and the period is not chosen.
