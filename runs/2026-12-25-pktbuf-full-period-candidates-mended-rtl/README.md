@@ -117,7 +117,19 @@ at the slow corner) gives a setup WNS of -17.9 ps and a TNS of -394.6 ps, 1.2% o
 the drop's 1880 ps start, the parser's 1340 ps start and the reduced block's 1150 ps start this
 report gave the same WNS as the judge. Detailed routing gave back 85 ps against the end of global
 routing's repair here, where the starts judged before came out 2 to 51 ps better than that
-repair's end. So the 1480 ps start is most likely under 5% of its period, outside the window.
+repair's end.
+
+The 1480 ps start was then judged with `make CORES=15 pktbuf-full` on a working copy that held
+1480 ps in the period list, the design file and the sign-off file (not committed). The judgment
+agrees with the flow's report, so the start is under the window:
+
+    scene               WNS ps      TNS ps  setup   WHS ps    THS ps  hold  slew   cap fanout
+    derived/FF           403.6         0.0      0     10.9       0.0     0     0     0      0
+    derived/SS           -17.9      -392.3     51     30.3       0.0     0     0     0      0
+    func/SS              -17.9      -392.3     51     30.3       0.0     0     0     0      0
+    fail setup/func/SS: -0.017869 ns (at least 0), u_sched.rr[1]$_DFFE_PN0P_/QN to u_sched.deficit[365]$_DFFE_PN0P_/D; 50 of 11048 endpoints miss, by 0.3828 ns in all
+
+Its no-edit rerun was stopped in its route, as the start cannot serve.
 
 The placement picture is the 1480 ps run's routed database (6_final.odb), drawn by
 flow/picture.py.
@@ -126,8 +138,6 @@ flow/picture.py.
 
 ## Not done
 
-The 1480 ps start has the flow's own figure only; its judgment by signoff and a fresh OpenSTA
-session was started at 18:55 UTC and its result is not in this record. The 1420 ps run was resumed
-from its tree step's database at 18:55 UTC with `make CORES=12 PERIOD_pktbuf_full=1420
-pktbuf-start`, to give the period whose judged figure detailed routing decides. No other
-candidate was routed, and the period is not chosen.
+The 1420 ps run was resumed from its tree step's database at 18:55 UTC with
+`make CORES=12 PERIOD_pktbuf_full=1420 pktbuf-start`, since detailed routing decides its judged
+figure. No other candidate was routed, and the period is not chosen.
