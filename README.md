@@ -87,7 +87,7 @@ Both blocks gained a port with the divided clock's phase (`egr_phase`, `meta_pha
 dividers a reset. The testbenches check the new behaviour (13 runs on each packet buffer
 configuration, 8 on the parser) and saw the old RTL fail. Every layout in the two release tables
 below that is dated before b8c8fa9 was made from the RTL before the mend, and its figures are
-those of that RTL. The four starts are being laid out again from the mended RTL at their frozen
+those of that RTL. The four starts were laid out again from the mended RTL at their frozen
 periods:
 
 | block | start from the mended RTL | state |
@@ -95,7 +95,7 @@ periods:
 | reduced packet buffer, 1150 ps | runs/2026-12-24-pktbuf-small-1150ps-mended-rtl | judged at -64.1 ps (5.6%); its tightened case meets 11 of 11 bars |
 | header parser, 1340 ps | runs/2026-12-24-hdrparse-1340ps-mended-rtl | judged at -117.2 ps slow-corner WNS (8.7%), TNS -6,401.7 ps, 68 endpoints a mode; no slew miss; three hold misses at FF (-7.1 ps worst) on dont-touch synchronizer endpoints; no-edit rerun judged at -115.2 ps, hold noise -6.3 ps at the 1st percentile, setup -7.6 ps; the tool meets 11 of 11 bars on it (runs/2026-12-25-hdrparse-1340ps-teco): setup TNS 1% left, the three hold misses listed unfixable, area +0.00%, tool 2.1 minutes |
 | 34-queue drop, 1880 ps | runs/2026-12-24-pktbuf-q34-1880ps-mended-rtl | judged at -120.5 ps slow-corner WNS (6.4%), TNS -42,443.3 ps, 450 endpoints a mode; hold, slew and capacitance clean (WHS 7.0 ps at FF); no-edit rerun judged at -119.7 ps, hold noise -15.5 ps at the 1st percentile at FF, setup -6.7 ps; the tool meets 11 of 11 bars on it (runs/2026-12-25-pktbuf-q34-1880ps-teco): setup TNS 0.5% left, hold, slew and capacitance 0, area +0.00%, tool 5.4 minutes |
-| 32 queues, 1420 ps | runs/2026-12-24-pktbuf-full-1420ps-mended-rtl | the tree step's setup repair ended at -153.0 ps (10.8%), where the frozen key's ended at -98.6 ps, and global routing's repair stood at -229.2 ps (16.1%) when it was stopped, so the period was put in doubt; the 1480 ps candidate ran to the end of the flow (tree step 4 h 5 min alone on 15 threads, ending at -32.4 ps; global routing's repair at -103.1 ps; 0 router violations), and it was judged at -17.9 ps slow-corner WNS (1.2%), TNS -392.3 ps, 51 endpoints, hold, slew and capacitance clean, under the window, because detailed routing gave back 85 ps; 1420 ps is being resumed from its tree step, and no period is chosen (runs/2026-12-25-pktbuf-full-period-candidates-mended-rtl) |
+| 32 queues, 1420 ps | runs/2026-12-24-pktbuf-full-1420ps-mended-rtl | judged at -128.4 ps slow-corner WNS (9.0%), TNS -31,834.0 ps, 468 endpoints a mode, hold, slew and capacitance clean (WHS 9.2 ps at FF); the tree step's setup repair ended at -153.0 ps and global routing's at -224.5 ps, and detailed routing gave back 104 ps, so the block keeps its period; the 1480 ps candidate was judged at -17.9 ps (1.2%), under the window (runs/2026-12-25-pktbuf-full-period-candidates-mended-rtl); the no-edit rerun and the tool's run on this start are not made |
 
 ### Release 1.0
 
@@ -132,7 +132,8 @@ has not been through the tool.
 Release 2.0 is not met. Its blocks are built and the tool has its new parts. On the header
 parser's and the drop's starts from the mended RTL the tool meets all eleven bars
 (runs/2026-12-25-hdrparse-1340ps-teco, runs/2026-12-25-pktbuf-q34-1880ps-teco). The 32-queue
-block has no start from the mended RTL, and no tightened case of a full-size block or release run
+block's start from the mended RTL is judged in the window but has not been through the tool, and
+no tightened case of a full-size block or release run
 exists. Each row names the commit its figures
 come from.
 
@@ -247,11 +248,8 @@ round's log, which no longer exists, so the difference cannot be settled from th
 1. Release 2.0 is not met. The tool meets its bars on the header parser's and the drop's starts
    from the mended RTL, but no tightened case of a full-size block and no release run exists (see
    Status), and the drop's and parser's starts gave the tool's hold and DRV passes almost nothing
-   to do. The 32-queue block has no start in the window from the mended RTL: at 1480 ps it was
-   judged at -17.9 ps (1.2% of the period), under it, and at 1420 ps global
-   routing's repair stood at -229.2 ps when it was stopped, while detailed routing gave back 85 ps
-   at 1480 ps where the starts judged before came out 2 to 51 ps better than that repair's end, so
-   the 1420 ps figure is not known until it is routed (see 2). Every full-size figure in
+   to do. The 32-queue block's start from the mended RTL at 1420 ps is judged at -128.4 ps (9.0% of the period), in the window, but its no-edit
+   rerun, the tool's run on it and its bars are not made (see 2). Every full-size figure in
    this file that predates b8c8fa9 belongs to the RTL before the mend, and release 1.0 has not
    been judged again on the mended 32-queue block.
 2. The full-size start takes 6 to 8 hours of flow: 3 h 29 min in the tree step's repair and

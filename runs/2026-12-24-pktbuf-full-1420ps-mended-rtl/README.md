@@ -5,7 +5,7 @@ laid out again at its frozen 1420 ps with `make pktbuf-start CORES=4` from that 
 the other blocks' flows at a machine load of 10 to 15. The frozen start of release 1.0 is in
 runs/2026-12-23-pktbuf-full-1420ps-start, and the rebuild of its key in
 runs/2026-12-24-pktbuf-full-1420ps-rebuild. stages.md is written by flow/stage_record.py from the
-running build; placement.png shows the database after the tree step.
+running build; placement.png shows the routed database (6_final.odb).
 
 | tree step's setup repair | this start, WNS ps | rebuild of the frozen key, WNS ps |
 |---|---|---|
@@ -43,7 +43,47 @@ iterations, so it was not resumed, and the block's period moves for the mended R
 (runs/2026-12-25-pktbuf-full-period-candidates-mended-rtl). The tree step's database is kept in
 the stage cache under its key.
 
+## Global and detailed routing, resumed
+
+The period candidates at 1480, 1500 and 1460 ps (runs/2026-12-25-pktbuf-full-period-candidates-mended-rtl)
+showed that detailed routing can give back much more than the rule above: the 1480 ps start's
+global-routing repair ended at -103.1 ps and the start was judged at -17.9 ps, 85 ps better. So
+the 1420 ps stage was resumed from its tree step's database at 18:55 UTC on 2026-12-25 from
+commit ada2122, with `make CORES=12 PERIOD_pktbuf_full=1420 pktbuf-start`, alone on the machine
+after 19:03. Its repair rows matched those of the stopped run (-229.182 ps from the 120th
+iteration). Global routing's repair ended after 5,215 s:
+
+    final |       5 |    2229 |      174 |     33 |   355 |    +0.2% | -224.484 |   -55036.1 |   -51571.1 |    727 | u_stats.enq_bytes\[446\]$_DFFE_PN0P_/D
+    [INFO RSZ-0051] Resized 2229 instances: 250 up, 0 up match, 0 down, 1979 VT
+    [INFO RSZ-0032] Inserted 389 hold buffers.
+
+Detailed routing ended with 0 violations and the stage at 20:56 UTC after 7,196 s. The flow's
+extracted slow-corner report (6_corners.rpt), which gave the judged WNS on the four starts judged
+so far, reads:
+
+    corner check worst_slack_ps tns_ps
+    slow setup -120.7 -31826.2
+    slow hold 37.5 0.0
+    fast setup 342.4 0.0
+    fast hold 9.2 0.0
+
+That is 8.5% of the period, inside the window, 104 ps better than global routing's repair ended,
+so the block keeps its 1420 ps period with the mended RTL.
+
+The start was then judged from commit ada2122's files with `make CORES=15 pktbuf-judge-start`
+(signoff and a fresh OpenSTA session, 409 s). The table's WNS includes the `ing_ready` output
+budget (-128.5 ps); the worst register path is the flow report's -120.4 ps:
+
+    scene               WNS ps      TNS ps  setup   WHS ps    THS ps  hold  slew   cap fanout
+    derived/FF           334.5         0.0      0      9.2       0.0     0     0     0      0
+    derived/SS          -128.4    -31834.0    468     31.9       0.0     0     0     0      0
+    func/SS             -128.4    -31834.0    468     31.9       0.0     0     0     0      0
+    fail setup/func/SS: -0.1204 ns (at least 0), u_stats.enq_bytes_q[0]$_DFFE_PP_/Q to u_stats.enq_bytes[446]$_DFFE_PN0P_/D; 467 of 11048 endpoints miss, by 31.71 ns in all
+    fail output_setup/func/SS: -0.12849 ns (at least 0), u_ingress.crc_q[3]$_SDFFCE_PN1P_/Q to ing_ready; 1 of 72 endpoints miss, by 0.1285 ns in all
+
+The slow-corner WNS of -128.4 ps is 9.0% of the period, in the window; hold, slew and capacitance
+are clean, and every other check that the judge runs passed.
+
 ## Not done
 
-Detailed routing, the judged start, its no-edit rerun and the tool's run were not made at
-1420 ps.
+The no-edit rerun, its noise figures, the tool's run and the bars were not made on this start.

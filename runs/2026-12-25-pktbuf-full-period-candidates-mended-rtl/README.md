@@ -136,8 +136,10 @@ flow/picture.py.
 
 ![1480 ps placement](placement-1480ps.png)
 
-## Not done
+## Outcome
 
-The 1420 ps run was resumed from its tree step's database at 18:55 UTC with
-`make CORES=12 PERIOD_pktbuf_full=1420 pktbuf-start`, since detailed routing decides its judged
-figure. No other candidate was routed, and the period is not chosen.
+The 1420 ps run, resumed from its tree step's database at 18:55 UTC with
+`make CORES=12 PERIOD_pktbuf_full=1420 pktbuf-start`, ended at 20:56 with a slow-corner WNS of
+-120.7 ps in the flow's extracted report (8.5% of the period), inside the window, so the block
+keeps its 1420 ps period (runs/2026-12-24-pktbuf-full-1420ps-mended-rtl). No other candidate was
+routed.
